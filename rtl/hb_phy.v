@@ -1,0 +1,83 @@
+module hb_phy (
+  input  wire       clk,
+  input  wire       rst_n,
+  input  wire       delayed_clk,
+  input  wire       cs_n_next,
+  input  wire       ck_run_next,
+  input  wire       device_rst_n_next,
+  input  wire [7:0] dq_next,
+  input  wire       dq_oe_next,
+  input  wire       rwds_next,
+  input  wire       rwds_oe_next,
+  output reg  [7:0] rx_dq,
+  output reg        rx_rwds,
+  output reg        hb_ck,
+  output reg        hb_cs_n,
+  output reg        hb_rst_n,
+  output reg  [7:0] hb_dq_o,
+  output reg        hb_dq_oe,
+  output reg        hb_rwds_o,
+  output reg        hb_rwds_oe,
+  input  wire [7:0] hb_dq_i,
+  input  wire       hb_rwds_i
+);
+
+  reg       ck_run;
+  reg [7:0] capture_dq;
+  reg       capture_rwds;
+
+  // output registers
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ck_run     <= 1'b0;
+      hb_cs_n    <= 1'b1;
+      hb_rst_n   <= 1'b0;
+      hb_dq_o    <= 8'h00;
+      hb_dq_oe   <= 1'b0;
+      hb_rwds_o  <= 1'b0;
+      hb_rwds_oe <= 1'b0;
+    end else begin
+      ck_run     <= ck_run_next;
+      hb_cs_n    <= cs_n_next;
+      hb_rst_n   <= device_rst_n_next;
+      hb_dq_o    <= dq_next;
+      hb_dq_oe   <= dq_oe_next;
+      hb_rwds_o  <= rwds_next;
+      hb_rwds_oe <= rwds_oe_next;
+    end
+  end
+
+  // CK toggles on the falling edge, half a cycle after the data it strobes,
+  // and returns low once ck_run drops after an even number of edges
+  always @(negedge clk or negedge rst_n) begin
+    if (!rst_n)
+      hb_ck <= 1'b0;
+    else
+      hb_ck <= ck_run & ~hb_ck;
+  end
+
+  // The byte of a CK edge launched on a falling clk edge reaches these flops
+  // only about 10.4 to 11.1 ns later, so it is sampled on the next falling
+  // edge of the delayed clock, the same edge polarity that launched CK.
+  always @(negedge delayed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_dq   <= 8'h00;
+      capture_rwds <= 1'b0;
+    end else begin
+      capture_dq   <= hb_dq_i;
+      capture_rwds <= hb_rwds_i;
+    end
+  end
+
+  // back onto clk
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_dq   <= 8'h00;
+      rx_rwds <= 1'b0;
+    end else begin
+      rx_dq   <= capture_dq;
+      rx_rwds <= capture_rwds;
+    end
+  end
+
+endmodule
