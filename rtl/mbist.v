@@ -105,7 +105,9 @@ module mbist (
     end
   end
 
-  wire mismatch = compare_en & ~(compare_value ? all_ones[macro] : all_zeros[macro]);
+  wire [15:0] macro_zeros = {2'b00, all_zeros};
+  wire [15:0] macro_ones  = {2'b00, all_ones};
+  wire        mismatch    = compare_en & ~(compare_value ? macro_ones[macro] : macro_zeros[macro]);
 
   // sequence
   always @(posedge clk or negedge rst_n) begin
