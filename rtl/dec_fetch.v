@@ -86,8 +86,16 @@ module dec_fetch #(
 
   // burst length
   wire unused_burst_bit = burst_max[0];
-  wire [6:0] limit_words = (burst_max[7:1] > 7'd96) ? 7'd96 :
-                           (burst_max[7:1] == 7'd0) ? 7'd1 : burst_max[7:1];
+  reg [6:0] limit_words;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      limit_words <= 7'd96;
+    else
+      limit_words <= (burst_max[7:1] > 7'd96) ? 7'd96 :
+                     (burst_max[7:1] == 7'd0) ? 7'd1 : burst_max[7:1];
+  end
+
   wire [6:0] burst_words = (words_left > {1'b0, limit_words}) ? limit_words : words_left[6:0];
 
   // request rule

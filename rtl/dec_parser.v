@@ -34,6 +34,8 @@ module dec_parser (
   reg        odd;
   reg [7:0]  words_left;
   reg [6:0]  index;
+  reg        group_end;
+  reg        last_pixel;
   reg [63:0] window;
   reg [6:0]  fill;
   reg [2:0]  predictor;
@@ -46,8 +48,8 @@ module dec_parser (
 
   // bits needed this cycle
   // the last pixel of a group also takes the next group's width header, so
-  // the pointer moves by one of two per-group constants
-  wire group_end = (index[1:0] == 2'd3) & (index[6:2] != 5'd31);
+  // the pointer moves by one of two per-group constants; group_end and
+  // last_pixel follow index one pixel ahead
   wire [5:0] need = (state == HEADER) ? 6'd15 :
                     raw ? 6'd24 :
                     group_end ? step_header : {1'b0, step};
@@ -58,7 +60,7 @@ module dec_parser (
   wire header_now  = (state == HEADER) & have;
   assign emit      = (state == PIXELS) & have & room;
   wire consume     = header_now | emit;
-  wire tile_end    = emit & (index == 7'd127);
+  wire tile_end    = emit & last_pixel;
 
   // bit window
   wire [63:0] window_shifted = window >> need;
@@ -117,6 +119,8 @@ module dec_parser (
       odd <= 1'b0;
       words_left <= 8'd0;
       index <= 7'd0;
+      group_end <= 1'b0;
+      last_pixel <= 1'b0;
       window <= 64'd0;
       fill <= 7'd0;
       raw_busy <= 1'b0;
@@ -132,6 +136,8 @@ module dec_parser (
       odd <= tile_odd;
       words_left <= tile_words - {6'd0, preloaded};
       index <= 7'd0;
+      group_end <= 1'b0;
+      last_pixel <= 1'b0;
       window <= {32'd0, pair};
       fill <= {1'b0, preloaded, 4'd0};
       raw_busy <= tile_raw & (tile_words != 8'd0);
@@ -147,8 +153,11 @@ module dec_parser (
       words_left <= words_next;
       window <= window_after | placed;
       fill <= fill_after + {1'b0, loaded, 4'd0};
-      if (emit)
+      if (emit) begin
         index <= index + 7'd1;
+        group_end <= (index[1:0] == 2'd2) & (index[6:2] != 5'd31);
+        last_pixel <= (index == 7'd126);
+      end
     end
   end
 

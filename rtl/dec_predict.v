@@ -26,21 +26,18 @@ module dec_predict #(
   wire [11:0] d  = {{EXTEND{residual[WIDTH-1]}}, residual};
 
   // terms without the left neighbour
-  // left is the pixel decoded in the previous cycle, so every candidate
-  // below is a single adder behind it
   wire [11:0] up_d       = u + d;
-  wire [11:0] up_twice_d = u + {d[10:0], 1'b0};
-  wire [11:0] slope      = u - ul;
-  wire [11:0] slope_d    = slope + d;
   wire [11:0] average_up = ($signed(u + ur) >>> 1) + d;
   wire [11:0] low_d      = LOW + d;
   wire [11:0] high_d     = HIGH + d;
 
   // candidates
+  // left is the pixel decoded in the previous cycle; each candidate is one
+  // sum, so that synthesis can reduce its operands ahead of a single carry
   wire [11:0] left_d     = l + d;
-  wire [11:0] average    = $signed(l + up_twice_d) >>> 1;
-  wire [11:0] gradient   = l + slope;
-  wire [11:0] plane_d    = l + slope_d;
+  wire [11:0] average    = $signed(l + u + {d[10:0], 1'b0}) >>> 1;
+  wire [11:0] gradient   = l + u - ul;
+  wire [11:0] plane_d    = l + u - ul + d;
 
   wire left_le_up   = $signed(l) <= $signed(u);
   wire corner_ge_l  = $signed(ul) >= $signed(l);
