@@ -1,0 +1,6 @@
+THREADS ?= 8
+
+SYNTH_RUN = gatesyn tools/synth.tcl
+PNR_RUN = laypnr -threads $(THREADS) -no_splash -exit
+EQCHECK_RUN = tools/eqcheck.sh
+SIGNOFF_RUN = signoff run -j $(THREADS)
