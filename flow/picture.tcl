@@ -1,0 +1,12 @@
+source flow/settings.tcl
+
+read_lef $TECH_LEF
+read_lef $SC_LEF
+foreach lef $ADDITIONAL_LEFS {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible false
+save_image -resolution $::env(RESOLUTION) $::env(PNG)

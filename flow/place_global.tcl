@@ -1,0 +1,84 @@
+source flow/settings.tcl
+load_stage $::env(IN).odb
+set block [ord::get_db_block]
+proc um {value} { return [ord::dbu_to_microns $value] }
+proc dbu {value} { return [ord::microns_to_dbu $value] }
+
+# io registers: every flip-flop that drives or samples a pad directly is put on the free site
+# nearest its pad pins and held there through global placement
+set io_flops {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin {c2p c2p_en p2c} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set data_pins [expr {$pin eq "p2c" ? {D} : {Q Q_N}}]
+    foreach other [[$iterm getNet] getITerms] {
+      set cell [$other getInst]
+      if {[[$cell getMaster] isSequential] && [[$other getMTerm] getName] in $data_pins} {
+        dict lappend io_flops [$cell getName] [list $x $y]
+      }
+    }
+  }
+}
+
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$row getOrient]]
+}
+set taken [dict create]
+set site [dbu 0.48]
+set held {}
+dict for {name pins} $io_flops {
+  set inst [$block findInst $name]
+  set width [[$inst getMaster] getWidth]
+  set want_x [expr {round([tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 0 }]] / double([llength $pins])) - $width / 2}]
+  set want_y [expr {round([tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 1 }]] / double([llength $pins]))}]
+  set best {}
+  foreach row $rows {
+    lassign $row left bottom right orient
+    set x [expr {max($left, min($right - $width, $want_x))}]
+    set x [expr {$left + (($x - $left) / $site) * $site}]
+    foreach span [expr {[dict exists $taken $bottom] ? [dict get $taken $bottom] : {}}] {
+      lassign $span from to
+      if {$x < $to && $x + $width > $from} {
+        set x $to
+      }
+    }
+    if {$x + $width > $right} {
+      continue
+    }
+    set cost [expr {abs($x - $want_x) + abs($bottom - $want_y)}]
+    if {![llength $best] || $cost < [lindex $best 0]} {
+      set best [list $cost $x $bottom $orient]
+    }
+  }
+  lassign $best cost x y orient
+  $inst setLocation $x $y
+  $inst setOrient $orient
+  $inst setPlacementStatus FIRM
+  dict lappend taken $y [list $x [expr {$x + $width}]]
+  dict set taken $y [lsort -integer -index 0 [dict get $taken $y]]
+  lappend held $inst
+}
+puts "io registers: [llength $held] placed beside their pads"
+
+global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# buffer trees for scan enable, resets and other wide nets
+estimate_parasitics -placement
+repair_design
+
+report_worst_slack -max
+report_tns
+
+save_stage $::env(OUT)

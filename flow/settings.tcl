@@ -1,0 +1,99 @@
+# kit views
+set KIT_DIR $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set MACRO_CELLS {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
+
+set TECH_LEF $KIT_DIR/sg13g2_stdcell/lef/sg13g2_tech.lef
+set SC_LEF $KIT_DIR/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set ADDITIONAL_LEFS [list $KIT_DIR/sg13g2_io/lef/sg13g2_io.lef $PLATFORM_DIR/lef/bondpad_70x70.lef]
+foreach cell $MACRO_CELLS {
+  lappend ADDITIONAL_LEFS $KIT_DIR/sg13g2_sram/lef/$cell.lef
+}
+
+set SLOW_LIB_FILES [list $KIT_DIR/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $KIT_DIR/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach cell $MACRO_CELLS {
+  lappend SLOW_LIB_FILES $KIT_DIR/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib
+}
+
+set DESIGN_NAME fbc_chip
+set PLACE_SITE CoreSite
+set RCX_RULES $PLATFORM_DIR/IHP_rcx_patterns.rules
+
+# cells that no step may add
+set DONT_USE_CELLS {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_dfrbp_2 sg13g2_lgcp_1
+  sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlhq* sg13g2_dlhr* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
+
+# floorplan
+set CORE_UTILIZATION 52
+set IO_LENGTH 180
+set IO_WIDTH 80
+set IO_BONDPAD_NAME bondpad_70x70
+set IO_BONDPAD_SIZE 70
+set IO_SEALRING_OFFSET 70
+set IO_FILLER_CELLS {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set IO_SUPPLY_GAP 10
+set CORE_MARGIN 50
+set MACRO_PLACE_HALO {10 20}
+set MACRO_CHANNEL 100
+set MACRO_STACK_GAP 20
+set IO_ROW_STRIP 60
+set CHANNEL_DENSITY 30
+set BAND_SPLIT 0.65
+set SCAN_GROWTH_CELLS {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1}
+
+# power grid
+set PEAK_POWER_PER_CELL_UW 1.0
+set PEAK_POWER_PER_MACRO_MW 4.0
+set SUPPLY_LEAST_V 1.08
+set POWER_MARGIN 1.25
+set EM_DERATE 0.7
+set PAD_SHARE 0.33
+set STRAP_SHARE 0.1
+set RING_WIDTH 10.0
+set RING_SPACING 5.0
+set RING_CORE_OFFSET 10.0
+set RAIL_WIDTH 0.44
+set STRAP_TM1_WIDTH 6.0
+set STRAP_TM1_PITCH 150.0
+set STRAP_TM1_OFFSET 40.0
+set STRAP_TM2_WIDTH 6.0
+set STRAP_TM2_PITCH 150.0
+set STRAP_TM2_OFFSET 40.0
+set MACRO_M5_WIDTH 4.0
+set MACRO_M5_PITCH 30.0
+set MACRO_M5_OFFSET 10.0
+
+# scan
+set SCAN_CHAINS 4
+set SCAN_COLUMN_PAIRS 12
+set SCAN_FLOP_MAP {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1}
+set SCAN_LOCKUP_CELL sg13g2_dllrq_1
+
+# placement
+set PLACE_DENSITY 0.62
+set MIN_ROUTING_LAYER Metal2
+set MAX_ROUTING_LAYER Metal5
+set SETUP_SLACK_MARGIN 0.0
+
+# a stage starts from the last one's database, timed in the functional and the shift mode at the
+# slow corner; bist has the functional constraints
+proc load_stage {database} {
+  global SLOW_LIB_FILES PLATFORM_DIR DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+  foreach lib $SLOW_LIB_FILES {
+    read_liberty $lib
+  }
+  read_db $database
+  read_sdc -mode func constraints/func.sdc
+  read_sdc -mode shift constraints/shift.sdc
+  define_scene func -mode func -liberty $SLOW_LIB_FILES
+  define_scene shift -mode shift -liberty $SLOW_LIB_FILES
+  source $PLATFORM_DIR/setRC.tcl
+  set_dont_use $DONT_USE_CELLS
+  set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+}
+
+proc save_stage {name} {
+  write_db $name.odb
+  write_def $name.def
+}
