@@ -1,0 +1,125 @@
+include tools/tools.mk
+
+BUILD ?= build
+SYNTH := $(BUILD)/synth
+LAYOUT := $(BUILD)/layout
+STAMPS := $(BUILD)/stamps
+MODES := func shift bist
+
+FILE_LIST ?= $(SYNTH)/files.txt
+ifeq ($(FILE_LIST),$(SYNTH)/files.txt)
+RTL_FILES := $(shell jq -r '.files[]' design.json 2>/dev/null)
+else
+RTL_FILES := $(shell cat $(FILE_LIST))
+endif
+SDC := $(foreach mode,$(MODES),constraints/$(mode).sdc)
+FLOW_COMMON := flow/settings.tcl $(SDC)
+
+.PHONY: all synth floorplan place ci-flow eqcheck early model picture timing check-place clean FORCE
+all: place
+
+# a stamp holds the sum of its inputs' contents and changes only when they do
+define stamp
+	@mkdir -p $(@D)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# a stage runs its script on the previous stage's database and saves its own
+define run_stage
+	@mkdir -p $(LAYOUT)
+	IN=$(basename $(2)) OUT=$(LAYOUT)/$(1) NETLIST=$(SYNTH)/fbc_chip.v \
+	  $(PNR_RUN) flow/$(3).tcl > $(LAYOUT)/$(1).log 2>&1 || (tail -30 $(LAYOUT)/$(1).log; exit 1)
+endef
+
+# synthesis
+$(SYNTH)/files.txt: design.json
+	@mkdir -p $(@D)
+	@jq -r '.files[]' design.json > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth.sum: $(FILE_LIST) $(RTL_FILES) tools/synth.tcl constraints/func.sdc FORCE
+	$(stamp)
+
+$(SYNTH)/fbc_chip.v: $(STAMPS)/synth.sum
+	@mkdir -p $(SYNTH)
+	$(SYNTH_RUN) $(SYNTH) $(FILE_LIST) $(THREADS) > $(SYNTH)/synth.log 2>&1 || (tail -30 $(SYNTH)/synth.log; exit 1)
+	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH)/results.txt
+
+synth: $(SYNTH)/fbc_chip.v
+
+# layout stages
+$(STAMPS)/1_floorplan.sum: $(SYNTH)/fbc_chip.v flow/floorplan.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(LAYOUT)/1_floorplan.odb: $(STAMPS)/1_floorplan.sum
+	$(call run_stage,1_floorplan,,floorplan)
+
+$(STAMPS)/2_scan_swap.sum: $(LAYOUT)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(LAYOUT)/2_scan_swap.odb: $(STAMPS)/2_scan_swap.sum
+	$(call run_stage,2_scan_swap,$(LAYOUT)/1_floorplan.odb,scan_swap)
+
+$(STAMPS)/3_pdn.sum: $(LAYOUT)/2_scan_swap.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(LAYOUT)/3_pdn.odb: $(STAMPS)/3_pdn.sum
+	$(call run_stage,3_pdn,$(LAYOUT)/2_scan_swap.odb,pdn)
+
+$(STAMPS)/4_place_global.sum: $(LAYOUT)/3_pdn.odb flow/place_global.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(LAYOUT)/4_place_global.odb: $(STAMPS)/4_place_global.sum
+	$(call run_stage,4_place_global,$(LAYOUT)/3_pdn.odb,place_global)
+
+$(STAMPS)/5_scan_stitch.sum: $(LAYOUT)/4_place_global.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(LAYOUT)/5_scan_stitch.odb: $(STAMPS)/5_scan_stitch.sum
+	$(call run_stage,5_scan_stitch,$(LAYOUT)/4_place_global.odb,scan_stitch)
+
+$(STAMPS)/6_place_detail.sum: $(LAYOUT)/5_scan_stitch.odb flow/place_detail.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(LAYOUT)/6_place_detail.odb: $(STAMPS)/6_place_detail.sum
+	$(call run_stage,6_place_detail,$(LAYOUT)/5_scan_stitch.odb,place_detail)
+
+floorplan: $(LAYOUT)/3_pdn.odb
+place: $(LAYOUT)/6_place_detail.odb timing
+
+# timing of the placed design in every mode
+$(LAYOUT)/timing_%.log: $(LAYOUT)/6_place_detail.odb flow/report_timing.tcl $(FLOW_COMMON)
+	IN=$(LAYOUT)/6_place_detail MODE=$* $(PNR_RUN) flow/report_timing.tcl > $@ 2>&1 || (tail -30 $@; exit 1)
+	@grep '^timing' $@
+
+timing: $(foreach mode,$(MODES),$(LAYOUT)/timing_$(mode).log)
+
+# project checks on the design through global placement and on the placed one
+ci-flow: $(LAYOUT)/5_scan_stitch.odb
+	@for mode in $(MODES); do \
+	  DATABASE=$(LAYOUT)/5_scan_stitch.odb MODE=$$mode REPORT=$(LAYOUT)/unconstrained_$$mode.txt \
+	    $(PNR_RUN) scripts/check_constraints.tcl > $(LAYOUT)/check_constraints_$$mode.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|constraints)' $(LAYOUT)/check_constraints_$$mode.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+	@DATABASE=$(LAYOUT)/5_scan_stitch.odb STAGE=global $(PNR_RUN) scripts/check_floorplan.tcl \
+	  > $(LAYOUT)/check_floorplan_global.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|utilization|scan chains|floorplan check)' $(LAYOUT)/check_floorplan_global.log; exit $$status
+
+check-place: $(LAYOUT)/6_place_detail.odb
+	@DATABASE=$(LAYOUT)/6_place_detail.odb STAGE=detail $(PNR_RUN) scripts/check_floorplan.tcl \
+	  > $(LAYOUT)/check_floorplan_detail.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|utilization|scan chains|floorplan check)' $(LAYOUT)/check_floorplan_detail.log; exit $$status
+
+# the last netlist of ci-flow against the RTL
+eqcheck: $(LAYOUT)/5_scan_stitch.odb
+	$(EQCHECK_RUN) $(LAYOUT)/5_scan_stitch.v $(FILE_LIST) $(SYNTH)/stages $(BUILD)/eqcheck $(THREADS)
+
+# sign-off's constraint and tap checks on the placed design
+early: $(LAYOUT)/6_place_detail.odb
+	$(SIGNOFF_RUN) signoff/fbc_chip.toml --early $(LAYOUT)/6_place_detail.def --out $(BUILD)/signoff/fbc_chip.early
+
+model:
+	$(MAKE) -C murphi
+
+picture: $(LAYOUT)/6_place_detail.odb flow/picture.tcl
+	DEF=$(LAYOUT)/6_place_detail.def PNG=$(LAYOUT)/placed.png RESOLUTION=2 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(LAYOUT)/picture.log 2>&1 || (tail -20 $(LAYOUT)/picture.log; exit 1)
+
+clean:
+	rm -rf $(SYNTH) $(LAYOUT) $(STAMPS)
