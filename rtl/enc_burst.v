@@ -24,6 +24,8 @@ module enc_burst (
   reg [7:0]  request_left;
   reg [21:0] request_address;
   reg [6:0]  request_words;
+  reg [21:0] next_address;
+  reg        settling;
   reg [8:0]  pull_left;
   reg [3:0]  pull_byte;
   reg [4:0]  bursts_open;
@@ -39,7 +41,9 @@ module enc_burst (
   wire [6:0] next_words  = (left_after > max_words) ? burst_max[7:1] : left_after[6:0];
   wire       unused_burst_bit = burst_max[0];
 
-  wire requesting = request_left != 8'd0;
+  // The next address is summed a cycle ahead, and the request waits that
+  // cycle after each change, so the adder stays off the acknowledge path.
+  wire requesting = (request_left != 8'd0) & ~settling;
   wire accepted   = requesting & wr_ack[active_channel];
   wire pulled     = (pull_left != 9'd0) & wr_pull[active_channel];
   wire finished   = wr_done[active_channel] & (bursts_open != 5'd0);
@@ -50,15 +54,21 @@ module enc_burst (
       request_left    <= 8'd0;
       request_address <= 22'd0;
       request_words   <= 7'd0;
-    end else if (start) begin
-      active_channel  <= channel;
-      request_left    <= tile_words;
-      request_address <= slot;
-      request_words   <= first_words;
-    end else if (accepted) begin
-      request_left    <= left_after;
-      request_address <= request_address + {15'd0, request_words};
-      request_words   <= next_words;
+      next_address    <= 22'd0;
+      settling        <= 1'b0;
+    end else begin
+      next_address <= request_address + {15'd0, request_words};
+      settling     <= start | accepted;
+      if (start) begin
+        active_channel  <= channel;
+        request_left    <= tile_words;
+        request_address <= slot;
+        request_words   <= first_words;
+      end else if (accepted) begin
+        request_left    <= left_after;
+        request_address <= next_address;
+        request_words   <= next_words;
+      end
     end
   end
 
@@ -101,7 +111,7 @@ module enc_burst (
     end
   end
 
-  assign done    = ~requesting & (pull_left == 9'd0) & ~take;
+  assign done    = (request_left == 8'd0) & (pull_left == 9'd0) & ~take;
   assign idle    = done & (bursts_open == 5'd0);
   assign wr_req  = {requesting & active_channel, requesting & ~active_channel};
   assign wr_addr = {request_address, request_address};

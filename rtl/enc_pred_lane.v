@@ -3,6 +3,7 @@ module enc_pred_lane #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        test_enable,
   input  wire        tile_start,
   input  wire        pixel_valid,
   input  wire [4:0]  pixel_x,
@@ -54,6 +55,19 @@ module enc_pred_lane #(
       low_mask = ~(9'h1FF << width);
     end
   endfunction
+
+  // tile start
+  // Each lane takes its own copy of the start pulse to keep the fan-out of the
+  // shared one small, and hides its old ready while the copy is pending.
+  reg starting;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      starting <= 1'b0;
+    end else begin
+      starting <= tile_start;
+    end
+  end
 
   // prediction
   wire first_row    = pixel_y == 2'd0;
@@ -211,26 +225,42 @@ module enc_pred_lane #(
   wire [25:0] pixel_field = {17'd0, masked_y} | placed_co | placed_cg;
   wire [11:0] header = {group_cg, group_co, group_y};
 
+  // fill of the packer
+  // The fill count and the word decision run a stage ahead of the data, so
+  // the 69-bit shifter below sees only registered controls.
+  wire [5:0] next_bits  = field_first_next ? {1'b0, pixel_bits} + 6'd12 : {1'b0, pixel_bits};
+  wire [6:0] fill_total = {1'b0, fill} + {1'b0, next_bits};
+  wire       fill_emit  = fill_total >= 7'd32;
+
   reg        field_valid;
   reg        field_last;
   reg [37:0] field;
-  reg [5:0]  field_bits;
+  reg [5:0]  field_offset;
+  reg        field_emit;
+  reg [5:0]  fill;
+  reg [11:0] bit_count;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      field_valid <= 1'b0;
-      field_last  <= 1'b0;
-      field       <= 38'd0;
-      field_bits  <= 6'd0;
+      field_valid  <= 1'b0;
+      field_last   <= 1'b0;
+      field        <= 38'd0;
+      field_offset <= 6'd0;
+      field_emit   <= 1'b0;
+      fill         <= 6'd0;
+      bit_count    <= 12'd0;
     end else begin
       field_valid <= field_valid_next;
       field_last  <= field_last_next;
-      if (field_first_next) begin
-        field      <= {pixel_field, header};
-        field_bits <= {1'b0, pixel_bits} + 6'd12;
-      end else begin
-        field      <= {12'd0, pixel_field};
-        field_bits <= {1'b0, pixel_bits};
+      field       <= field_first_next ? {pixel_field, header} : {12'd0, pixel_field};
+      if (starting) begin
+        fill      <= 6'd3;
+        bit_count <= 12'd3;
+      end else if (field_valid_next) begin
+        field_offset <= fill;
+        field_emit   <= fill_emit;
+        fill         <= fill_total[5:0] - (fill_emit ? 6'd32 : 6'd0);
+        bit_count    <= bit_count + {6'd0, next_bits};
       end
     end
   end
@@ -239,8 +269,6 @@ module enc_pred_lane #(
   // A header cycle adds up to 38 bits to at most 31 waiting, so the
   // accumulator holds 69 bits and keeps up to 37 after emitting a word.
   reg [68:0] pack_accumulator;
-  reg [5:0]  pack_count;
-  reg [11:0] bit_count;
   reg        flush;
   reg [6:0]  word_count;
   reg        word_valid;
@@ -249,15 +277,11 @@ module enc_pred_lane #(
   reg        code_end;
   reg [8:0]  length_bytes;
 
-  wire [6:0]  pack_total  = {1'b0, pack_count} + {1'b0, field_bits};
-  wire [68:0] pack_merged = pack_accumulator | ({31'd0, field} << pack_count);
-  wire        pack_emit   = pack_total >= 7'd32;
+  wire [68:0] pack_merged = pack_accumulator | ({31'd0, field} << field_offset);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pack_accumulator <= 69'd0;
-      pack_count       <= 6'd0;
-      bit_count        <= 12'd0;
       flush            <= 1'b0;
       word_count       <= 7'd0;
       word_valid       <= 1'b0;
@@ -265,38 +289,28 @@ module enc_pred_lane #(
       word             <= 32'd0;
       code_end         <= 1'b0;
       length_bytes     <= 9'd0;
-    end else if (tile_start) begin
+    end else if (starting) begin
       pack_accumulator <= {66'd0, INDEX};
-      pack_count       <= 6'd3;
-      bit_count        <= 12'd3;
       flush            <= 1'b0;
       word_count       <= 7'd0;
       word_valid       <= 1'b0;
       code_end         <= 1'b0;
     end else if (field_valid) begin
-      bit_count  <= bit_count + {6'd0, field_bits};
-      flush      <= field_last;
-      word_valid <= pack_emit;
-      word_index <= word_count;
-      word       <= pack_merged[31:0];
-      code_end   <= 1'b0;
-      if (pack_emit) begin
-        pack_accumulator <= pack_merged >> 32;
-        pack_count       <= pack_total[5:0] - 6'd32;
-        word_count       <= word_count + 7'd1;
-      end else begin
-        pack_accumulator <= pack_merged;
-        pack_count       <= pack_total[5:0];
-      end
+      flush            <= field_last;
+      word_valid       <= field_emit;
+      word_index       <= word_count;
+      word             <= pack_merged[31:0];
+      code_end         <= 1'b0;
+      pack_accumulator <= field_emit ? pack_merged >> 32 : pack_merged;
+      word_count       <= word_count + {6'd0, field_emit};
     end else if (flush) begin
       // the last group leaves at most 31 bits behind, so one word flushes it
       flush            <= 1'b0;
-      word_valid       <= pack_count != 6'd0;
+      word_valid       <= fill != 6'd0;
       word_index       <= word_count;
       word             <= pack_accumulator[31:0];
       code_end         <= 1'b1;
       pack_accumulator <= 69'd0;
-      pack_count       <= 6'd0;
       length_bytes     <= bit_count[11:3] + {8'd0, bit_count[2:0] != 3'd0};
     end else begin
       word_valid <= 1'b0;
@@ -308,7 +322,7 @@ module enc_pred_lane #(
   // Words enter the top row in quarters and the rows move down as a block,
   // so after alignment the first row is at the bottom and reads out in order.
   reg [2943:0] lower_rows;
-  reg [127:0]  top_row;
+  wire [127:0] top_row;
   reg [4:0]    first_row_position;
   reg          aligning;
 
@@ -318,33 +332,55 @@ module enc_pred_lane #(
   wire read_advance  = take & (take_byte == 4'd15);
   wire advance       = write_advance | align_advance | read_advance;
 
-  always @(posedge clk or negedge rst_n) begin
+  // The rows hold their code for hundreds of cycles, so they sit behind clock
+  // gates instead of a hold multiplexer on every bit.
+  wire rows_clock;
+
+  clock_gate u_rows_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (test_enable),
+    .gated_clk   (rows_clock)
+  );
+
+  always @(posedge rows_clock or negedge rst_n) begin
     if (!rst_n) begin
       lower_rows <= 2944'd0;
-    end else if (advance) begin
+    end else begin
       lower_rows <= {top_row, lower_rows[2943:128]};
     end
   end
 
-  integer quarter;
+  genvar quarter;
+  generate
+    for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : top_quarter
+      wire       quarter_clock;
+      reg [31:0] quarter_word;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      top_row <= 128'd0;
-    end else if (word_valid & in_buffer) begin
-      for (quarter = 0; quarter < 4; quarter = quarter + 1) begin
-        if (word_index[1:0] == quarter[1:0]) begin
-          top_row[32*quarter +: 32] <= word;
+      clock_gate u_quarter_gate (
+        .clk         (clk),
+        .enable      (word_valid & in_buffer & (word_index[1:0] == quarter)),
+        .test_enable (test_enable),
+        .gated_clk   (quarter_clock)
+      );
+
+      always @(posedge quarter_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          quarter_word <= 32'd0;
+        end else begin
+          quarter_word <= word;
         end
       end
+
+      assign top_row[32*quarter +: 32] = quarter_word;
     end
-  end
+  endgenerate
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_row_position <= 5'd0;
       aligning           <= 1'b0;
-    end else if (tile_start) begin
+    end else if (starting) begin
       first_row_position <= 5'd23;
       aligning           <= 1'b0;
     end else begin
@@ -357,7 +393,7 @@ module enc_pred_lane #(
     end
   end
 
-  assign ready    = aligning & (first_row_position == 5'd0);
+  assign ready    = aligning & (first_row_position == 5'd0) & ~starting;
   assign length   = length_bytes;
   wire [127:0] bottom_row = lower_rows[127:0];
 

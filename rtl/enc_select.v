@@ -18,8 +18,8 @@ module enc_select #(
   input  wire                        lt_wr_ack,
   output wire                        row_done,
   output wire [7:0]                  row_done_row,
-  output wire                        tile_start,
-  output wire                        raw_start,
+  output reg                         tile_start,
+  output reg                         raw_start,
   output wire                        tile_half,
   output wire [4:0]                  tile_column,
   input  wire                        raw_ready,
@@ -27,7 +27,7 @@ module enc_select #(
   input  wire [9*NUM_PREDICTORS-1:0] lane_length,
   output reg  [2:0]                  winner,
   output reg                         raw,
-  output wire                        stream_start,
+  output reg                         stream_start,
   output wire                        stream_channel,
   output reg  [21:0]                 stream_slot,
   output wire [8:0]                  stream_length,
@@ -72,7 +72,8 @@ module enc_select #(
   wire [7:0] next_row  = next_half ? half_row[15:8] : half_row[7:0];
 
   // lane choice
-  wire [8:0] scan_length  = lane_length[9*scan +: 9];
+  wire [71:0] lengths      = {{(72-9*NUM_PREDICTORS){1'b1}}, lane_length};
+  wire [8:0]  scan_length  = lengths[9*scan +: 9];
   wire       all_ready    = &lane_ready;
   wire       raw_now      = best_length >= RAW_BYTES;
   wire [9:0] entry        = raw_now ? {1'b1, RAW_BYTES} : {1'b0, best_length};
@@ -91,7 +92,13 @@ module enc_select #(
       winner      <= 3'd0;
       raw         <= 1'b0;
       stream_slot <= 22'd0;
+      tile_start   <= 1'b0;
+      raw_start    <= 1'b0;
+      stream_start <= 1'b0;
     end else begin
+      tile_start   <= 1'b0;
+      raw_start    <= 1'b0;
+      stream_start <= 1'b0;
       case (state)
         IDLE: begin
           if (any_full) begin
@@ -102,7 +109,8 @@ module enc_select #(
         end
         ROW_GATE: begin
           if (row_grant) begin
-            state    <= TILE_START;
+            state      <= TILE_START;
+            tile_start <= 1'b1;
             row_base <= (row_copy ? 8'd75 : 8'd0) + {1'b0, row[7:1]};
             column   <= 5'd0;
           end
@@ -116,7 +124,7 @@ module enc_select #(
             state       <= CHOOSE;
             scan        <= 3'd1;
             winner      <= 3'd0;
-            best_length <= lane_length[8:0];
+            best_length <= lengths[8:0];
           end
         end
         CHOOSE: begin
@@ -131,8 +139,10 @@ module enc_select #(
         end
         COMMIT: begin
           if (!commit_stall) begin
-            raw   <= raw_now;
-            state <= raw_now ? RAW_START : STREAM;
+            raw          <= raw_now;
+            state        <= raw_now ? RAW_START : STREAM;
+            raw_start    <= raw_now;
+            stream_start <= ~raw_now;
           end
         end
         RAW_START: begin
@@ -140,7 +150,8 @@ module enc_select #(
         end
         RAW_WAIT: begin
           if (raw_ready) begin
-            state <= STREAM;
+            state        <= STREAM;
+            stream_start <= 1'b1;
           end
         end
         STREAM: begin
@@ -151,8 +162,9 @@ module enc_select #(
             if (column == 5'd31) begin
               state <= ROW_FINISH;
             end else begin
-              state  <= TILE_START;
-              column <= column + 5'd1;
+              state      <= TILE_START;
+              tile_start <= 1'b1;
+              column     <= column + 5'd1;
             end
           end
         end
@@ -218,11 +230,8 @@ module enc_select #(
   assign lt_wr_row      = row;
   assign row_done       = state == ROW_DONE;
   assign row_done_row   = row;
-  assign tile_start     = state == TILE_START;
-  assign raw_start      = state == RAW_START;
   assign tile_half      = half;
   assign tile_column    = column;
-  assign stream_start   = state == STREAM;
   assign stream_channel = row[0];
   assign stream_length  = raw ? RAW_BYTES : best_length;
 

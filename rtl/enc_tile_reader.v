@@ -1,6 +1,7 @@
 module enc_tile_reader (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_enable,
   input  wire         tile_start,
   input  wire         raw_start,
   input  wire         half,
@@ -105,16 +106,25 @@ module enc_tile_reader (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  wire word_clock;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (load_word),
+    .test_enable (test_enable),
+    .gated_clk   (word_clock)
+  );
+
+  always @(posedge word_clock or negedge rst_n) begin
     if (!rst_n) begin
       word <= 192'd0;
-    end else if (load_word) begin
+    end else begin
       word <= hbuf_rd_data;
     end
   end
 
   // raw bytes in stream order R, G, B
-  wire [7:0] stream_bytes [0:23];
+  wire [7:0] stream_bytes [0:31];
 
   genvar slot;
   generate
@@ -122,6 +132,9 @@ module enc_tile_reader (
       assign stream_bytes[3*slot]     = word[24*slot+16 +: 8];
       assign stream_bytes[3*slot + 1] = word[24*slot+8 +: 8];
       assign stream_bytes[3*slot + 2] = word[24*slot +: 8];
+    end
+    for (slot = 24; slot < 32; slot = slot + 1) begin : unused_index
+      assign stream_bytes[slot] = 8'd0;
     end
   endgenerate
 

@@ -34,6 +34,10 @@ module encoder #(
   output wire [15:0]  raw_count
 );
 
+  // Scan stitching joins the clock gates' test enable to scan_en, the same
+  // way it swaps the flip-flops, so the function ties it low.
+  wire        test_enable = 1'b0;
+
   wire        tile_start;
   wire        raw_start;
   wire        tile_half;
@@ -68,6 +72,7 @@ module encoder #(
   enc_tile_reader u_reader (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (test_enable),
     .tile_start     (tile_start),
     .raw_start      (raw_start),
     .half           (tile_half),
@@ -98,6 +103,7 @@ module encoder #(
       ) u_lane (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_enable    (test_enable),
         .tile_start     (tile_start),
         .pixel_valid    (pixel_valid),
         .pixel_x        (pixel_x),
@@ -157,7 +163,8 @@ module encoder #(
   );
 
   // channel write bursts
-  wire [7:0] take_data = raw ? raw_byte : lane_byte[8*winner +: 8];
+  wire [63:0] lane_bytes = {{(64-8*NUM_PREDICTORS){1'b0}}, lane_byte};
+  wire [7:0]  take_data  = raw ? raw_byte : lane_bytes[8*winner +: 8];
 
   enc_burst u_burst (
     .clk       (clk),
