@@ -29,6 +29,7 @@ module host_band_writer (
   reg         write_enable;
   reg  [8:0]  write_address;
   reg         write_half;
+  reg         settled;
   reg         ready;
   reg  [1:0]  full;
   reg  [7:0]  row_of_half [0:1];
@@ -136,14 +137,18 @@ module host_band_writer (
 
   // host ready
   // A band in progress may still be draining from the FIFO when the host
-  // checks host_rdy, so while one is open both halves must be free.
+  // checks host_rdy, so while one is open both halves must be free. The
+  // host reset is released twice in a row, so host_rdy waits for a whole
+  // cycle out of reset before it rises.
   wire ready_next = ~quiesce & (in_progress ? (~full[0] & ~full[1]) : any_free);
 
   always @(posedge clk or negedge hrst_n) begin
     if (!hrst_n) begin
-      ready <= 1'b0;
+      settled <= 1'b0;
+      ready   <= 1'b0;
     end else begin
-      ready <= ready_next;
+      settled <= 1'b1;
+      ready   <= settled & ready_next;
     end
   end
 
