@@ -1,3 +1,5 @@
+`timescale 1ns / 1ps
+
 package fbc_codec;
 
   localparam int NUM_PREDICTORS = 4;
@@ -37,18 +39,10 @@ package fbc_codec;
     return {r[7:0], g[7:0], b[7:0]};
   endfunction
 
-  function automatic int predict(const ref plane_t plane, input int x, int y, int predictor, int channel);
-    int left, up, up_left, up_right, low, high, gradient;
-    if (x == 0 && y == 0)
-      return 0;
-    if (y == 0)
-      return plane[y][x - 1];
-    if (x == 0)
-      return plane[y - 1][x];
-    left = plane[y][x - 1];
-    up = plane[y - 1][x];
-    up_left = plane[y - 1][x - 1];
-    up_right = (x < 31) ? plane[y - 1][x + 1] : up;
+  typedef int planes_t [3][4][32];
+
+  function automatic int predict(int left, int up, int up_left, int up_right, int predictor, int channel);
+    int gradient;
     case (predictor)
       0: return left;
       1: return up;
@@ -61,13 +55,28 @@ package fbc_codec;
         return left + up - up_left;
       end
       4: begin
-        low = (channel == 0) ? 0 : -255;
-        high = 255;
         gradient = left + up - up_left;
-        return (gradient < low) ? low : (gradient > high) ? high : gradient;
+        if (gradient > 255)
+          return 255;
+        return (gradient < ((channel == 0) ? 0 : -255)) ? ((channel == 0) ? 0 : -255) : gradient;
       end
       default: return (up + up_right) >>> 1;
     endcase
+  endfunction
+
+  // prediction of pixel (x, y) of one plane from the pixels already known
+  function automatic int predict_at(const ref planes_t planes, input int channel, int x, int y, int predictor);
+    int left = (x > 0) ? planes[channel][y][x - 1] : 0;
+    int up = (y > 0) ? planes[channel][y - 1][x] : 0;
+    int up_left = (x > 0 && y > 0) ? planes[channel][y - 1][x - 1] : 0;
+    int up_right = (y > 0) ? planes[channel][y - 1][(x < 31) ? x + 1 : x] : 0;
+    if (x == 0 && y == 0)
+      return 0;
+    if (y == 0)
+      return left;
+    if (x == 0)
+      return up;
+    return predict(left, up, up_left, up_right, predictor, channel);
   endfunction
 
   function automatic int channel_bits(int channel);
@@ -85,29 +94,31 @@ package fbc_codec;
     return w;
   endfunction
 
-  function automatic void transform(const ref tile_t tile, ref plane_t planes [3]);
+  function automatic void transform(tile_t tile, output planes_t planes); /*verilator no_inline_task*/
     for (int i = 0; i < 128; i++)
       forward(tile[i], planes[0][i / 32][i % 32], planes[1][i / 32][i % 32], planes[2][i / 32][i % 32]);
   endfunction
 
   // coded length in bits of one predictor, without the padding
-  function automatic int coded_bits(const ref plane_t planes [3], input int predictor);
+  function automatic int coded_bits(planes_t planes, int predictor); /*verilator no_inline_task*/
     int residual [3][128];
     int bits = 3;
     for (int c = 0; c < 3; c++)
       for (int i = 0; i < 128; i++)
-        residual[c][i] = wrap(planes[c][i / 32][i % 32] - predict(planes[c], i % 32, i / 32, predictor, c),
+        residual[c][i] = wrap(planes[c][i / 32][i % 32] - predict_at(planes, c, i % 32, i / 32, predictor),
                               channel_bits(c));
-    for (int g = 0; g < 32; g++)
+    for (int g = 0; g < 32; g++) begin
+      /*verilator unroll_disable*/
       for (int c = 0; c < 3; c++)
         bits += 4 + 4 * width(residual[c][4 * g], residual[c][4 * g + 1], residual[c][4 * g + 2],
                               residual[c][4 * g + 3]);
+    end
     return bits;
   endfunction
 
   // shortest predictor, ties to the lower index, raw at 384 bytes or more
-  function automatic int choose(const ref tile_t tile);
-    plane_t planes [3];
+  function automatic int choose(tile_t tile); /*verilator no_inline_task*/
+    planes_t planes;
     int best = 0;
     int best_bytes = 1 << 30;
     transform(tile, planes);
@@ -133,9 +144,10 @@ package fbc_codec;
     return value;
   endfunction
 
-  // reference decoder; returns the number of bits read, or -1 for a stream that overruns the slot
-  function automatic int decode(const ref slot_t data, input bit raw, ref tile_t tile, output int predictor);
-    plane_t planes [3];
+  // reference decoder; returns the bits read, or -1 for a stream that overruns the slot
+  function automatic int decode(slot_t data, bit raw, output tile_t tile, output int predictor);
+    /*verilator no_inline_task*/
+    planes_t planes;
     int position = 0;
     predictor = -1;
     if (raw) begin
@@ -146,12 +158,13 @@ package fbc_codec;
     predictor = get_bits(data, position, 3);
     for (int g = 0; g < 32; g++) begin
       int widths [3];
+      /*verilator unroll_disable*/
       for (int c = 0; c < 3; c++)
         widths[c] = get_bits(data, position, 4);
       for (int i = 4 * g; i < 4 * g + 4; i++)
         for (int c = 0; c < 3; c++) begin
           int residual = (widths[c] == 0) ? 0 : wrap(get_bits(data, position, widths[c]), widths[c]);
-          int value = predict(planes[c], i % 32, i / 32, predictor, c) + residual;
+          int value = predict_at(planes, c, i % 32, i / 32, predictor) + residual;
           planes[c][i / 32][i % 32] = (c == 0) ? (value & 255) : wrap(value, 9);
         end
     end

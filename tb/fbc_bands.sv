@@ -1,0 +1,97 @@
+`timescale 1ns / 1ps
+
+package fbc_bands;
+
+  import fbc_codec::*;
+
+  localparam int LIBRARY_BANDS = 10;
+  localparam int MAX_BANDS = 4096;
+
+  typedef enum int { LIBRARY, NOISE, FLAT, SMOOTH, MIXED } kind_t;
+
+  bit [23:0] library_pixels [LIBRARY_BANDS * 4096];
+  bit [15:0] library_tiles [LIBRARY_BANDS * 32];
+
+  kind_t kinds [MAX_BANDS];
+  int unsigned seeds [MAX_BANDS];
+  int tiles [MAX_BANDS][32];
+  int count = 0;
+
+  function automatic int unsigned mix(int unsigned value);
+    value ^= value >> 16;
+    value *= 32'h7feb352d;
+    value ^= value >> 15;
+    value *= 32'h846ca68b;
+    value ^= value >> 16;
+    return value;
+  endfunction
+
+  function automatic bit [23:0] pixel(int id, int x, int y);
+    int unsigned seed = seeds[id];
+    int unsigned noise = mix(seed ^ mix((y << 10) | x));
+    case (kinds[id])
+      LIBRARY: return library_pixels[seed * 4096 + y * 1024 + x];
+      NOISE: return noise[23:0];
+      FLAT: return seed[23:0];
+      SMOOTH: begin
+        bit [7:0] r = 8'(seed + x / 4 + y);
+        bit [7:0] g = 8'((seed >> 8) + (x * 3) / 8 + noise[0]);
+        bit [7:0] b = 8'((seed >> 16) + y * 9 + x / 16);
+        return {r, g, b};
+      end
+      default: begin
+        int unsigned choice = mix(seed + x / 32) % 4;
+        if (choice == 0)
+          return noise[23:0];
+        if (choice == 1)
+          return 24'(mix(seed + x / 32));
+        if (choice == 2)
+          return {8'(x * 2), 8'(y * 40), 8'(seed)};
+        return noise[23:0] & 24'h0f0f0f | 24'(mix(seed + x / 32)) & 24'hf0f0f0;
+      end
+    endcase
+  endfunction
+
+  function automatic void fill_tile(int id, int column, output tile_t tile);
+    for (int i = 0; i < 128; i++)
+      tile[i] = pixel(id, column * 32 + i % 32, i / 32);
+  endfunction
+
+  // a new band; its tiles' expected entries come from the codec
+  function automatic int create(kind_t kind, int unsigned seed);
+    int id = count % MAX_BANDS;
+    tile_t tile;
+    count++;
+    kinds[id] = kind;
+    seeds[id] = seed;
+    for (int c = 0; c < 32; c++) begin
+      /*verilator unroll_disable*/
+      fill_tile(id, c, tile);
+      tiles[id][c] = choose(tile);
+    end
+    return id;
+  endfunction
+
+  // returns the number of library tiles whose entry differs from the reference model's
+  function automatic int load(string pixel_file, string tile_file);
+    int differences = 0;
+    $readmemh(pixel_file, library_pixels);
+    $readmemh(tile_file, library_tiles);
+    for (int band = 0; band < LIBRARY_BANDS; band++) begin
+      int id = create(LIBRARY, band);
+      /*verilator unroll_disable*/
+      for (int c = 0; c < 32; c++)
+        if (tiles[id][c] != int'(library_tiles[band * 32 + c]))
+          differences++;
+    end
+    return differences;
+  endfunction
+
+  function automatic int raw_tiles(int id);
+    int total = 0;
+    for (int c = 0; c < 32; c++)
+      total += tiles[id][c] >> 9 & 1;
+    return total;
+  endfunction
+
+endpackage
