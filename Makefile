@@ -1,3 +1,4 @@
+.DEFAULT_GOAL := all
 include tools/tools.mk
 
 BUILD ?= build
@@ -15,7 +16,7 @@ endif
 SDC := $(foreach mode,$(MODES),constraints/$(mode).sdc)
 FLOW_COMMON := flow/settings.tcl $(SDC)
 
-.PHONY: all synth floorplan place ci-flow eqcheck early model picture timing check-place clean FORCE
+.PHONY: all ci synth floorplan place ci-flow eqcheck early model picture timing check-place tools-check clean FORCE
 all: place
 
 # a stamp holds the sum of its inputs' contents and changes only when they do
@@ -110,9 +111,19 @@ check-place: $(LAYOUT)/6_place_detail.odb
 eqcheck: $(LAYOUT)/5_scan_stitch.odb
 	$(EQCHECK_RUN) $(LAYOUT)/5_scan_stitch.v $(FILE_LIST) $(SYNTH)/stages $(BUILD)/eqcheck $(THREADS)
 
-# sign-off's constraint and tap checks on the placed design
-early: $(LAYOUT)/6_place_detail.odb
-	$(SIGNOFF_RUN) signoff/fbc_chip.toml --early $(LAYOUT)/6_place_detail.def --out $(BUILD)/signoff/fbc_chip.early
+# sign-off's constraint and tap checks on the placed design, or in CI on the design through
+# global placement
+EARLY_STAGE ?= 6_place_detail
+early: $(LAYOUT)/$(EARLY_STAGE).odb
+	$(SIGNOFF_RUN) signoff/fbc_chip.toml --early $(LAYOUT)/$(EARLY_STAGE).def --out $(BUILD)/signoff/fbc_chip.early
+
+# continuous integration
+CI_CHECKS ?= lock,design,bench
+ci:
+	$(SIGNOFF_RUN) signoff/fbc_chip.toml --only $(CI_CHECKS)
+	$(MAKE) ci-flow
+	$(MAKE) eqcheck
+	$(MAKE) early EARLY_STAGE=5_scan_stitch
 
 model:
 	$(MAKE) -C murphi
