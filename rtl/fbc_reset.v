@@ -73,7 +73,8 @@ module fbc_reset (
   // host clock flip-flops see a falling reset edge after every reset, also
   // in a simulation that starts with the reset already low. The sequence
   // ends at most six core cycles after host_cs_n rises. The framing reset
-  // follows it and also drops for one cycle at every rise of host_cs_n.
+  // follows it and, once it is over, drops for one cycle at every rise of
+  // host_cs_n.
   reg [1:0] release_step;
   reg       host_n;
   reg       idle_before;
@@ -96,7 +97,7 @@ module fbc_reset (
       end
       host_n      <= host_n_next;
       idle_before <= host_idle;
-      framing_n   <= host_n_next & ~host_cs_rise;
+      framing_n   <= host_n_next & ~(host_cs_rise & release_done);
     end
   end
 
