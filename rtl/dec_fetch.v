@@ -12,7 +12,7 @@ module dec_fetch #(
   input  wire        lt_row_valid,
   input  wire        lt_copy,
   output reg         rd_req,
-  output reg  [21:0] rd_addr,
+  output wire [21:0] rd_addr,
   output reg  [6:0]  rd_len,
   input  wire        rd_ack,
   output reg         rd_hold_writes,
@@ -52,6 +52,7 @@ module dec_fetch #(
   reg        band_finished;
 
   assign lt_row  = {lane_band, LANE[0]};
+  assign rd_addr = address;
   assign lt_word = table_word;
 
   // accepted bursts
@@ -137,7 +138,6 @@ module dec_fetch #(
       words_left <= 8'd0;
       lt_req <= 1'b0;
       rd_req <= 1'b0;
-      rd_addr <= 22'd0;
       rd_len <= 7'd0;
     end else if (frame_go) begin
       state <= SETTLE;
@@ -187,7 +187,6 @@ module dec_fetch #(
             words_left <= words_left - {1'b0, rd_len};
           end else if (~rd_req & may_request) begin
             rd_req <= 1'b1;
-            rd_addr <= address;
             rd_len <= burst_words;
           end
         end

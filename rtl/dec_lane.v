@@ -27,7 +27,7 @@ module dec_lane #(
   output wire         col_done,
   output wire [6:0]   lane_band,
   input  wire [5:0]   col_free,
-  output reg  [31:0]  band_cycles
+  output wire [31:0]  band_cycles
 );
 
   wire        unused_done = rd_done;
@@ -173,10 +173,13 @@ module dec_lane #(
   // band cycle count
   // the band decoded in vertical blanking is local band 0; the count runs
   // from its first fetch request (first write on an invalid row) to its last
-  // write, both cycles included
+  // write, both cycles included. 24 bits hold more than a frame.
   reg        armed;
   reg        counting;
-  reg [31:0] cycles;
+  reg [23:0] cycles;
+  reg [23:0] last_count;
+
+  assign band_cycles = {8'd0, last_count};
 
   wire band_zero = (lane_band == 7'd0);
   wire starting  = armed & ~counting & band_zero & (rd_req | written);
@@ -185,24 +188,24 @@ module dec_lane #(
     if (!rst_n) begin
       armed <= 1'b0;
       counting <= 1'b0;
-      cycles <= 32'd0;
-      band_cycles <= 32'd0;
+      cycles <= 24'd0;
+      last_count <= 24'd0;
     end else if (frame_go) begin
       armed <= 1'b1;
       counting <= 1'b0;
-      cycles <= 32'd0;
+      cycles <= 24'd0;
     end else begin
       if (starting) begin
         counting <= 1'b1;
-        cycles <= 32'd1;
+        cycles <= 24'd1;
       end else if (counting) begin
-        cycles <= cycles + 32'd1;
+        cycles <= cycles + 24'd1;
       end
 
       if (armed & band_zero & band_written) begin
         armed <= 1'b0;
         counting <= 1'b0;
-        band_cycles <= counting ? cycles + 32'd1 : 32'd1;
+        last_count <= counting ? cycles + 24'd1 : 24'd1;
       end
     end
   end
