@@ -24,6 +24,7 @@ module enc_burst (
   reg [7:0]  request_left;
   reg [21:0] request_address;
   reg [6:0]  request_words;
+  reg [6:0]  max_words;
   reg [21:0] next_address;
   reg        settling;
   reg [8:0]  pull_left;
@@ -33,12 +34,13 @@ module enc_burst (
 
   // burst sizes in words
   // Bursts move whole words, so an odd length is rounded up and the pad
-  // byte is whatever follows the code in the buffer.
+  // byte is whatever follows the code in the buffer. The limit is taken once
+  // a tile, so a new limit applies from the next tile.
   wire [7:0] tile_words  = length[8:1] + {7'd0, length[0]};
-  wire [7:0] max_words   = {1'b0, burst_max[7:1]};
+  wire [7:0] first_max   = {1'b0, burst_max[7:1]};
   wire [7:0] left_after  = request_left - {1'b0, request_words};
-  wire [6:0] first_words = (tile_words > max_words) ? burst_max[7:1] : tile_words[6:0];
-  wire [6:0] next_words  = (left_after > max_words) ? burst_max[7:1] : left_after[6:0];
+  wire [6:0] first_words = (tile_words > first_max) ? burst_max[7:1] : tile_words[6:0];
+  wire [6:0] next_words  = (left_after > {1'b0, max_words}) ? max_words : left_after[6:0];
   wire       unused_burst_bit = burst_max[0];
 
   // The next address is summed a cycle ahead, and the request waits that
@@ -54,6 +56,7 @@ module enc_burst (
       request_left    <= 8'd0;
       request_address <= 22'd0;
       request_words   <= 7'd0;
+      max_words       <= 7'd0;
       next_address    <= 22'd0;
       settling        <= 1'b0;
     end else begin
@@ -64,6 +67,7 @@ module enc_burst (
         request_left    <= tile_words;
         request_address <= slot;
         request_words   <= first_words;
+        max_words       <= burst_max[7:1];
       end else if (accepted) begin
         request_left    <= left_after;
         request_address <= next_address;

@@ -238,7 +238,6 @@ module enc_pred_lane #(
   reg [5:0]  field_offset;
   reg        field_emit;
   reg [5:0]  fill;
-  reg [11:0] bit_count;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -248,19 +247,16 @@ module enc_pred_lane #(
       field_offset <= 6'd0;
       field_emit   <= 1'b0;
       fill         <= 6'd0;
-      bit_count    <= 12'd0;
     end else begin
       field_valid <= field_valid_next;
       field_last  <= field_last_next;
       field       <= field_first_next ? {pixel_field, header} : {12'd0, pixel_field};
       if (starting) begin
-        fill      <= 6'd3;
-        bit_count <= 12'd3;
+        fill <= 6'd3;
       end else if (field_valid_next) begin
         field_offset <= fill;
         field_emit   <= fill_emit;
         fill         <= fill_total[5:0] - (fill_emit ? 6'd32 : 6'd0);
-        bit_count    <= bit_count + {6'd0, next_bits};
       end
     end
   end
@@ -271,10 +267,6 @@ module enc_pred_lane #(
   reg [68:0] pack_accumulator;
   reg        flush;
   reg [6:0]  word_count;
-  reg        word_valid;
-  reg [6:0]  word_index;
-  reg [31:0] word;
-  reg        code_end;
   reg [8:0]  length_bytes;
 
   wire [68:0] pack_merged = pack_accumulator | ({31'd0, field} << field_offset);
@@ -284,37 +276,20 @@ module enc_pred_lane #(
       pack_accumulator <= 69'd0;
       flush            <= 1'b0;
       word_count       <= 7'd0;
-      word_valid       <= 1'b0;
-      word_index       <= 7'd0;
-      word             <= 32'd0;
-      code_end         <= 1'b0;
       length_bytes     <= 9'd0;
     end else if (starting) begin
       pack_accumulator <= {66'd0, INDEX};
       flush            <= 1'b0;
       word_count       <= 7'd0;
-      word_valid       <= 1'b0;
-      code_end         <= 1'b0;
     end else if (field_valid) begin
       flush            <= field_last;
-      word_valid       <= field_emit;
-      word_index       <= word_count;
-      word             <= pack_merged[31:0];
-      code_end         <= 1'b0;
       pack_accumulator <= field_emit ? pack_merged >> 32 : pack_merged;
       word_count       <= word_count + {6'd0, field_emit};
     end else if (flush) begin
       // the last group leaves at most 31 bits behind, so one word flushes it
       flush            <= 1'b0;
-      word_valid       <= fill != 6'd0;
-      word_index       <= word_count;
-      word             <= pack_accumulator[31:0];
-      code_end         <= 1'b1;
       pack_accumulator <= 69'd0;
-      length_bytes     <= bit_count[11:3] + {8'd0, bit_count[2:0] != 3'd0};
-    end else begin
-      word_valid <= 1'b0;
-      code_end   <= 1'b0;
+      length_bytes     <= {word_count, 2'b00} + {6'd0, fill[4:3]} + {8'd0, fill[2:0] != 3'd0};
     end
   end
 
@@ -326,11 +301,13 @@ module enc_pred_lane #(
   reg [4:0]    first_row_position;
   reg          aligning;
 
-  wire in_buffer     = word_index < 7'd96;
-  wire write_advance = word_valid & in_buffer & (word_index[1:0] == 2'd0) & (word_index != 7'd0);
-  wire align_advance = aligning & (first_row_position != 5'd0);
-  wire read_advance  = take & (take_byte == 4'd15);
-  wire advance       = write_advance | align_advance | read_advance;
+  wire        store         = (field_valid & field_emit) | (flush & (fill != 6'd0));
+  wire [31:0] store_word    = flush ? pack_accumulator[31:0] : pack_merged[31:0];
+  wire        in_buffer     = word_count < 7'd96;
+  wire        write_advance = store & in_buffer & (word_count[1:0] == 2'd0) & (word_count != 7'd0);
+  wire        align_advance = aligning & (first_row_position != 5'd0);
+  wire        read_advance  = take & (take_byte == 4'd15);
+  wire        advance       = write_advance | align_advance | read_advance;
 
   // The rows hold their code for hundreds of cycles, so they sit behind clock
   // gates instead of a hold multiplexer on every bit.
@@ -359,7 +336,7 @@ module enc_pred_lane #(
 
       clock_gate u_quarter_gate (
         .clk         (clk),
-        .enable      (word_valid & in_buffer & (word_index[1:0] == quarter)),
+        .enable      (store & in_buffer & (word_count[1:0] == quarter)),
         .test_enable (test_enable),
         .gated_clk   (quarter_clock)
       );
@@ -368,7 +345,7 @@ module enc_pred_lane #(
         if (!rst_n) begin
           quarter_word <= 32'd0;
         end else begin
-          quarter_word <= word;
+          quarter_word <= store_word;
         end
       end
 
@@ -387,16 +364,16 @@ module enc_pred_lane #(
       if (advance & (first_row_position != 5'd0)) begin
         first_row_position <= first_row_position - 5'd1;
       end
-      if (code_end) begin
+      if (flush) begin
         aligning <= 1'b1;
       end
     end
   end
 
-  assign ready    = aligning & (first_row_position == 5'd0) & ~starting;
-  assign length   = length_bytes;
   wire [127:0] bottom_row = lower_rows[127:0];
 
+  assign ready    = aligning & (first_row_position == 5'd0) & ~starting;
+  assign length   = length_bytes;
   assign byte_out = bottom_row[{take_byte, 3'b000} +: 8];
 
 endmodule
