@@ -52,9 +52,8 @@ package fbc_bands;
     endcase
   endfunction
 
-  function automatic void fill_tile(int id, int column, output tile_t tile);
-    for (int i = 0; i < 128; i++)
-      tile[i] = pixel(id, column * 32 + i % 32, i / 32);
+  function automatic bit [23:0] tile_pixel(int id, int column, int index);
+    return pixel(id, column * 32 + index % 32, index / 32);
   endfunction
 
   // a new band; its tiles' expected entries come from the codec
@@ -66,7 +65,8 @@ package fbc_bands;
     seeds[id] = seed;
     for (int c = 0; c < 32; c++) begin
       /*verilator unroll_disable*/
-      fill_tile(id, c, tile);
+      for (int i = 0; i < 128; i++)
+        tile[i] = tile_pixel(id, c, i);
       tiles[id][c] = choose(tile);
     end
     return id;

@@ -41,8 +41,9 @@ module ring_host (
 
   // each input changes one input delay after a rising edge and is taken at the next one; ring_out is
   // read one output delay before the following edge
+  int cycle = 0;
+
   initial begin
-    int cycle = 0;
     forever begin
       @(posedge ring_clk);
       if (served != requests) begin
