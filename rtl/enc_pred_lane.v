@@ -228,16 +228,16 @@ module enc_pred_lane #(
   // fill of the packer
   // The fill count and the word decision run a stage ahead of the data, so
   // the 69-bit shifter below sees only registered controls.
-  wire [5:0] next_bits  = field_first_next ? {1'b0, pixel_bits} + 6'd12 : {1'b0, pixel_bits};
-  wire [6:0] fill_total = {1'b0, fill} + {1'b0, next_bits};
-  wire       fill_emit  = fill_total >= 7'd32;
-
   reg        field_valid;
   reg        field_last;
   reg [37:0] field;
   reg [5:0]  field_offset;
   reg        field_emit;
   reg [5:0]  fill;
+
+  wire [5:0] next_bits  = field_first_next ? {1'b0, pixel_bits} + 6'd12 : {1'b0, pixel_bits};
+  wire [6:0] fill_total = {1'b0, fill} + {1'b0, next_bits};
+  wire       fill_emit  = fill_total >= 7'd32;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -72,26 +72,28 @@ module enc_select #(
   wire [7:0] next_row  = next_half ? half_row[15:8] : half_row[7:0];
 
   // lane choice
+  // The lanes are scanned one a cycle and a later lane must be strictly
+  // shorter to win, so ties go to the lower index.
   wire [71:0] lengths      = {{(72-9*NUM_PREDICTORS){1'b1}}, lane_length};
   wire [8:0]  scan_length  = lengths[9*scan +: 9];
-  wire       all_ready    = &lane_ready;
-  wire       raw_now      = best_length >= RAW_BYTES;
-  wire [9:0] entry        = raw_now ? {1'b1, RAW_BYTES} : {1'b0, best_length};
-  wire       word_full    = (entry_slot == 3'd5) | (column == 5'd31);
-  wire       commit_stall = word_full & lt_wr_req;
+  wire        all_ready    = &lane_ready;
+  wire        raw_now      = best_length >= RAW_BYTES;
+  wire [9:0]  entry        = raw_now ? {1'b1, RAW_BYTES} : {1'b0, best_length};
+  wire        word_full    = (entry_slot == 3'd5) | (column == 5'd31);
+  wire        commit_stall = word_full & lt_wr_req;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= IDLE;
-      half        <= 1'b0;
-      row         <= 8'd0;
-      row_base    <= 8'd0;
-      column      <= 5'd0;
-      scan        <= 3'd0;
-      best_length <= 9'd0;
-      winner      <= 3'd0;
-      raw         <= 1'b0;
-      stream_slot <= 22'd0;
+      state        <= IDLE;
+      half         <= 1'b0;
+      row          <= 8'd0;
+      row_base     <= 8'd0;
+      column       <= 5'd0;
+      scan         <= 3'd0;
+      best_length  <= 9'd0;
+      winner       <= 3'd0;
+      raw          <= 1'b0;
+      stream_slot  <= 22'd0;
       tile_start   <= 1'b0;
       raw_start    <= 1'b0;
       stream_start <= 1'b0;
@@ -111,8 +113,8 @@ module enc_select #(
           if (row_grant) begin
             state      <= TILE_START;
             tile_start <= 1'b1;
-            row_base <= (row_copy ? 8'd75 : 8'd0) + {1'b0, row[7:1]};
-            column   <= 5'd0;
+            row_base   <= (row_copy ? 8'd75 : 8'd0) + {1'b0, row[7:1]};
+            column     <= 5'd0;
           end
         end
         TILE_START: begin
@@ -184,7 +186,8 @@ module enc_select #(
   end
 
   // length table words
-  wire [59:0] word_next = {10'd0, entries} | ({50'd0, entry} << (10 * entry_slot));
+  wire        committing = (state == COMMIT) & ~commit_stall;
+  wire [59:0] word_next  = {10'd0, entries} | ({50'd0, entry} << (10 * entry_slot));
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -194,8 +197,6 @@ module enc_select #(
       lt_wr_req  <= 1'b0;
       lt_wr_word <= 3'd0;
       lt_wr_data <= 60'd0;
-      tile_count <= 16'd0;
-      raw_count  <= 16'd0;
     end else begin
       if (lt_wr_ack) begin
         lt_wr_req <= 1'b0;
@@ -204,11 +205,7 @@ module enc_select #(
         entry_slot <= 3'd0;
         entry_word <= 3'd0;
         entries    <= 50'd0;
-      end else if ((state == COMMIT) & ~commit_stall) begin
-        tile_count <= tile_count + 16'd1;
-        if (raw_now) begin
-          raw_count <= raw_count + 16'd1;
-        end
+      end else if (committing) begin
         if (word_full) begin
           lt_wr_req  <= 1'b1;
           lt_wr_word <= entry_word;
@@ -220,6 +217,28 @@ module enc_select #(
           entry_slot <= entry_slot + 3'd1;
           entries    <= word_next[49:0];
         end
+      end
+    end
+  end
+
+  // tile counts
+  reg counted;
+  reg counted_raw;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counted     <= 1'b0;
+      counted_raw <= 1'b0;
+      tile_count  <= 16'd0;
+      raw_count   <= 16'd0;
+    end else begin
+      counted     <= committing;
+      counted_raw <= committing & raw_now;
+      if (counted) begin
+        tile_count <= tile_count + 16'd1;
+      end
+      if (counted_raw) begin
+        raw_count <= raw_count + 16'd1;
       end
     end
   end
