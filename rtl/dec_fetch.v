@@ -260,7 +260,7 @@ module dec_fetch #(
   end
 
   // writes are held off while a released column still has bytes to fetch
-  wire fetching = (state == TILE) | (state == BURST) |
+  wire fetching = (state == SETTLE) | (state == TILE) | (state == BURST) |
                   ((state == TABLE) & ((table_word == 3'd0) | row_valid));
 
   always @(posedge clk or negedge rst_n) begin
