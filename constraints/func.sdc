@@ -36,9 +36,9 @@ set_load 5.0 [get_ports {panel_* host_rdy ring_out scan_out[*]}]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 } else {
-  set_clock_latency -source 3.7 [get_clocks {hb0_ck hb1_ck}]
-  set_clock_latency -source 4.0 [get_clocks panel_pclk]
-  set_clock_latency 0.8 [get_pins u_core.u_hb*.u_phy.capture_*/CLK]
+  set_clock_latency -source 4.3 [get_clocks {hb0_ck hb1_ck}]
+  set_clock_latency -source 3.6 [get_clocks panel_pclk]
+  set_clock_latency 0.9 [get_pins u_core.u_hb*.u_phy.capture_*/CLK]
 }
 
 # hyperbus

@@ -9,6 +9,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # mode strap
+# test_mode selects clk at the test clock muxes and takes every reset from the rst_n pad
 set_case_analysis 1 [get_ports test_mode]
 
 # board
@@ -20,7 +21,7 @@ set_load 5.0 [get_ports {panel_* host_rdy ring_out scan_out[*]}]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 } else {
-  set_clock_latency 0.8 [get_pins u_core.u_hb*.u_phy.capture_*/CLK]
+  set_clock_latency 0.9 [get_pins u_core.u_hb*.u_phy.capture_*/CLK]
 }
 
 # tester
