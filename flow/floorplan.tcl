@@ -158,12 +158,13 @@ puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # pad ring
-make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
-  -corner_site sg13g2_cornerSite -offset $io_offset
+make_fake_io_site -name pad_site -width 1 -height $IO_LENGTH
+make_fake_io_site -name pad_corner_site -width $IO_LENGTH -height $IO_LENGTH
+make_io_sites -horizontal_site pad_site -vertical_site pad_site -corner_site pad_corner_site -offset $io_offset
 
 foreach name $south_pads offset $south_offsets {
   place_pad -row IO_SOUTH -location [expr {$ring_inset + $offset}] [[pad_instance $name] getName]

@@ -3,11 +3,12 @@ set KIT_DIR $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set MACRO_CELLS {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
 
-set TECH_LEF $KIT_DIR/sg13g2_stdcell/lef/sg13g2_tech.lef
-set SC_LEF $KIT_DIR/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set ADDITIONAL_LEFS [list $KIT_DIR/sg13g2_io/lef/sg13g2_io.lef $PLATFORM_DIR/lef/bondpad_70x70.lef]
+# the physical views are the platform's, which sign-off reads too
+set TECH_LEF $PLATFORM_DIR/lef/sg13g2_tech.lef
+set SC_LEF $PLATFORM_DIR/lef/sg13g2_stdcell.lef
+set ADDITIONAL_LEFS [list $PLATFORM_DIR/lef/sg13g2_io.lef $PLATFORM_DIR/lef/bondpad_70x70.lef]
 foreach cell $MACRO_CELLS {
-  lappend ADDITIONAL_LEFS $KIT_DIR/sg13g2_sram/lef/$cell.lef
+  lappend ADDITIONAL_LEFS $PLATFORM_DIR/lef/$cell.lef
 }
 
 set SLOW_LIB_FILES [list $KIT_DIR/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
