@@ -630,6 +630,8 @@ module fbc_tb;
     burst_max_before = 192;
     display_enable = 1'b1;
     #(low_ns);
+    if (host_rdy !== 1'b0)
+      fail("host_rdy high while rst_n is low");
     rst_n = 1'b1;
     core_reset_ends();
   endtask
@@ -867,7 +869,7 @@ module fbc_tb;
     send(0, create(MIXED, $urandom));
 
     // host soft reset in mid-band
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 6; k++) begin
       fork
         send(1 + k, create(NOISE, $urandom));
       join_none
@@ -888,7 +890,7 @@ module fbc_tb;
     wait_rdy(50000.0);
     #(SNAPSHOT_NS);
     expect_reg(STATUS, 32'h1, 32'h7);
-    send(5, create(FLAT, $urandom));
+    send(20, create(FLAT, $urandom));
 
     // core soft reset while the encoder writes a band
     fork
