@@ -80,7 +80,7 @@ module enc_select #(
   wire        raw_now      = best_length >= RAW_BYTES;
   wire [9:0]  entry        = raw_now ? {1'b1, RAW_BYTES} : {1'b0, best_length};
   wire        word_full    = (entry_slot == 3'd5) | (column == 5'd31);
-  wire        commit_stall = word_full & lt_wr_req;
+  wire        commit_stall = (word_full & lt_wr_req) | ~stream_done;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -157,7 +157,14 @@ module enc_select #(
           end
         end
         STREAM: begin
-          state <= STREAM_WAIT;
+          // lanes are idle while a raw tile streams, so the next tile is coded meanwhile
+          if (raw & (column != 5'd31)) begin
+            state      <= TILE_START;
+            tile_start <= 1'b1;
+            column     <= column + 5'd1;
+          end else begin
+            state <= STREAM_WAIT;
+          end
         end
         STREAM_WAIT: begin
           if (stream_done) begin

@@ -23,80 +23,41 @@ module enc_tile_reader (
   output wire [25:0]  pixel_up_right
 );
 
-  localparam [2:0] IDLE       = 3'd0;
-  localparam [2:0] TILE_FETCH = 3'd1;
-  localparam [2:0] TILE_LOAD  = 3'd2;
-  localparam [2:0] TILE_RUN   = 3'd3;
-  localparam [2:0] RAW_FETCH  = 3'd4;
-  localparam [2:0] RAW_LOAD   = 3'd5;
-  localparam [2:0] RAW_RUN    = 3'd6;
+  localparam [1:0] IDLE  = 2'd0;
+  localparam [1:0] FETCH = 2'd1;
+  localparam [1:0] LOAD  = 2'd2;
+  localparam [1:0] RUN   = 2'd3;
 
-  reg [2:0]   state;
+  // tile words
+  reg [1:0]   state;
   reg [6:0]   pixel_count;
-  reg [4:0]   raw_byte_index;
-  reg [3:0]   raw_word_index;
   reg [191:0] word;
 
-  // word reads
-  // In the raw stream the next word is read again in every cycle while one of
-  // the last two bytes is pending, because the read data is not held by the
-  // buffer and the pull that ends the word can come at any later cycle.
   wire [3:0] pixel_word  = pixel_count[6:3];
   wire [2:0] pixel_index = pixel_count[2:0];
-  wire       tile_read   = (state == TILE_RUN) & (pixel_index == 3'd6) & (pixel_word != 4'd15);
-  wire       raw_read    = (state == RAW_RUN) & (raw_byte_index[4:1] == 4'd11) & (raw_word_index != 4'd15);
-  wire [3:0] read_word   = (state == TILE_RUN) ? pixel_word + 4'd1 :
-                           (state == RAW_RUN) ? raw_word_index + 4'd1 : 4'd0;
-
-  assign hbuf_rd_en   = tile_read | raw_read | (state == TILE_FETCH) | (state == RAW_FETCH);
-  assign hbuf_rd_half = half;
-  assign hbuf_rd_addr = {read_word[3:2], column, read_word[1:0]};
-
-  wire raw_word_end = (state == RAW_RUN) & raw_take & (raw_byte_index == 5'd23);
-  wire load_word    = (state == TILE_LOAD) | (state == RAW_LOAD) |
-                      ((state == TILE_RUN) & (pixel_index == 3'd7)) | raw_word_end;
+  wire       tile_read   = (state == FETCH) | ((state == RUN) & (pixel_index == 3'd6) & (pixel_word != 4'd15));
+  wire [3:0] tile_word   = (state == RUN) ? pixel_word + 4'd1 : 4'd0;
+  wire       load_word   = (state == LOAD) | ((state == RUN) & (pixel_index == 3'd7));
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state          <= IDLE;
-      pixel_count    <= 7'd0;
-      raw_byte_index <= 5'd0;
-      raw_word_index <= 4'd0;
+      state       <= IDLE;
+      pixel_count <= 7'd0;
     end else if (tile_start) begin
-      state <= TILE_FETCH;
-    end else if (raw_start) begin
-      state <= RAW_FETCH;
+      state <= FETCH;
     end else begin
       case (state)
-        TILE_FETCH: begin
-          state <= TILE_LOAD;
+        FETCH: begin
+          state <= LOAD;
         end
-        TILE_LOAD: begin
-          state       <= TILE_RUN;
+        LOAD: begin
+          state       <= RUN;
           pixel_count <= 7'd0;
         end
-        TILE_RUN: begin
+        RUN: begin
           pixel_count <= pixel_count + 7'd1;
           if (pixel_count == 7'd127) begin
             state <= IDLE;
-          end
-        end
-        RAW_FETCH: begin
-          state <= RAW_LOAD;
-        end
-        RAW_LOAD: begin
-          state          <= RAW_RUN;
-          raw_byte_index <= 5'd0;
-          raw_word_index <= 4'd0;
-        end
-        RAW_RUN: begin
-          if (raw_take) begin
-            if (raw_byte_index == 5'd23) begin
-              raw_byte_index <= 5'd0;
-              raw_word_index <= raw_word_index + 4'd1;
-            end else begin
-              raw_byte_index <= raw_byte_index + 5'd1;
-            end
           end
         end
         default: begin
@@ -123,23 +84,122 @@ module enc_tile_reader (
     end
   end
 
+  // raw stream
+  // Raw bytes pass through a queue of two half words, and the next half is
+  // read in any cycle that the tile words leave the port free, so the next
+  // tile can be coded while this one streams.
+  reg [4:0]  raw_column;
+  reg [5:0]  raw_fetch;
+  reg        raw_pending;
+  reg        raw_pending_high;
+  reg        head_valid;
+  reg        queue_valid;
+  reg [3:0]  head_byte;
+  reg [95:0] head;
+  reg [95:0] queue;
+
+  wire raw_read    = ~queue_valid & ~raw_pending & (raw_fetch != 6'd32) & ~tile_read;
+  wire head_empty  = raw_take & (head_byte == 4'd11);
+  wire head_refill = queue_valid & (~head_valid | head_empty);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_column       <= 5'd0;
+      raw_fetch        <= 6'd32;
+      raw_pending      <= 1'b0;
+      raw_pending_high <= 1'b0;
+      head_valid       <= 1'b0;
+      queue_valid      <= 1'b0;
+      head_byte        <= 4'd0;
+    end else if (raw_start) begin
+      raw_column  <= column;
+      raw_fetch   <= 6'd0;
+      raw_pending <= 1'b0;
+      head_valid  <= 1'b0;
+      queue_valid <= 1'b0;
+      head_byte   <= 4'd0;
+    end else begin
+      raw_pending      <= raw_read;
+      raw_pending_high <= raw_fetch[0];
+      if (raw_read) begin
+        raw_fetch <= raw_fetch + 6'd1;
+      end
+      if (raw_pending) begin
+        queue_valid <= 1'b1;
+      end else if (head_refill) begin
+        queue_valid <= 1'b0;
+      end
+      if (head_refill) begin
+        head_valid <= 1'b1;
+      end else if (head_empty) begin
+        head_valid <= 1'b0;
+      end
+      if (head_refill | head_empty) begin
+        head_byte <= 4'd0;
+      end else if (raw_take) begin
+        head_byte <= head_byte + 4'd1;
+      end
+    end
+  end
+
+  wire queue_clock;
+  wire head_clock;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (raw_pending),
+    .test_enable (test_enable),
+    .gated_clk   (queue_clock)
+  );
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_refill),
+    .test_enable (test_enable),
+    .gated_clk   (head_clock)
+  );
+
+  always @(posedge queue_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      queue <= 96'd0;
+    end else begin
+      queue <= raw_pending_high ? hbuf_rd_data[191:96] : hbuf_rd_data[95:0];
+    end
+  end
+
+  always @(posedge head_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= 96'd0;
+    end else begin
+      head <= queue;
+    end
+  end
+
   // raw bytes in stream order R, G, B
-  wire [7:0] stream_bytes [0:31];
+  wire [7:0] head_bytes [0:15];
 
   genvar slot;
   generate
-    for (slot = 0; slot < 8; slot = slot + 1) begin : raw_pixel
-      assign stream_bytes[3*slot]     = word[24*slot+16 +: 8];
-      assign stream_bytes[3*slot + 1] = word[24*slot+8 +: 8];
-      assign stream_bytes[3*slot + 2] = word[24*slot +: 8];
+    for (slot = 0; slot < 4; slot = slot + 1) begin : raw_pixel
+      assign head_bytes[3*slot]     = head[24*slot+16 +: 8];
+      assign head_bytes[3*slot + 1] = head[24*slot+8 +: 8];
+      assign head_bytes[3*slot + 2] = head[24*slot +: 8];
     end
-    for (slot = 24; slot < 32; slot = slot + 1) begin : unused_index
-      assign stream_bytes[slot] = 8'd0;
+    for (slot = 12; slot < 16; slot = slot + 1) begin : unused_index
+      assign head_bytes[slot] = 8'd0;
     end
   endgenerate
 
-  assign raw_ready = state == RAW_RUN;
-  assign raw_byte  = stream_bytes[raw_byte_index];
+  assign raw_ready = head_valid;
+  assign raw_byte  = head_bytes[head_byte];
+
+  // buffer port
+  // The tile words keep a fixed schedule and the raw stream takes the cycles between.
+  wire [3:0] raw_word = raw_fetch[4:1];
+
+  assign hbuf_rd_en   = tile_read | raw_read;
+  assign hbuf_rd_half = half;
+  assign hbuf_rd_addr = tile_read ? {tile_word[3:2], column, tile_word[1:0]} : {raw_word[3:2], raw_column, raw_word[1:0]};
 
   // pixel select
   reg        select_valid;
@@ -154,7 +214,7 @@ module enc_tile_reader (
       select_y     <= 2'd0;
       select_pixel <= 24'd0;
     end else begin
-      select_valid <= state == TILE_RUN;
+      select_valid <= state == RUN;
       select_x     <= {pixel_word[1:0], pixel_index};
       select_y     <= pixel_word[3:2];
       select_pixel <= word[24*pixel_index +: 24];
