@@ -10,6 +10,7 @@ module fbc_tb;
   localparam realtime GUARD_NS = 500.0;
   localparam realtime MAYBE_NS = 2000.0;
   localparam realtime SNAPSHOT_NS = 12000.0;
+  // march c- makes ten accesses a word, one a cycle, on 12 macros of 512 words and 2 of 1024
   localparam realtime BIST_MIN_NS = 10.0 * (12 * 512 + 2 * 1024) * 10.0;
 
   // register map
@@ -30,7 +31,6 @@ module fbc_tb;
   localparam int CORE_RESET = 1;
   localparam int HOST_RESET = 2;
   localparam int BIST_START = 3;
-
 
   // pins
   logic       clk = 1'b0;
@@ -334,7 +334,7 @@ module fbc_tb;
     end
   endfunction
 
-  // A new limit may wait for the tile under way, so it is enforced on bursts that start 10 us after the
+  // a new limit may wait for the tile under way, so it is enforced on bursts that start 10 us after the
   // ring frame that set it.
   function automatic int burst_limit(realtime start);
     if (start < burst_max_changed + 10000.0 && burst_max_before > burst_max)
@@ -714,7 +714,7 @@ module fbc_tb;
     $finish;
   endtask
 
-  // The long run. BIST starts in mid-traffic with a row pending and a row partly written. The frame that
+  // the long run. BIST starts in mid-traffic with a row pending and a row partly written. The frame that
   // follows it fills the peak rows with raw bands (row 0 compressible, for the lane figure), then codec
   // content, host framing and burst limits, then a stream of bands through blanking. The next frame shows
   // it all while the host keeps writing raw bands at full port rate, and its peak rows are measured.
@@ -851,7 +851,7 @@ module fbc_tb;
     finish();
   endtask
 
-  // Each reset alone, together, at its minimum length and in mid-traffic, and a band at the first
+  // each reset alone, together, at its minimum length and in mid-traffic, and a band at the first
   // host_rdy after it. The ring and host clocks drift against clk, so reset edges meet every phase
   // of the crossings over the run.
   task automatic test_resets();

@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// Timing from the 64 Mbit HyperRAM self-refresh DRAM datasheet (S27KL0641/S27KS0641):
+// timing from the 64 Mbit HyperRAM self-refresh DRAM datasheet (S27KL0641/S27KS0641):
 // configuration register 0 default (initial latency 6 clocks, fixed 2x latency),
 // the AC characteristics table (tCSM at or below 85 C, tCSHI, tCKD) and the
 // hardware reset section (tRP, tRH).

@@ -13,8 +13,7 @@ module qspi_host (
   localparam bit [7:0] WRITE_BAND = 8'h5b;
 
   real half_period_ns = 10.0;
-  real launch_ns = 5.0;
-  real grid_ns = 5.0;
+  real launch_ns = 4.0;
   real lead_ns = 10.0;
   real gap_ns = 100.0;
   realtime cs_rise = 0.0;
@@ -47,12 +46,8 @@ module qspi_host (
       #(half_period_ns);
   endtask
 
-  // Transfers start on a grid that the core clock edges share, which saves the simulator a time step
-  // per host edge; the host clock only drifts when the half period is off the grid.
   task automatic transfer(bit [7:0] opcode, bit [7:0] row, int id, int bytes);
     bit [7:0] value;
-    if (grid_ns > 0.0)
-      #(grid_ns - ($realtime - grid_ns * $floor($realtime / grid_ns)));
     busy = 1'b1;
     cs_n = 1'b0;
     band_start = $realtime;
