@@ -29,8 +29,10 @@ endef
 # a stage runs its script on the previous stage's database and saves its own
 define run_stage
 	@mkdir -p $(LAYOUT)
+	@date +%s > $(LAYOUT)/$(1).start
 	IN=$(basename $(2)) OUT=$(LAYOUT)/$(1) NETLIST=$(SYNTH)/fbc_chip.v \
 	  $(PNR_RUN) flow/$(3).tcl > $(LAYOUT)/$(1).log 2>&1 || (tail -30 $(LAYOUT)/$(1).log; exit 1)
+	@echo "$(1) $$(( $$(date +%s) - $$(cat $(LAYOUT)/$(1).start) )) s" | tee -a $(LAYOUT)/stage_times.txt
 endef
 
 # synthesis
@@ -44,7 +46,9 @@ $(STAMPS)/synth.sum: $(FILE_LIST) $(RTL_FILES) tools/synth.tcl constraints/func.
 
 $(SYNTH)/fbc_chip.v: $(STAMPS)/synth.sum
 	@mkdir -p $(SYNTH)
+	@date +%s > $(SYNTH)/synth.start
 	$(SYNTH_RUN) $(SYNTH) $(FILE_LIST) $(THREADS) > $(SYNTH)/synth.log 2>&1 || (tail -30 $(SYNTH)/synth.log; exit 1)
+	@echo "synthesis $$(( $$(date +%s) - $$(cat $(SYNTH)/synth.start) )) s" | tee -a $(SYNTH)/synth_time.txt
 	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH)/results.txt
 
 synth: $(SYNTH)/fbc_chip.v
@@ -109,7 +113,7 @@ check-place: $(LAYOUT)/6_place_detail.odb
 
 # the last netlist of ci-flow against the RTL
 eqcheck: $(LAYOUT)/5_scan_stitch.odb
-	$(EQCHECK_RUN) $(LAYOUT)/5_scan_stitch.v $(FILE_LIST) $(SYNTH)/stages $(BUILD)/eqcheck $(THREADS)
+	$(EQCHECK_RUN) $(LAYOUT)/5_scan_stitch.v $(FILE_LIST) $(SYNTH) $(BUILD)/eqcheck $(THREADS)
 
 # sign-off's constraint and tap checks on the placed design, or in CI on the design through
 # global placement
