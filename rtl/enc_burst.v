@@ -96,6 +96,18 @@ module enc_burst (
     end
   end
 
+  // The flag lags the counters by a cycle and is cleared by the start, so a
+  // new tile never sees the previous tile's done.
+  reg delivered;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delivered <= 1'b1;
+    end else begin
+      delivered <= ~start & (request_left == 8'd0) & (pull_left == 9'd0) & ~take;
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data <= 8'd0;
@@ -115,8 +127,8 @@ module enc_burst (
     end
   end
 
-  assign done    = (request_left == 8'd0) & (pull_left == 9'd0) & ~take;
-  assign idle    = done & (bursts_open == 5'd0);
+  assign done    = delivered;
+  assign idle    = delivered & (bursts_open == 5'd0);
   assign wr_req  = {requesting & active_channel, requesting & ~active_channel};
   assign wr_addr = {request_address, request_address};
   assign wr_len  = {request_words, request_words};
