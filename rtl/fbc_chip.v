@@ -1,5 +1,5 @@
 module fbc_chip #(
-  parameter NUM_PREDICTORS = 4
+  parameter NUM_PREDICTORS = 2
 ) (
   input  wire       clk,
   input  wire       rst_n,
