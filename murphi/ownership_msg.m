@@ -109,6 +109,7 @@ var
   -- reference state for the checks
   done_version: array [row_t] of version_t;
   shown_version: array [row_t] of version_t;
+  completed: array [row_t] of boolean;
 
 function channel_of(r: row_t): channel_t;
 begin
@@ -292,6 +293,7 @@ begin
     valid[r] := false;
     undefine done_version[r];
     undefine shown_version[r];
+    completed[r] := false;
   end;
   for n: channel_t do
     if channels[n].burst = BURST_WRITE then
@@ -345,6 +347,9 @@ rule "encoder receives grant"
 begin
   if encoder.state != ENC_GATE then
     error "grant while the encoder does not wait for one";
+  end;
+  if completed[encoder.row] then
+    error "a completed band of this row was never shown";
   end;
   encoder.state := ENC_TILE;
   encoder.copy := grant.copy;
@@ -415,6 +420,7 @@ begin
   row_done.valid := true;
   row_done.row := encoder.row;
   row_done.version := encoder.version;
+  completed[encoder.row] := true;
   clear_encoder();
   canonicalize();
 end;
@@ -653,6 +659,7 @@ begin
       owner[r] := k;
       pending[r] := false;
       valid[r] := true;
+      completed[r] := false;
       shown_version[r] := done_version[r];
       undefine done_version[r];
     end;
