@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run of the flow at the slow corner (1.08 V, 125 C) with 5% derates and 0.3 ns
+of setup uncertainty. Slacks are those of the functional mode unless the record says otherwise,
+with ideal clocks before the tree. Overflow is that of a global route of the placed design, and
+no run has reached detailed routing, so no DRC count exists yet. Area is the core's.
+
+==============================  ===============  ========  ========  =========  ========  =====  ===========
+Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Core (mm2)
+==============================  ===============  ========  ========  =========  ========  =====  ===========
+`io_registers`_ (before)        global place     -2.72     -35.4     -0.69      not run   --     8.56
+`io_registers`_ (after)         detailed place   -0.77     -18.1     -0.66      1         --     8.56
+`scan_enable`_ (after)          detailed place   -0.78     -18.0     -0.66      not run   --     8.56
+`platform_views`_               detailed place   -0.90     -15.9     -0.65      0         --     7.17
+==============================  ===============  ========  ========  =========  ========  =====  ===========
+
+.. _io_registers: io_registers.rst
+.. _scan_enable: scan_enable.rst
+.. _platform_views: platform_views.rst
