@@ -87,9 +87,10 @@ host_io changes at most 4 ns after each host_sclk edge, measured at the pins.
 Display latency
 ---------------
 
-A band whose last tile write and last length word complete before the start of vertical blanking
-(line 600) is shown from the next frame on. Completion takes the coding and streaming of 32 tiles
-after the last byte reaches the band buffer. A band for a row that is already complete but not
+A band whose last tile write has started by the start of vertical blanking (line 600) is shown
+from the next frame on, because channel writes are held for 2.56 us from that point and the swap
+follows. Completion takes the coding and streaming of 32 tiles after the last byte reaches the
+band buffer. A band for a row that is already complete but not
 yet swapped waits at the row gate until that swap, holding its half full, so the second band is
 shown one frame after the first. Two bands for the same row are never mixed in one frame, and
 every accepted band is shown for at least one frame unless a reset discards it.

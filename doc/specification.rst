@@ -181,7 +181,9 @@ Completion and swap
 ``row_done`` follows the last ``wr_done`` of the band and the last length-word acknowledge.
 pending is set at the clock edge that ends the ``row_done`` cycle, without a further register,
 because the encoder may ask for the same row in the next cycle. At the start of vertical
-blanking every row that is pending swaps: owner is inverted, valid is set and pending is
+blanking frame control holds channel writes for 256 cycles, so that a write burst already under
+way ends (a 192-byte burst takes at most 226 cycles) and the lanes start the new frame on idle
+channels. Then every row that is pending swaps: owner is inverted, valid is set and pending is
 cleared. The next value of pending is ``(pending & !swap) | row_done``, so a ``row_done`` in the
 swap cycle is kept and that row swaps one frame later. A row that is being written is never
 pending, so a swap leaves it alone. A partly written row keeps its owner and valid bit. The swap
