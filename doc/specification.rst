@@ -217,6 +217,51 @@ after BIST and be shown from erased length words.
 A lane clamps every length to 384 bytes, moves 384 bytes for a raw entry and stops parsing at
 the tile's length, so a damaged entry gives wrong pixels but never a hang or an overrun.
 
+Model results
+-------------
+
+Both models pass: the message-level model explores 1.33 million states in about two minutes and
+the cycle-level model 1.68 million states in under four, on two threads. ``make model`` also runs
+a faulty variant for each rule that the models fixed and fails if any of them is not caught.
+Each counterexample is a testbench case.
+
+.. list-table:: Faulty variants and their counterexamples
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Variant
+     - Counterexample
+     - Testbench case
+   * - row_done before the last length-word acknowledge
+     - Row 0 is written and reported done while its length word waits at the length table; the
+       word then lands after the row has been released.
+     - Bands completing within a few cycles of the start of blanking; every frame shows each row
+       as exactly one band.
+   * - end of BIST clears only the valid bits
+     - Row 1 is pending when BIST starts; after BIST the swap makes it valid with erased length
+       words.
+     - A band pending at BIST start; after BIST every row is black until written again.
+   * - lane does not drain a burst acknowledged in the frame_go cycle
+     - Lane 0's request is acknowledged in the frame_go cycle; the stale bytes arrive while the
+       lane waits for its first length word.
+     - A lane made late at blanking (incompressible rows, BURST = 16); bands 0 and 1 of the next
+       frame are exact.
+   * - the next row request is granted before row_done is applied
+     - The encoder finishes row 1 and is granted row 1 again for the next band in the cycle
+       before pending is set, so it writes the copy that is about to swap.
+     - Two back-to-back bands for one row; the first is shown for a frame, then the second.
+   * - the swap clears a row_done of the same cycle
+     - Row 0's row_done falls in the swap cycle, its band is never shown and the row is granted
+       again.
+     - Band completion swept across the start of blanking cycle by cycle; every band appears
+       within two frames.
+   * - swap applied during quiesce
+     - vb_start, then BIST start, then the swap while the core is quiesced.
+     - BIST started around line 600; no row is shown from erased data afterwards.
+   * - frame_go three cycles after the swap
+     - A late lane between tile 0 and its next length word reads that word from the new copy.
+     - A late lane whose row has a pending band at blanking; the next frame is exact.
+
 What the models leave out
 -------------------------
 
