@@ -3,8 +3,8 @@ Lindesberg-FBC integration
 ==========================
 
 The chip needs a 100 MHz clock, a host that writes bands over a DDR Quad SPI port, a
-configuration ring master, two HyperRAM devices and a 1024x600 parallel RGB panel. This document
-gives what the board and the system software must provide and the order of the pads on the die.
+configuration ring master, two HyperRAM devices and a 1024x600 parallel RGB panel. The board and
+the system software must meet the requirements below, and the board follows the pad plan.
 
 Supplies
 ========

@@ -2,10 +2,11 @@
 Lindesberg-FBC interface
 ========================
 
-This document specifies what is seen at the pins and in the ring registers of ``fbc_chip``:
-the ports, the registers, the four protocols (host port, ring, HyperBus, panel) and the outcome
-wherever two requests meet on one address or resource. It is written so that a testbench that
-sees only the pins can check the chip against it.
+``fbc_chip`` has 75 signal pads and 16 supply pads. A host writes bands of four lines over a
+DDR Quad SPI port, a ring master configures the chip and reads its status, two HyperBus channels
+hold the frame store and a parallel RGB port drives the panel. What a testbench sees at these
+pins and in the ring registers is specified here, with the outcome wherever two requests meet
+on one address or resource.
 
 Ports
 =====

@@ -8,10 +8,8 @@ into 32 tiles of 32x4 pixels, every tile is coded losslessly and stored in one o
 HyperRAM devices, and two decode lanes read the tiles back to refresh the panel at 60 Hz. The
 chip is one flat block, ``fbc_chip``, with its pad ring around the core module ``fbc_core``.
 
-The ports, registers and protocols seen from outside are specified in the interface document,
-and the board-level requirements in the integration notes. This document is the plan of the
-design: its units, memories, clocks, resets and modes, the frame-store protocol, the tile code,
-the floorplan, the clock and power plan, and the budgets they are derived from.
+Ports, registers and protocols are specified in the interface document and the board-level
+requirements in the integration notes.
 
 Data flow
 =========
