@@ -542,8 +542,8 @@ gives the power, the peak is estimated at 1 uW a cell and 4 mW a macro, about 88
 static IR drop must stay within 2% of the supply (21.6 mV) on each rail at the same power.
 
 TopMetal2 lines wider than 5 um keep 5 um from a parallel neighbour over any run longer than
-50 um (the kit's rule TM2.bR). The ring's 5 um gap and the 150 um strap pitch satisfy it by
-construction, and a project script measures it on the final layout.
+50 um (the kit's rule TM2.bR). The ring's 5 um gap meets it, and neighbouring TopMetal2 straps
+must be placed at least 5 um apart. A project script measures the rule on the final layout.
 
 Test
 ====
