@@ -229,6 +229,16 @@ line, so a line is never shown in part. An invalid row (never written since the 
 or BIST) is shown black. A pixel whose tile column was not decoded in time shows what the
 display buffer holds and is counted in UNDERFLOWS. On the peak workload the count stays zero.
 
+Test ports
+==========
+
+In operation test_mode, scan_en and scan_in[3:0] are held low. With test_mode high every
+flip-flop runs on ``clk``, every asynchronous reset follows the ``rst_n`` pad alone, and the soft
+resets and the end-of-BIST clear are disabled. scan_en high then shifts the four chains, which
+are balanced to within one flip-flop, from scan_in[n] to scan_out[n] at up to 25 MHz with rst_n
+held high. scan_en low captures at speed. Memory BIST is run from the ring (BIST_CONTROL and
+BIST_STATUS) and needs no test pin.
+
 Requests that meet
 ==================
 
