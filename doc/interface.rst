@@ -236,8 +236,8 @@ In operation test_mode, scan_en and scan_in[3:0] are held low. With test_mode hi
 flip-flop runs on ``clk``, every asynchronous reset follows the ``rst_n`` pad alone, and the soft
 resets and the end-of-BIST clear are disabled. scan_en high then shifts the four chains, which
 are balanced to within one flip-flop, from scan_in[n] to scan_out[n] at up to 25 MHz with rst_n
-held high. scan_en low captures at speed. Memory BIST is run from the ring (BIST_CONTROL and
-BIST_STATUS) and needs no test pin.
+held high. A clk edge with scan_en low captures, timed at the same 40 ns period. Memory BIST is
+run from the ring (BIST_CONTROL and BIST_STATUS) and needs no test pin.
 
 Requests that meet
 ==================
