@@ -34,6 +34,7 @@ $(BUILD)/pipe_late_frame_go.m: ownership_pipe.m | $(BUILD)
 	sed 's/^  FRAME_GO_DELAY: 2;/  FRAME_GO_DELAY: 3;/' $< > $@
 
 $(BUILD)/%.c: $(BUILD)/%.m
+	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: install the Debian package rumur"; exit 1; }
 	$(RUMUR) --threads $(THREADS) --deadlock-detection stuck $< -o $@
 
 $(BUILD)/%.verifier: $(BUILD)/%.c
