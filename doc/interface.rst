@@ -91,9 +91,8 @@ Display latency
 A band whose last tile write has started by the start of vertical blanking (line 600) is shown
 from the next frame on, because channel writes are held for 2.56 us from that point and the swap
 follows. Completion takes the coding and streaming of 32 tiles after the last byte reaches the
-band buffer. A band for a row that is already complete but not
-yet swapped waits at the row gate until that swap, holding its half full, so the second band is
-shown one frame after the first. Two bands for the same row are never mixed in one frame, and
+band buffer. A band for a row that is already complete but not yet swapped waits at the row gate
+until that swap, holding its half full, so the second band is shown one frame after the first. Two bands for the same row are never mixed in one frame, and
 every accepted band is shown for at least one frame unless a reset discards it.
 
 Configuration ring
@@ -132,7 +131,8 @@ toggle handshake. A read returns a value at most about 0.5 us old. A testbench w
    0x06  UNDERFLOWS          RO      0           pixels shown before their tile column was decoded, since core reset,
                                                  in steps of 8, saturating
    0x07  LANE0_BAND_CYCLES   RO      0           core cycles lane 0 took for the band it decoded in the last vertical
-                                                 blanking, from its first fetch request to its last buffer write
+                                                 blanking, from its first fetch request to its last buffer write,
+                                                 24 bits
    0x08  LANE1_BAND_CYCLES   RO      0           the same for lane 1
    0x09  FRAME_COUNT         RO      0           frames started since core reset
    0x0A  TILE_COUNT          RO      0           [15:0] tiles coded, [31:16] of which raw, since core reset, wrapping
