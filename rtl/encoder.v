@@ -3,6 +3,7 @@ module encoder #(
 ) (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_enable,
   input  wire [1:0]   half_full,
   input  wire [15:0]  half_row,
   input  wire         oldest_half,
@@ -33,10 +34,6 @@ module encoder #(
   output wire [15:0]  tile_count,
   output wire [15:0]  raw_count
 );
-
-  // Scan stitching joins the clock gates' test enable to scan_en, the same
-  // way it swaps the flip-flops, so the function ties it low.
-  wire        test_enable = 1'b0;
 
   wire        tile_start;
   wire        raw_start;

@@ -45,6 +45,9 @@ module fbc_core #(
   // scan chains are stitched after placement; the ports stay idle until then
   assign scan_out = 4'b0000;
 
+  // clock gates open during scan shift
+  wire scan_gate_open = test_mode & scan_en;
+
   // clocks
   wire clk_host;
   wire clk_ring;
@@ -305,6 +308,7 @@ module fbc_core #(
   ) u_encoder (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_gate_open),
     .half_full     (half_full),
     .half_row      (half_row),
     .oldest_half   (oldest_half),

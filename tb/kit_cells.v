@@ -34,6 +34,20 @@ module sg13g2_dlygate4sd3_1 (
   assign X = A;
 endmodule
 
+module sg13g2_dlygate4sd1_1 (
+  output wire X,
+  input  wire A
+);
+  assign X = A;
+endmodule
+
+module sg13g2_dlygate4sd2_1 (
+  output wire X,
+  input  wire A
+);
+  assign X = A;
+endmodule
+
 // pad cells with the pin directions of the kit's Liberty
 module sg13g2_IOPadIn (
   input  wire pad,
