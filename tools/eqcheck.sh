@@ -2,7 +2,7 @@
 set -e
 netlist=$1
 file_list=$2
-stages=$3
+synth=$3
 out=$4
 threads=$5
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -21,46 +21,35 @@ for lib in $libs; do
   lib_args="$lib_args --lib $lib"
 done
 
-# input and output pads pass their signal straight through; bidirectional pads are boxes,
-# compared at their core pins, whose bond side only reads the port, since the reference can't
-# hold a port that the design drives and reads
-cat > "$work/in/pads.v" <<PADS
-module sg13g2_IOPadIn (input pad, output p2c); assign p2c = pad; endmodule
-module sg13g2_IOPadOut4mA (output pad, input c2p); assign pad = c2p; endmodule
-module sg13g2_IOPadOut16mA (output pad, input c2p); assign pad = c2p; endmodule
-PADS
-cat > "$work/boxes.v" <<PADS
-module sg13g2_IOPadInOut16mA (input pad, input c2p, input c2p_en, output p2c); endmodule
-module sg13g2_IOPadVdd (); endmodule
-module sg13g2_IOPadVss (); endmodule
-module sg13g2_IOPadIOVdd (); endmodule
-module sg13g2_IOPadIOVss (); endmodule
-PADS
+# pads are boxes, as in synthesis, compared at their core pins
 box_args=""
-for cell in IOPadInOut16mA IOPadVdd IOPadVss IOPadIOVdd IOPadIOVss; do
-  box_args="$box_args --blackbox sg13g2_$cell"
+for cell in $(sed -n 's/^module \([A-Za-z0-9_]*\) .*/\1/p' "$synth/pad_boxes.v"); do
+  box_args="$box_args --blackbox $cell"
 done
 
 # the reference, without the scan outputs, which the RTL ties low
 gatesyn ref --top fbc_chip $lib_args $box_args --three-state --all-boxes --threads "$threads" --remove-port scan_out \
-  --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$work/in/pads.v" "$work/boxes.v" $(cat "$file_list") > "$work/ref.log" 2>&1
+  --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$synth/pad_boxes.v" $(cat "$file_list") > "$work/ref.log" 2>&1
 
-# the netlist, likewise without them, and with their pads driven low as in the RTL
+# the netlist, likewise without them and with their pads driven low as in the RTL; scan enable
+# is tied off behind its pad, whose box hides the port from the job's constants
 python3 - "$netlist" "$work/in/net.v" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
 text = re.sub(r"\n\s*output\s+\[3:0\]\s+scan_out;", "", text, count=1)
 text = re.sub(r",\s*scan_out\)", ")", text, count=1)
 text = re.sub(r"(\\pad_scan_out\[\d\]\.io\s+\(\.c2p\()(\\\S+ |[^)\s]+)\),\s*\.pad\(scan_out\[\d\]\)", r"\g<1>1'b0), .pad()", text)
+enable = re.search(r"pad_scan_en\s+\(\.p2c\((\\\S+ |[^)\s]+)\)", text).group(1)
+text = text.replace(".p2c(" + enable + ")", ".p2c()", 1).replace("(" + enable + ")", "(1'b0)")
 open(sys.argv[2], "w").write(text)
 PYTHON
-cp -r "$stages" "$work/in/stages"
+cp -r "$synth/stages" "$work/in/stages"
 
 quoted=$(for lib in $libs; do printf "'%s', " "$lib"; done | sed 's/, $//')
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/pads.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'fbc_chip'
 verilog_design2_top: 'fbc_chip'
 liberty_files: [$quoted]
@@ -71,6 +60,8 @@ three_state: logic
 clock: ['clk', 'host_sclk', 'ring_clk']
 control_rule: off
 constants: {scan_en: 0}
+reset: {rst_n: 0}
+reset_cycles: 4
 hints: ['in/stages']
 threads: $threads
 budget_wall_s: 3600

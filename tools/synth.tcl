@@ -7,21 +7,19 @@ set_thread_count $threads
 
 # libraries, macros last
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 foreach macro $macros {
   read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+read_lef $platform/sg13g2_tech.lef
+read_lef $platform/sg13g2_stdcell.lef
 foreach macro $macros {
-  read_lef $kit/sg13g2_sram/lef/$macro.lef
+  read_lef $platform/$macro.lef
 }
 
 # cells kept out of mapping
-# pads and pad fill are placed by hand; scan flops come with the scan swap after the
-# floorplan; dfrbp_2 and the latching and hold cells are barred by the kit's flow
-set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner}
+# scan flops come with the scan swap after the floorplan; dfrbp_2 and the latching and hold
+# cells are barred by the kit's flow
 set_dont_use {sg13g2_sdfrbp* sg13g2_sdfbbp* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 set_dont_use {sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*}
 
@@ -36,7 +34,24 @@ foreach line [split [read $handle] "\n"] {
   if {[string trim $line] ne ""} { lappend files [string trim $line] }
 }
 close $handle
-read_rtl -top fbc_chip {*}$files
+
+# pad cells are boxes, so that the bidirectional pads leave the stages that guide eqcheck;
+# their bond side only reads the port
+set pads {
+  sg13g2_IOPadIn {input pad, output p2c}
+  sg13g2_IOPadOut4mA {output pad, input c2p}
+  sg13g2_IOPadOut16mA {output pad, input c2p}
+  sg13g2_IOPadInOut16mA {input pad, input c2p, input c2p_en, output p2c}
+  sg13g2_IOPadVdd {} sg13g2_IOPadVss {} sg13g2_IOPadIOVdd {} sg13g2_IOPadIOVss {}
+}
+set handle [open $out_dir/pad_boxes.v w]
+set boxes {}
+foreach {cell pins} $pads {
+  puts $handle "module $cell ($pins);\nendmodule"
+  lappend boxes -blackbox $cell
+}
+close $handle
+read_rtl -top fbc_chip {*}$boxes $out_dir/pad_boxes.v {*}$files
 link_design fbc_chip
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
