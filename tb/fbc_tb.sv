@@ -7,7 +7,8 @@ module fbc_tb;
 
   localparam int ROWS = 150;
   localparam int SLOTS_PER_COPY = 75 * 32;
-  localparam realtime GUARD_NS = 500.0;
+  localparam realtime GUARD_NS = 200.0;
+  localparam realtime WRITE_HOLD_NS = 2560.0;
   localparam realtime MAYBE_NS = 2000.0;
   localparam realtime SNAPSHOT_NS = 12000.0;
   // march c- makes ten accesses a word, one a cycle, on 12 macros of 512 words and 2 of 1024
@@ -295,7 +296,9 @@ module fbc_tb;
     end
   endfunction
 
-  function automatic void band_done(int channel, realtime at);
+  // Writes are held from the start of blanking until the swap, so a band whose last burst started
+  // before it swaps in that blanking even when the burst ends later. Within the guard either is right.
+  function automatic void band_done(int channel, realtime start, realtime at);
     int row = write_row[channel];
     write_row[channel] = -1;
     if (write_id[channel] < 0)
@@ -304,8 +307,8 @@ module fbc_tb;
     pending[row] = 1'b1;
     waiting[row] = write_id[channel];
     done_time[row] = at;
-    if (at - last_blanking < GUARD_NS && !quiesced)
-      swap(row, 1'b1);
+    if (!quiesced && start < last_blanking + GUARD_NS && at > last_blanking)
+      swap(row, start > last_blanking - GUARD_NS);
   endfunction
 
   function automatic void swap(int row, bit maybe);
@@ -358,6 +361,8 @@ module fbc_tb;
                      start - burst_max_changed, burst_limit(start)));
     if (traffic_ignored)
       return;
+    if (start > last_blanking + GUARD_NS && start < last_blanking + WRITE_HOLD_NS - GUARD_NS && !quiesced)
+      fail($sformatf("%s started %0.0f ns into blanking, while writes are held", where, start - last_blanking));
     if (write_row[channel] != row) begin
       if (write_row[channel] >= 0)
         fail($sformatf("%s: row %0d stopped after tile %0d", where, write_row[channel], write_column[channel]));
@@ -387,7 +392,7 @@ module fbc_tb;
       fail($sformatf("%s: tile longer than its code", where));
     if (column == 31 && write_id[channel] >= 0 && write_bytes[channel] == even(tiles[write_id[channel]][31] & 511)) begin
       tile_done(channel);
-      band_done(channel, at);
+      band_done(channel, start, at);
     end
   endfunction
 
@@ -498,7 +503,7 @@ module fbc_tb;
       return;
     for (int row = 0; row < ROWS; row++)
       if (pending[row])
-        swap(row, $realtime - done_time[row] < GUARD_NS);
+        swap(row, 1'b0);
   endfunction
 
   // ring access; an action runs at the rising ring_clk edge that executes the frame
@@ -652,8 +657,9 @@ module fbc_tb;
       fail($sformatf("host_rdy still low %0.0f us after the reset", limit_ns / 1000.0));
   endtask
 
+  // a frame starts with the blanking swap, and after every core reset before the panel can be followed
   always @(samples)
-    if (samples > 0 && panel.line == 0 && panel.x == 0)
+    if (samples > 0 && panel.line == 600 && panel.x == 0)
       frame_starts++;
 
   // quiesce for BIST: no host_rdy, no DE and no new burst until the shortest BIST has run
@@ -672,6 +678,7 @@ module fbc_tb;
     panel.armed = 1'b1;
     #(low_ns - 20.0);
     rst_n = 1'b1;
+    #(3.0 * ring.period_ns);
   endtask
 
   task automatic watchdog(real limit_ms);
@@ -699,8 +706,8 @@ module fbc_tb;
     if (check_tiles)
       expect_reg(TILE_COUNT, {16'(tiles_raw), 16'(tiles_coded)});
     reg_read(FRAME_COUNT, value);
-    if (int'(value) > frame_starts || int'(value) + 1 < frame_starts)
-      fail($sformatf("FRAME_COUNT %0d, the panel showed %0d frame starts", value, frame_starts));
+    if (int'(value) < frame_starts || int'(value) > frame_starts + 1)
+      fail($sformatf("FRAME_COUNT %0d, the panel showed %0d blanking starts", value, frame_starts));
   endtask
 
   task automatic finish();
@@ -748,6 +755,7 @@ module fbc_tb;
     started = ring.last_latch;
     #(SNAPSHOT_NS);
     expect_reg(STATUS, 32'h10, 32'h11);
+    reg_write(BIST_CONTROL, 32'h13fff);
     #(BIST_MIN_NS - ($realtime - started));
     panel.de_mode = panel.DE_FREE;
     do begin
@@ -785,14 +793,18 @@ module fbc_tb;
     for (int band = 0; band < LIBRARY_BANDS; band++)
       send(32 + band, band);
     reg_write(BURST, 32'h10);
+    expect_reg(BURST, 32'h10);
     send(25, create(MIXED, $urandom));
     send(26, create(NOISE, $urandom));
     reg_write(BURST, 32'h5b);
+    expect_reg(BURST, 32'h5a);
     send(27, create(NOISE, $urandom));
     reg_write(BURST, 32'hff);
+    expect_reg(BURST, 32'hc0);
     for (int row = 42; row < 45; row++)
       send(row, 0);
     reg_write(BURST, 32'h04);
+    expect_reg(BURST, 32'h10);
     send(28, create(NOISE, $urandom));
     send(29, create(FLAT, $urandom));
     reg_write(BURST, 32'hc0);
@@ -887,7 +899,7 @@ module fbc_tb;
     #(SNAPSHOT_NS);
     expect_reg(STATUS, 32'h4, 32'h7);
     reg_write(CONTROL, {29'b0, display_enable, 2'b00});
-    wait_rdy(50000.0);
+    wait_rdy(2000.0);
     #(SNAPSHOT_NS);
     expect_reg(STATUS, 32'h1, 32'h7);
     send(20, create(FLAT, $urandom));
