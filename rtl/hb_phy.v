@@ -11,7 +11,7 @@ module hb_phy (
   input  wire       rwds_oe_next,
   output reg  [7:0] rx_dq,
   output reg        rx_rwds,
-  output reg        hb_ck,
+  output wire       hb_ck,
   output reg        hb_cs_n,
   output reg        hb_rst_n,
   output reg  [7:0] hb_dq_o,
@@ -23,6 +23,7 @@ module hb_phy (
 );
 
   reg       ck_run;
+  reg       ck_toggle;
   reg [7:0] capture_dq;
   reg       capture_rwds;
 
@@ -51,14 +52,21 @@ module hb_phy (
   // and returns low once ck_run drops after an even number of edges
   always @(negedge clk or negedge rst_n) begin
     if (!rst_n)
-      hb_ck <= 1'b0;
+      ck_toggle <= 1'b0;
     else
-      hb_ck <= ck_run & ~hb_ck;
+      ck_toggle <= ck_run & ~ck_toggle;
   end
 
-  // The byte of a CK edge launched on a falling clk edge reaches these flops
-  // only about 10.4 to 11.1 ns later, so it is sampled on the next falling
-  // edge of the delayed clock, the same edge polarity that launched CK.
+  // A fixed delay between the toggle flop and the pad moves CK later against
+  // DQ, so the write setup holds at the fast corner with a 45% clock duty.
+  hb_ck_delay u_ck_delay (
+    .ck_in  (ck_toggle),
+    .ck_out (hb_ck)
+  );
+
+  // The byte strobed by a CK edge from a falling clk edge reaches these flops
+  // a little over one period later, through both pads and the device, so it
+  // is sampled on the next falling edge of the delayed clock.
   always @(negedge delayed_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_dq   <= 8'h00;

@@ -1,27 +1,30 @@
-module rx_clock_delay #(
-  parameter STAGES = 1
-) (
+module rx_clock_delay (
   input  wire clk,
   output wire delayed_clk
 );
 
-  // one sg13g2_dlygate4sd3_1 gives about 0.8 ns at the slow corner and
-  // 0.35 ns at the fast one into the capture flops' clock pins
-  wire [STAGES:0] tap;
+  // two dlygate4sd3 and one dlygate4sd1 give about 1.86 ns at the slow corner
+  // and 0.86 ns at the fast one, which centres the capture edge in the read
+  // window at both corners
+  wire first_tap;
+  wire second_tap;
 
-  assign tap[0] = clk;
+  (* keep = 1, dont_touch = "true" *)
+  sg13g2_dlygate4sd3_1 first_cell (
+    .A (clk),
+    .X (first_tap)
+  );
 
-  genvar i;
-  generate
-    for (i = 0; i < STAGES; i = i + 1) begin : stage
-      (* keep = 1, dont_touch = "true" *)
-      sg13g2_dlygate4sd3_1 delay_cell (
-        .A (tap[i]),
-        .X (tap[i+1])
-      );
-    end
-  endgenerate
+  (* keep = 1, dont_touch = "true" *)
+  sg13g2_dlygate4sd3_1 second_cell (
+    .A (first_tap),
+    .X (second_tap)
+  );
 
-  assign delayed_clk = tap[STAGES];
+  (* keep = 1, dont_touch = "true" *)
+  sg13g2_dlygate4sd1_1 third_cell (
+    .A (second_tap),
+    .X (delayed_clk)
+  );
 
 endmodule
