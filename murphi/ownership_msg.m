@@ -1,18 +1,10 @@
--- frame store ownership, message level
---
--- Two tile rows, two tiles a row, two copies. Row r lives on channel r % 2
--- and is decoded by lane r % 2. A version names one host band of one row.
--- Version 0 stands for no complete band image (power-up contents, erased by
--- BIST, or a tile whose burst is under way or was cut by a reset). Versions
--- are relabelled after every rule, since only their equality matters.
--- BUG selects a faulty variant, 0 is the design.
-
 const
   ROWS: 2;
   TILES: 2;
   COPIES: 2;
   CHANNELS: 2;
   VERSIONS: 3;
+  -- faulty variant under test, 0 is the design
   BUG: 0;
 
 type
@@ -20,6 +12,8 @@ type
   tile_t: 0..TILES-1;
   copy_t: 0..COPIES-1;
   channel_t: 0..CHANNELS-1;
+  -- A version names one host band of one row. Version 0 is no complete band
+  -- image: power-up contents, erased by BIST, or a burst under way or cut.
   version_t: 0..VERSIONS;
   label_map_t: array [version_t] of version_t;
 

@@ -1,12 +1,3 @@
--- frame store ownership, cycle level
---
--- One rule firing is one clk_core cycle of the encoder, the length table,
--- both channels, both lanes and frame control. Every value below is a flop
--- unless it is computed inside the cycle rule. Host bands, burst lengths,
--- column release by scanout and the start of vertical blanking are free
--- inputs. Resets and BIST are asynchronous to the cycle. Versions are used as
--- in the message-level model. BUG selects a faulty variant, 0 is the design.
-
 const
   ROWS: 2;
   TILES: 2;
@@ -15,6 +6,7 @@ const
   VERSIONS: 3;
   CODE_CYCLES: 1;
   FRAME_GO_DELAY: 2;
+  -- faulty variant under test, 0 is the design
   BUG: 0;
 
 type
@@ -22,6 +14,8 @@ type
   tile_t: 0..TILES-1;
   copy_t: 0..COPIES-1;
   channel_t: 0..CHANNELS-1;
+  -- A version names one host band of one row. Version 0 is no complete band
+  -- image: power-up contents, erased by BIST, or a burst under way or cut.
   version_t: 0..VERSIONS;
   label_map_t: array [version_t] of version_t;
   take_t: 0..ROWS;
@@ -344,6 +338,8 @@ begin
 end;
 
 -- one clk_core cycle
+-- Every variable is a flip-flop unless it is local to this rule. Host bands,
+-- burst ends and the start of blanking are free inputs of the cycle.
 
 ruleset take: take_t; end0: boolean; end1: boolean; vb_start: boolean do
   rule "clock"
