@@ -159,8 +159,8 @@ Reset sequence
 
 1. Hold rst_n low for at least 100 ns after the supplies and clk are stable.
 2. Release rst_n. The core leaves reset after two clk edges, and the ring accepts frames from the
-   third ring_clk edge. Each HyperRAM reset stays low for 320 ns and the first access follows
-   640 ns later.
+   third ring_clk edge. Each HyperRAM reset stays low for at least 320 ns and the first access
+   follows at least 640 ns later.
 3. Every row is invalid, so the panel receives the full raster with black pixels. CONTROL resets
    with the display enabled. The first frame starts three clk cycles after the release.
 4. Configure BURST over the ring if another burst length is wanted, and wait 10 us before reading

@@ -180,7 +180,9 @@ strobe edge-aligned with DQ, high with the even byte and low with the odd byte.
 
 A burst moves at most BURST bytes, always whole 16-bit words from an even offset in a tile's
 slot. An odd tile length is rounded up to a whole word, and the pad byte carries no meaning. CS#
-is therefore low for at most 111 CK (2.22 us), within the device's tCSM of 4 us.
+is therefore low for at most 111 CK (2.22 us) on a write and 111.5 CK (2.23 us) on a read, within
+the device's tCSM of 4 us. A read keeps CS# low for one clk_core cycle after its last CK edge so
+that the last byte is captured.
 
 hb*_rst_n is low while the channel is in reset and for 32 clk_core cycles after. The first CS#
 falls no earlier than 64 clk_core cycles after hb*_rst_n rises.

@@ -43,7 +43,7 @@ pixels into the display band buffer, from which scanout drives the panel.
    ==================  ================================  =========  ==========================================================
 
 Library cells are used only through wrappers: ``sram_512x64``, ``sram_1024x64``, ``clock_gate``,
-``sync2``, ``reset_sync``, ``test_clock_mux`` and ``rx_clock_delay``. The pad cells are placed
+``sync2``, ``reset_sync``, ``test_clock_mux``, ``rx_clock_delay`` and ``hb_ck_delay``. The pad cells are placed
 in ``fbc_chip``.
 
 Memories
@@ -330,9 +330,12 @@ in its default configuration (HyperRAM 64 Mbit datasheet, sections on configurat
 and on the read and write transactions): initial latency code 6 clocks with fixed latency, so
 every access waits 12 CK after the three command-address cycles, and tCSM of 4 us at or below
 85 C. A burst carries at most 192 bytes (BURST register), and CS# stays low for
-3 + 12 + 96 = 111 CK (2.22 us). With the two CK of CS# high between bursts a burst takes 113 CK
-(2.26 us), or 107 CK for a device that answers with single latency, so a channel moves 85 to
-90 MB/s.
+3 + 12 + 96 = 111 CK (2.22 us) on a write. A read keeps CS# low for half a CK more, because the
+device holds its last byte only until CS# rises and that byte reaches the capture flip-flop a
+little over one core period after its CK edge. With the two CK of CS# high between bursts a
+192-byte write takes 113 CK (2.26 us) and a read 113.5 CK (2.27 us), so a channel moves 85.0 MB/s
+of writes or 84.6 MB/s of reads back to back. A device that answers with single latency saves
+6 CK a burst.
 
 A raw band is 12,288 bytes. One band time is too short for it, so the display band buffer works
 as an 8-line ring at tile-column grain. Lane r mod 2 may write tile column c of band r once
@@ -343,8 +346,8 @@ for a raw band.
 
 While its lane has a released column that is not yet fetched (``rd_hold_writes``), a channel
 starts no write burst, so a read waits at most for one write burst already under way (2.26 us).
-A raw tile takes two 192-byte bursts, 4.52 us. A raw band therefore ends
-2.26 + 32 x 4.52 = 146.9 us after the release of column 0, 6.7 us before column 31 is due. The
+A raw tile takes two 192-byte read bursts, 4.54 us. A raw band therefore ends
+2.26 + 32 x 4.54 = 147.5 us after the release of column 0, 6.1 us before column 31 is due. The
 testbench measures this margin on the workload run.
 
 The lane's input buffer accepts a read burst only when it can absorb it at the decoder's
@@ -361,10 +364,10 @@ Host intake
 ===========
 
 The host port runs at up to 50 MB/s (one byte per host_sclk cycle). During incompressible
-refresh a raw band of one channel occupies 64 read bursts, 144.6 us of every 215 us (two band
-times), which leaves 70.4 us, or about 31 bursts of 192 bytes. The encoder works on one band,
-and so on one channel, at a time, and an incompressible band needs 64 write bursts, so a band is
-taken every 442 us and host intake falls to about 27 MB/s. host_rdy throttles the host between
+refresh a raw band of one channel occupies 64 read bursts, 145.3 us of every 215 us (two band
+times), which leaves 69.8 us, or about 31 write bursts of 192 bytes. The encoder works on one
+band, and so on one channel, at a time, and an incompressible band needs 64 write bursts, so a
+band is taken every 445 us and host intake falls to about 27 MB/s. host_rdy throttles the host between
 bands. This throttled case, with both channels busy, is the peak workload for power, IR drop and
 electromigration.
 
