@@ -121,7 +121,8 @@ toggle handshake. A read returns a value at most about 0.5 us old. A testbench w
    0x00  ID                  RO      0x46424301
    0x01  CONTROL             RW      0x00000004  [0] core soft reset, [1] host-port soft reset, [2] display enable
    0x02  BURST               RW      0x000000C0  [7:0] largest burst in bytes. A write stores the value with bit 0
-                                                 cleared and clamped to 16 to 192, and the stored value reads back
+                                                 cleared and clamped to 16 to 192, and the stored value reads back.
+                                                 A change takes effect from the next tile
    0x03  BIST_CONTROL        RW      0x00003FFF  [13:0] macro select mask. [16] start: a write with bit 16 set starts
                                                  BIST, the bit reads 0
    0x04  BIST_STATUS         RO      0           [13:0] done per macro, [27:14] fail per macro, [28] busy, [29] finished
