@@ -195,12 +195,16 @@ A lane samples ``lt_copy`` and ``lt_row_valid`` with the acknowledge of word 0 o
 that copy for every word and tile of the band. ``frame_go`` follows the swap by exactly two
 cycles and aborts whatever the lanes do: a pending read request is withdrawn, a length-table
 acknowledge in that cycle is ignored, and the bytes of every burst acknowledged before or in the
-frame_go cycle are counted and dropped. Two cycles is also the longest the frame start may lag
-the swap. A length word requested in the cycle after the swap already carries the new owner and
-reaches the lane in the frame_go cycle, where it is dropped. At three cycles a late lane would
-read the next length word from the new copy while it still fetches tiles of the old one. The
-writer cannot reach a swapped row's old display copy sooner, since its first burst needs the
-grant, at least 128 coding cycles and the request.
+frame_go cycle are counted and dropped.
+
+Two cycles is also the longest the frame start may lag the swap. The length table answers a read
+one cycle after the request, and a read issued in the swap cycle already returns the swapped
+owner and valid bit. Such a word reaches a late lane one cycle before frame_go, and a burst that
+the lane requests with it in that cycle is dropped at frame_go, so nothing from it reaches the
+display. One cycle more and a late lane could fetch tiles of the old copy with lengths of the new
+one. The cycle-level model reads the row state of the request cycle and shows this case at three
+cycles. The writer cannot reach a swapped row's old display copy sooner, since its first burst
+needs the grant, at least 128 coding cycles and the request.
 
 Resets and BIST
 ---------------
