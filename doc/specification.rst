@@ -197,14 +197,16 @@ cycles and aborts whatever the lanes do: a pending read request is withdrawn, a 
 acknowledge in that cycle is ignored, and the bytes of every burst acknowledged before or in the
 frame_go cycle are counted and dropped.
 
-Two cycles is also the longest the frame start may lag the swap. The length table answers a read
+A late lane can still read a length word between the swap and frame_go. The length table answers
 one cycle after the request, and a read issued in the swap cycle already returns the swapped
-owner and valid bit. Such a word reaches a late lane one cycle before frame_go, and a burst that
-the lane requests with it in that cycle is dropped at frame_go, so nothing from it reaches the
-display. One cycle more and a late lane could fetch tiles of the old copy with lengths of the new
-one. The cycle-level model reads the row state of the request cycle and shows this case at three
-cycles. The writer cannot reach a swapped row's old display copy sooner, since its first burst
-needs the grant, at least 128 coding cycles and the request.
+owner and valid bit, so such a word can belong to the new copy while the lane fetches tiles of
+the old one. frame_go must reach the lane before a byte fetched with that word could be decoded,
+which the read latency of at least 30 cycles guarantees, and a burst requested in the meantime
+is dropped. The cycle-level model checks the stricter rule that no length word of the new copy
+reaches a lane still at work. That rule holds when the length table answers from the row state
+of the request cycle and frame_go lags the swap by two cycles, and the model shows it broken at
+three. The writer cannot reach a swapped row's old display copy before frame_go either, since
+its first burst needs the grant, at least 128 coding cycles and the request.
 
 Resets and BIST
 ---------------
