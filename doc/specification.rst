@@ -482,9 +482,10 @@ the pad ring the core is 4,630 um wide.
 
 The core height follows from 52% utilization of standard cells and macros together. The
 fourteen macros cover 2.33 mm² (twelve RM_IHPSG13_1P_512x64 macros of 784.48 x 191.34 um and two
-RM_IHPSG13_1P_1024x64 macros of 784.48 x 336.46 um). The first placement, with scan flip-flops
-counted, gave 1.40 mm² of standard cells, so the core is about 7.2 mm², 1.55 mm high, and the die
-about 2.29 mm high. Four macro rows, the two logic bands and the south register strip need at
+RM_IHPSG13_1P_1024x64 macros of 784.48 x 336.46 um). The first placement with the planned four
+predictor lanes, scan flip-flops counted, gave 2.12 mm² of standard cells, so the core is about
+8.6 mm², 1.85 mm high, and the die about 2.59 mm high. Each predictor lane moves the core by about
+0.7 mm², so two lanes give 7.2 mm² and six about 10 mm². Four macro rows, the two logic bands and the south register strip need at
 least 1.13 mm, which the floorplan script also enforces.
 
 Every macro has its signal pins on one long edge. The macros stand in rows of three with their
