@@ -8,6 +8,7 @@
     "rtl/reset_sync.v",
     "rtl/test_clock_mux.v",
     "rtl/rx_clock_delay.v",
+    "rtl/hb_ck_delay.v",
     "rtl/fbc_reset.v",
     "rtl/ring_chain.v",
     "rtl/cfg_regs.v",
