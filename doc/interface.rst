@@ -135,7 +135,8 @@ toggle handshake. A read returns a value at most about 0.5 us old. A testbench w
                                                  blanking, from its first fetch request to its last buffer write,
                                                  24 bits
    0x08  LANE1_BAND_CYCLES   RO      0           the same for lane 1
-   0x09  FRAME_COUNT         RO      0           frames started since core reset
+   0x09  FRAME_COUNT         RO      0           frames started since core reset, counted 2.6 us after each start
+                                                 of vertical blanking, none during BIST
    0x0A  TILE_COUNT          RO      0           [15:0] tiles coded, [31:16] of which raw, since core reset, wrapping
    ====  ==================  ======  ==========  ========================================================================
 
