@@ -151,6 +151,6 @@ that covers it.
      - medium
      - After every core reset the core copies the held set once, whatever the toggle, and then
        follows changes. The BIST start detection sits on the pad reset only, so a core reset
-       never starts BIST.
+       cannot start BIST.
      - ``test=resets``: core soft reset after an odd and after an even number of ring writes,
        then BURST and display enable checked at the pins

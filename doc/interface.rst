@@ -70,8 +70,8 @@ to pixel 1023, each pixel as R, G and B. Row r holds lines 4r to 4r + 3 of the p
    WRITE_BAND, row 0 to 149, 12,288 bytes                     band accepted, shown as described under Display latency
    any other opcode, or a row above 149                       transfer ignored
    bytes after the 12,288th                                   ignored
-   host_cs_n rises before the 12,288th byte                   band discarded, never coded
-   band started while host_rdy is low, both halves full       band dropped, its bytes drained, FIFO never overflows
+   host_cs_n rises before the 12,288th byte                   band discarded, not coded
+   band started while host_rdy is low, both halves full       band dropped and its bytes drained, no FIFO overflow
    band started while a reset of the host path is asserted    nothing is received, host_rdy is low
    =========================================================  =========================================================
 
@@ -148,7 +148,7 @@ The read-write registers live in the ring domain. Each write toggles an update b
 synchronizes before it copies the set. After every core reset the core copies the held set once,
 in the first cycle after the release. The soft-reset bits act straight from the held register.
 A core soft reset is therefore as long as the bit stays set, at least one ring frame (about
-4.1 us), and the configuration that follows it never depends on how many writes came before.
+4.1 us), and the configuration that follows it does not depend on how many writes came before.
 
 HyperBus
 ========
@@ -229,7 +229,7 @@ after the release and the first active line follows 20 lines later.
 
 With CONTROL[2] low, or during BIST, the raster keeps running with panel_de low and the data
 zero. panel_de drops at once when the display is switched off, but rises again only at the next
-line, so a line is never shown in part. An invalid row (never written since the last core reset
+line, so no line is shown in part. An invalid row (not written since the last core reset
 or BIST) is shown black. A pixel whose tile column was not decoded in time shows what the
 display buffer holds and is counted in UNDERFLOWS. On the peak workload the count stays zero.
 
@@ -253,9 +253,9 @@ Requests that meet
    * - Case
      - Outcome
    * - both lanes and scanout on the display buffer
-     - Scanout is never stalled. A lane write to the half that scanout reads in that cycle waits one cycle. The two lanes write different halves. A lane writes tile column c of band r only after scanout has read column c of line 3 of band r-2, so a shown pixel is never overwritten early.
+     - Scanout is not stalled. A lane write to the half that scanout reads in that cycle waits one cycle. The two lanes write different halves. A lane writes tile column c of band r only after scanout has read column c of line 3 of band r-2, so a pixel is overwritten only after it has been shown.
    * - encoder writes and refresh reads on one channel
-     - Arbitration takes place at burst boundaries only, and a burst is never cut. A read request wins. No write burst starts while the lane has a released column not yet fetched, so a read waits for at most one write burst.
+     - Arbitration takes place at burst boundaries only, and a burst is not cut. A read request wins. No write burst starts while the lane has a released column not yet fetched, so a read waits for at most one write burst.
    * - host band for a row that is pending swap
      - The encoder holds the band at the row gate until the next start of vertical blanking, and host_rdy falls once both halves are full. The earlier band is shown for one frame, then the new one.
    * - band completion at the start of blanking

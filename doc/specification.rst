@@ -152,7 +152,7 @@ table. Three bits per row are kept in flip-flops of the length table unit:
 * owner names the copy that the display reads. The writer always writes the other copy.
 * pending is set when the row's last tile write has completed on the channel and all its length
   words are written.
-* valid is set at the row's first swap. An invalid row is shown black and never fetched.
+* valid is set at the row's first swap. An invalid row is shown black and not fetched.
 
 The rules follow the bank-switching scheme of Digital Signal Processor for Biomedical
 Applications, Section 2.3.2: each copy belongs to exactly one side at a time, and the switch
@@ -183,7 +183,7 @@ blanking frame control holds channel writes for 256 cycles, so that a write burs
 way ends (a 192-byte burst takes at most 226 cycles) and the lanes start the new frame on idle
 channels. Then every row that is pending swaps: owner is inverted, valid is set and pending is
 cleared. The next value of pending is ``(pending & !swap) | row_done``, so a ``row_done`` in the
-swap cycle is kept and that row swaps one frame later. A row that is being written is never
+swap cycle is kept and that row swaps one frame later. A row that is being written is not
 pending, so a swap leaves it alone. A partly written row keeps its owner and valid bit. The swap
 is gated by quiesce in the cycle in which it is applied, because BIST can start between
 vb_start and the swap.
@@ -219,7 +219,7 @@ clears pending and owner as well as valid. A row pending when BIST starts would 
 after BIST and be shown from erased length words.
 
 A lane clamps every length to 384 bytes, moves 384 bytes for a raw entry and stops parsing at
-the tile's length, so a damaged entry gives wrong pixels but never a hang or an overrun.
+the tile's length, so a damaged entry gives wrong pixels but no hang or overrun.
 
 Model results
 -------------
