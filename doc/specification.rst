@@ -4,7 +4,7 @@ Lindesberg-FBC specification
 
 Lindesberg-FBC is a frame-buffer compression controller for a 1024x600 industrial HMI panel on
 IHP SG13G2. A host writes RGB888 bands of four lines over a DDR Quad SPI port. Each band is cut
-into 32 tiles of 32x4 pixels, every tile is coded losslessly and stored in one of two 64 Mbit
+into 32 tiles of 32x4 pixels, each tile is coded losslessly and stored in one of two 64 Mbit
 HyperRAM devices, and two decode lanes read the tiles back to refresh the panel at 60 Hz. The
 chip is one flat block, ``fbc_chip``, with its pad ring around the core module ``fbc_core``.
 
@@ -16,9 +16,9 @@ Data flow
 
 A band enters on ``host_sclk``, crosses to ``clk_core`` through an asynchronous FIFO and fills
 one half of the host band buffer. The encoder reads the full half tile by tile, codes each tile
-with every predictor lane in parallel, keeps the shortest code (or the raw tile) and streams it
-to the channel of the band's row. When every tile of the band and every length word has been
-written, the row is marked pending. At the start of vertical blanking every pending row swaps
+with all predictor lanes in parallel, keeps the shortest code (or the raw tile) and streams it
+to the channel of the band's row. When all tiles of the band and all its length words have been
+written, the row is marked pending. At the start of vertical blanking each pending row swaps
 its display copy. The decode lane of the row's channel then fetches the row's tiles and writes
 pixels into the display band buffer, from which scanout drives the panel.
 
@@ -98,7 +98,7 @@ enables at the 50 MHz rate. In test mode the test clock muxes put every flip-flo
 Resets
 ======
 
-Every flip-flop resets asynchronously, so no reset needs a clock edge to take effect. Each
+All flip-flops reset asynchronously, so no reset needs a clock edge to take effect. Each
 release is synchronous to its domain. The minimum lengths below are those of the source. A
 shorter pulse on the ``rst_n`` pad is not specified.
 
@@ -111,7 +111,7 @@ shorter pulse on the ``rst_n`` pad is not specified.
                                                                                  BIST_CONTROL return to their reset values)
    ring_rst_n     rst_n                                      as rst_n            ring frame register, held registers, toggles, ring side of the snapshot
    ctl_rst_n      rst_n                                      as rst_n            memory BIST and BIST_STATUS, update synchronizer, BIST start detection
-   core_rst_n     rst_n, CONTROL[0], end-of-BIST clear       one ring frame      the data path: row state (owner, pending, valid of every row),
+   core_rst_n     rst_n, CONTROL[0], end-of-BIST clear       one ring frame      the data path: row state (owner, pending, valid of all rows),
                                                              (4.1 us) for        encoder, channel controllers, lanes, display buffer bookkeeping,
                                                              CONTROL[0],         scanout, frame control, band writer, the core copy of the
                                                              16 cycles for       configuration (reloaded from the held set in the first cycle after
@@ -126,7 +126,7 @@ It needs no host_sclk edge to complete, and host_rdy rises one cycle after the r
 channel controller in reset holds ``hb*_rst_n`` low, keeps it low for 32 cycles (320 ns, the
 device needs 200 ns) after release, and starts no burst for another 32 cycles (the device needs
 200 ns from reset high to CS# low). No port accepts a transfer while the logic behind it is in
-reset. In test mode every asynchronous reset is the ``rst_n`` pad itself and the soft resets and
+reset. In test mode each asynchronous reset is the ``rst_n`` pad itself and the soft resets and
 the BIST clear are gated off, so scan shift cannot reset a chain.
 
 Modes
@@ -134,7 +134,7 @@ Modes
 
 The functional mode (func) is the normal operation. The shift mode runs scan shift at 25 MHz on
 four chains with ``test_mode`` high and ``rst_n`` held high. The bist mode runs memory BIST at
-100 MHz. It keeps every functional clock and constraint and adds the BIST paths.
+100 MHz. It keeps all functional clocks and constraints and adds the BIST paths.
 
 A ring write of BIST_CONTROL with bit 16 set starts BIST. The core is quiesced first: host_rdy
 falls, the channels stop at a burst boundary, panel_de stays low and no swap takes place. The
@@ -211,14 +211,14 @@ its first burst needs the grant, at least 128 coding cycles and the request.
 Resets and BIST
 ---------------
 
-core_rst_n clears owner, pending and valid of every row together with the encoder, channels,
+core_rst_n clears owner, pending and valid of all rows together with the encoder, channels,
 lanes and frame control. A burst cut by the reset leaves a damaged slot, but the HyperRAM and
 length-table contents are no longer referenced. A row becomes valid again only after a complete
 band has been written to copy 1 and swapped. The end-of-BIST clear acts through core_rst_n, so it
 clears pending and owner as well as valid. A row pending when BIST starts would otherwise swap
 after BIST and be shown from erased length words.
 
-A lane clamps every length to 384 bytes, moves 384 bytes for a raw entry and stops parsing at
+A lane clamps each length to 384 bytes, moves 384 bytes for a raw entry and stops parsing at
 the tile's length, so a damaged entry gives wrong pixels but no hang or overrun.
 
 Model results
@@ -383,7 +383,7 @@ Timing budgets
 The budgets below are estimates from the kit Liberty tables of the pads
 (``sg13g2_io_slow_1p08V_3p0V_125C`` and ``sg13g2_io_fast_1p32V_3p6V_m40C``) and of the standard
 cells, with 5% derates on every cell delay, 0.3 ns setup and 50 ps hold uncertainty, a 1.0 ns
-input transition at every input pad and a 3 pF load on the HyperBus pads. The clock tree up to a
+input transition at each input pad and a 3 pF load on the HyperBus pads. The clock tree up to a
 shared leaf is common and cancels. Static timing on the routed design is the check.
 
 .. table:: Pad delays used (ns)
@@ -408,7 +408,7 @@ DQ, RWDS and CS# are launched on the rising clk_core edge and CK toggles on the 
 both in one clock leaf beside the pads. The device needs data 4.5 ns before and 0 ns after each
 CK edge at its pin. With H the high time of ``clk`` at the pad, the write setup slack is about
 H - 4.32 ns at the slow corner and H - 4.51 ns at the fast corner. Hold has more than 2.4 ns in
-every case. The clock source is specified with a duty cycle of 45% to 55% (H from 4.5 to
+all cases. The clock source is specified with a duty cycle of 45% to 55% (H from 4.5 to
 5.5 ns), for which the fast corner misses by 0.01 ns at 45%.
 
 The design therefore adds a fixed delay of one ``sg13g2_dlygate4sd1_1`` (0.36 ns slow, 0.17 ns
