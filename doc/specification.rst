@@ -307,8 +307,10 @@ UR taken as U in column 31:
    5      average up        (U + UR) >>> 1
    =====  ================  ================================================================
 
-Predictor lane i uses predictor i, so ``NUM_PREDICTORS`` lanes (2 to 6, 4 planned) use indices
-0 to N-1. The residual X - P is taken modulo 2^8 for Y and 2^9 for Co and Cg and read as a
+Predictor lane i uses predictor i, so ``NUM_PREDICTORS`` lanes use indices 0 to N-1. The
+parameter may be 2 to 6. The chip is built with two lanes (left and up), the count nearest the
+planned instance estimate after trial synthesis: 51,902 cells with two lanes, 62,765 with four
+and 73,275 with six. Throughput does not depend on it. The residual X - P is taken modulo 2^8 for Y and 2^9 for Co and Cg and read as a
 two's-complement number. A group is four consecutive pixels in raster order (group g has y = g/8
 and x = 4(g mod 8) to 4(g mod 8) + 3). The width of a channel in a group is the smallest w for
 which all four residuals lie in [-2^(w-1), 2^(w-1) - 1], and 0 only if all four are 0.
@@ -482,11 +484,11 @@ the pad ring the core is 4,630 um wide.
 
 The core height follows from 52% utilization of standard cells and macros together. The
 fourteen macros cover 2.33 mm² (twelve RM_IHPSG13_1P_512x64 macros of 784.48 x 191.34 um and two
-RM_IHPSG13_1P_1024x64 macros of 784.48 x 336.46 um). The first placement with the planned four
-predictor lanes, scan flip-flops counted, gave 2.12 mm² of standard cells, so the core is about
-8.6 mm², 1.85 mm high, and the die about 2.59 mm high. Each predictor lane moves the core by about
-0.7 mm², so two lanes give 7.2 mm² and six about 10 mm². Four macro rows, the two logic bands and the south register strip need at
-least 1.13 mm, which the floorplan script also enforces.
+RM_IHPSG13_1P_1024x64 macros of 784.48 x 336.46 um). The first placement with two predictor
+lanes, scan flip-flops counted, gave 1.40 mm² of standard cells, so the core is about 7.2 mm²,
+1.55 mm high, and the die about 2.29 mm high. Each predictor lane adds about 0.7 mm² of core.
+Four macro rows, the two logic bands and the south register strip need at least 1.13 mm, which
+the floorplan script also enforces.
 
 Every macro has its signal pins on one long edge. The macros stand in rows of three with their
 pins facing a logic band:
@@ -546,9 +548,10 @@ The south edge is full of signal pads, so most current enters at the two north p
 west and east ends and runs along the ring. The grid is sized for 1.25 times the peak-workload
 power against the technology's DC current limits derated to 70% for a 125 C, 15-year mission
 (TopMetal1 15 mA/um and TopMetal2 16 mA/um become 10.5 and 11.2 mA/um). Until the workload run
-gives the power, the peak is estimated at 1 uW a cell and 4 mW a macro, about 88 mW, which is
-102 mA at 1.08 V and 1.25 times peak. The worst single pad is taken to carry a third of it,
-34 mA, which needs 3.2 um of ring, and a strap is taken to carry a tenth, which needs 1 um. The
+gives the power, the peak is estimated at 1 uW a cell and 4 mW a macro, about 108 mW for
+52,000 cells, which is 125 mA at 1.08 V and 1.25 times peak. The worst single pad is taken to
+carry a third of it, 42 mA, which needs 4.0 um of ring, and a strap is taken to carry a tenth,
+which needs 1.2 um. The
 static IR drop must stay within 2% of the supply (21.6 mV) on each rail at the same power.
 
 TopMetal2 lines wider than 5 um keep 5 um from a parallel neighbour over any run longer than
