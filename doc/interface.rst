@@ -186,7 +186,7 @@ is therefore low for at most 111 CK (2.22 us) on a write and 111.5 CK (2.23 us) 
 the device's tCSM of 4 us. A read keeps CS# low for one clk_core cycle after its last CK edge so
 that the last byte is captured.
 
-hb*_rst_n is low while the channel is in reset and for 32 clk_core cycles after. The first CS#
+hb*_rst_n is low while the channel is in reset and for at least 32 clk_core cycles after. The first CS#
 falls no earlier than 64 clk_core cycles after hb*_rst_n rises.
 
 .. table:: HyperBus pin timing (at the chip pins, against CK at its pin)
