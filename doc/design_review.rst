@@ -63,8 +63,8 @@ that covers it.
      - A valid bit per row, cleared by rst_n, the core soft reset and the end of BIST and set at
        the row's first swap. Invalid rows are shown black without fetching. Lengths are clamped
        to 384 bytes and parsing stops at the tile's length.
-     - ``test=resets``: refresh from a random start state with no host writes shows black
-       without a hang; ``test=bist``: BIST, then refresh
+     - ``test=resets``: after each reset every row is shown black and is not fetched, and no
+       lane hangs; ``test=workload``: BIST, then refresh
    * - 6
      - BIST collides with functional traffic. A ring write starts BIST while lane 0 reads length
        table 0, so A_BIST_EN changes with A_MEN high, which the macro datasheet forbids. The bist
@@ -75,7 +75,7 @@ that covers it.
        panel_de low). A_MEN and A_BIST_MEN are low for a cycle on each side of every A_BIST_EN
        change. The bist mode keeps every functional clock and constraint. A_CLK and A_BIST_CLK
        share one clk_core net.
-     - ``test=bist``: BIST started in mid-traffic, then refresh; BIST simulation of the final
+     - ``test=workload``: BIST started in mid-traffic, then refresh; BIST simulation of the final
        netlist; sign-off timing in bist
    * - 7
      - Write bursts exceed tCSM. Only reads were split, so a raw tile written in one burst keeps
@@ -135,7 +135,8 @@ that covers it.
      - high
      - The end-of-BIST clear acts through core_rst_n and clears pending and owner as well as
        valid. Model-checked (message-level model, faulty variant 2).
-     - ``test=bist``: a band pending at BIST start, then black rows after BIST; ``make model``
+     - ``test=workload``: BIST with one row pending and one partly written, neither shown
+       again; ``make model``
    * - 14
      - A host-port reset in mid-band could leave the band writer out of step with the receiver,
        packing the rest of a cut band into the next band's half.
