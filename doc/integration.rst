@@ -68,7 +68,7 @@ initial latency 6 clocks with fixed latency, linear bursts, and a refresh interv
 CS# low for up to tCSM = 4 us. The devices must be of the industrial grade and must stay at or
 below 85 C case temperature, because above 85 C the device shortens tCSM to 1 us and the
 channels can no longer refresh an incompressible screen at 50 MHz CK. The chip keeps CS# low for
-at most 2.22 us and does not reprogram the device. The sources for these figures are the sections
+at most 2.23 us and does not reprogram the device. The sources for these figures are the sections
 on configuration register 0, on the read and write transactions and on the distributed refresh
 interval of the device's HyperRAM 64 Mbit datasheet.
 
