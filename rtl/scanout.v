@@ -145,7 +145,35 @@ module scanout (
   wire        visible = enable & (x < X_ACTIVE) & (line < LINE_ACTIVE);
   wire [23:0] pixel   = word[24 * x[2:0] +: 24];
 
+  reg       next_de;
+  reg       next_hsync;
+  reg       next_vsync;
+  reg [7:0] next_r;
+  reg [7:0] next_g;
+  reg [7:0] next_b;
+
   always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_de <= 1'b0;
+      next_hsync <= 1'b1;
+      next_vsync <= 1'b1;
+      next_r <= 8'd0;
+      next_g <= 8'd0;
+      next_b <= 8'd0;
+    end else if (step) begin
+      next_de <= visible;
+      next_hsync <= ~((x >= X_SYNC_START) & (x < X_SYNC_END));
+      next_vsync <= ~((line >= LINE_SYNC_START) & (line < LINE_SYNC_END));
+      next_r <= visible ? pixel[23:16] : 8'd0;
+      next_g <= visible ? pixel[15:8] : 8'd0;
+      next_b <= visible ? pixel[7:0] : 8'd0;
+    end
+  end
+
+  // The pad registers load on the falling clk edge that follows a rising
+  // pclk edge, half a pixel clock after it, so the panel's 9 ns output delay
+  // leaves about 6 ns instead of 1 ns and hold keeps 5 ns.
+  always @(negedge clk or negedge rst_n) begin
     if (!rst_n) begin
       panel_de <= 1'b0;
       panel_hsync <= 1'b1;
@@ -153,13 +181,13 @@ module scanout (
       panel_r <= 8'd0;
       panel_g <= 8'd0;
       panel_b <= 8'd0;
-    end else if (step) begin
-      panel_de <= visible;
-      panel_hsync <= ~((x >= X_SYNC_START) & (x < X_SYNC_END));
-      panel_vsync <= ~((line >= LINE_SYNC_START) & (line < LINE_SYNC_END));
-      panel_r <= visible ? pixel[23:16] : 8'd0;
-      panel_g <= visible ? pixel[15:8] : 8'd0;
-      panel_b <= visible ? pixel[7:0] : 8'd0;
+    end else if (phase) begin
+      panel_de <= next_de;
+      panel_hsync <= next_hsync;
+      panel_vsync <= next_vsync;
+      panel_r <= next_r;
+      panel_g <= next_g;
+      panel_b <= next_b;
     end
   end
 
