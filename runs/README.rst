@@ -13,8 +13,10 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 `io_registers`_ (after)         detailed place   -0.77     -18.1     -0.66      1         --     8.56
 `scan_enable`_ (after)          detailed place   -0.78     -18.0     -0.66      not run   --     8.56
 `platform_views`_               detailed place   -0.90     -15.9     -0.65      0         --     7.17
+`full_rtl`_                     detailed place   -0.90     -15.9     -0.66      0         --     7.17
 ==============================  ===============  ========  ========  =========  ========  =====  ===========
 
 .. _io_registers: io_registers.rst
 .. _scan_enable: scan_enable.rst
 .. _platform_views: platform_views.rst
+.. _full_rtl: full_rtl.rst
