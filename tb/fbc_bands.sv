@@ -10,7 +10,7 @@ package fbc_bands;
   typedef enum int { LIBRARY, NOISE, FLAT, SMOOTH, MIXED } kind_t;
 
   bit [23:0] library_pixels [LIBRARY_BANDS * 4096];
-  bit [15:0] library_tiles [LIBRARY_BANDS * 32];
+  bit [11:0] library_lengths [LIBRARY_BANDS * 32 * PREDICTORS];
 
   kind_t kinds [MAX_BANDS];
   int unsigned seeds [MAX_BANDS];
@@ -72,17 +72,22 @@ package fbc_bands;
     return id;
   endfunction
 
-  // returns the number of library tiles whose entry differs from the reference model's
-  function automatic int load(string pixel_file, string tile_file);
+  // returns the number of library codes whose length differs from the reference model's
+  function automatic int load(string pixel_file, string length_file);
     int differences = 0;
+    tile_t tile;
     $readmemh(pixel_file, library_pixels);
-    $readmemh(tile_file, library_tiles);
+    $readmemh(length_file, library_lengths);
     for (int band = 0; band < LIBRARY_BANDS; band++) begin
       int id = create(LIBRARY, band);
       /*verilator unroll_disable*/
-      for (int c = 0; c < 32; c++)
-        if (tiles[id][c] != int'(library_tiles[band * 32 + c]))
-          differences++;
+      for (int c = 0; c < 32; c++) begin
+        for (int i = 0; i < 128; i++)
+          tile[i] = tile_pixel(id, c, i);
+        for (int p = 0; p < PREDICTORS; p++)
+          if (coded_bytes(tile, p) != int'(library_lengths[(band * 32 + c) * PREDICTORS + p]))
+            differences++;
+      end
     end
     return differences;
   endfunction

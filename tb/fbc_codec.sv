@@ -2,7 +2,9 @@
 
 package fbc_codec;
 
-  localparam int NUM_PREDICTORS = 4;
+  // the chip's NUM_PREDICTORS; the bench cannot read it from the pins
+  localparam int NUM_PREDICTORS = 2;
+  localparam int PREDICTORS = 6;
   localparam int RAW_BYTES = 384;
 
   typedef bit [23:0] tile_t [128];
@@ -114,6 +116,12 @@ package fbc_codec;
                               residual[c][4 * g + 3]);
     end
     return bits;
+  endfunction
+
+  function automatic int coded_bytes(tile_t tile, int predictor); /*verilator no_inline_task*/
+    planes_t planes;
+    transform(tile, planes);
+    return (coded_bits(planes, predictor) + 7) / 8;
   endfunction
 
   // shortest predictor, ties to the lower index, raw at 384 bytes or more
