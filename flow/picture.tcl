@@ -7,6 +7,4 @@ foreach lef $ADDITIONAL_LEFS {
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible false
 save_image -resolution $::env(RESOLUTION) $::env(PNG)

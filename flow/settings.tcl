@@ -19,7 +19,6 @@ foreach cell $MACRO_CELLS {
 
 set DESIGN_NAME fbc_chip
 set PLACE_SITE CoreSite
-set RCX_RULES $PLATFORM_DIR/IHP_rcx_patterns.rules
 
 # cells that no step may add
 set DONT_USE_CELLS {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_dfrbp_2 sg13g2_lgcp_1
