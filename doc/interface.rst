@@ -221,9 +221,9 @@ Panel
    frame               620 lines     16.666 ms, 60.0 Hz
    ==================  ============  ============================================
 
-panel_pclk is clk_core divided by two and runs from reset on. Data, DE and the syncs change on
-the clk_core edge where panel_pclk falls, so the panel captures them on the following rising
-edge of panel_pclk. The panel needs them 9 ns before that edge. After every core reset the raster
+panel_pclk is clk_core divided by two and runs from reset on. Data, DE and the syncs change
+5 ns after each rising edge of panel_pclk (on the falling clk_core edge), so the panel captures
+them on the following rising edge of panel_pclk. The panel needs them 9 ns before that edge. After every core reset the raster
 starts at the last pixel of line 599, so a frame (swap and frame start) begins three cycles
 after the release and the first active line follows 20 lines later.
 

@@ -450,12 +450,16 @@ A single ``dlygate4sd3`` cell, as in the first plan, leaves the slow-corner setu
 Panel
 -----
 
-Panel data and sync change on the rising clk_core edge where panel_pclk falls, and the panel
-captures them on the next rising pclk edge, 10 ns later, with 9 ns needed before that edge. Both
-paths leave through 16 mA pads into 5 pF. With the pads' rise and fall difference and the 5%
-derates on two 3.9 ns paths, about 0.1 ns is left at the slow corner and 0.15 ns at the fast
-one, before wire and tree skew. This is the tightest output budget of the chip. Hold has the
-full 10 ns less the same spread.
+Panel data and sync are launched by falling-edge registers on the clk_core edge that follows
+each rising pclk edge by 5 ns, and the panel captures them on the next rising pclk edge, 15 ns
+after the launch, with 9 ns needed before that edge. Both paths leave through 16 mA pads into
+5 pF. With the pads' rise and fall difference and the 5% derates on two 3.9 ns paths, about
+5.1 ns of setup is left at the slow corner before wire and tree skew, and hold keeps the 5 ns
+between the capturing edge and the next launch.
+
+The first plan launched the panel registers on the rising clk_core edge where pclk falls, which
+left 1 ns of the window after the 9 ns output delay and about 0.1 ns after the derates. A trial
+clock tree at placement missed it by 0.45 ns, so the launch moved to the falling edge.
 
 Host port
 ---------
