@@ -5,10 +5,11 @@ import argparse
 import os
 import random
 
-from fbc_model import TILE_HEIGHT, TILE_WIDTH, decode, encode
+from fbc_model import TILE_HEIGHT, TILE_WIDTH, decode, encode, tile_of
 
 LINE = 1024
 PREDICTORS = 6
+COMPRESSIBLE_BYTES = 96
 
 
 def pixel(r, g, b):
@@ -120,6 +121,14 @@ def library(rng, predictors):
     bands.append(("smooth image with low noise", band_from_function(
         lambda x, y: pixel(128 + ((x - 512) * y >> 9) + rng.randint(0, 1), (x >> 3) + rng.randint(0, 1),
                            200 - (x >> 4)))))
+
+    # the lane throughput band: every tile must code in a quarter of raw or less
+    gradient = band_from_function(lambda x, y: pixel(16 + x * 40 // LINE + y // 2, 48 + x * 96 // LINE + y // 2,
+                                                     96 + x * 64 // LINE + y // 2))
+    longest = max(coded_length(tile_of(gradient, column), predictors) for column in range(32))
+    if longest > COMPRESSIBLE_BYTES:
+        raise RuntimeError("gradient band codes a tile in %d bytes, over %d" % (longest, COMPRESSIBLE_BYTES))
+    bands.append(("soft horizontal gradient, compressible: every tile in %d bytes or less" % longest, gradient))
     return bands
 
 

@@ -4,7 +4,9 @@ package fbc_bands;
 
   import fbc_codec::*;
 
-  localparam int LIBRARY_BANDS = 10;
+  localparam int LIBRARY_BANDS = 11;
+  localparam int GRADIENT_BAND = 10;
+  localparam int COMPRESSIBLE_BYTES = 96;
   localparam int MAX_BANDS = 4096;
 
   typedef enum int { LIBRARY, NOISE, FLAT, SMOOTH, MIXED } kind_t;
@@ -90,6 +92,21 @@ package fbc_bands;
       end
     end
     return differences;
+  endfunction
+
+  function automatic int longest_tile(int id);
+    int longest = 0;
+    for (int c = 0; c < 32; c++)
+      if ((tiles[id][c] & 511) > longest)
+        longest = tiles[id][c] & 511;
+    return longest;
+  endfunction
+
+  function automatic int band_bytes(int id);
+    int total = 0;
+    for (int c = 0; c < 32; c++)
+      total += tiles[id][c] & 511;
+    return total;
   endfunction
 
   function automatic int raw_tiles(int id);

@@ -722,10 +722,12 @@ module fbc_tb;
   endtask
 
   // the long run. BIST starts in mid-traffic with a row pending and a row partly written. The frame that
-  // follows it fills the peak rows with raw bands (row 0 compressible, for the lane figure), then codec
-  // content, host framing and burst limits, then a stream of bands through blanking. The next frame shows
-  // it all while the host keeps writing raw bands at full port rate, and its peak rows are measured.
+  // follows it fills the peak rows with raw bands, then codec content, host framing and burst limits, then
+  // a stream of bands through blanking. The next frame shows it all while the host keeps writing raw bands
+  // at full port rate, and its peak rows are measured. Rows 0 and 1 hold a compressible gradient and a
+  // smooth band, which the lanes decode in blanking for the lane figures.
   localparam int PEAK_ROWS = 24;
+  bit measuring = 1'b0;
 
   task automatic test_workload();
     int id;
@@ -735,6 +737,7 @@ module fbc_tb;
     realtime busy0;
     realtime busy1;
     int sent_before;
+    int smooth;
     watchdog(35.0);
     start(100.0 + real'($urandom_range(0, 99)) / 10.0);
     queue_band(10, create(FLAT, $urandom));
@@ -774,8 +777,14 @@ module fbc_tb;
     expect_reg(STATUS, 32'h1, 32'h1f);
 
     // peak rows
-    for (int row = 0; row < PEAK_ROWS; row++)
-      send(row, create(row == 0 ? SMOOTH : NOISE, $urandom));
+    if (longest_tile(GRADIENT_BAND) > COMPRESSIBLE_BYTES)
+      fail($sformatf("row 0 band codes a tile in %0d bytes, over %0d", longest_tile(GRADIENT_BAND),
+                     COMPRESSIBLE_BYTES));
+    smooth = create(SMOOTH, $urandom);
+    send(0, GRADIENT_BAND);
+    send(1, smooth);
+    for (int row = 2; row < PEAK_ROWS; row++)
+      send(row, create(NOISE, $urandom));
 
     // framing the receiver must ignore
     id = create(MIXED, $urandom);
@@ -791,7 +800,8 @@ module fbc_tb;
 
     // library bands, then burst limits that the register clamps
     for (int band = 0; band < LIBRARY_BANDS; band++)
-      send(32 + band, band);
+      if (band != GRADIENT_BAND)
+        send(32 + band, band);
     reg_write(BURST, 32'h10);
     expect_reg(BURST, 32'h10);
     send(25, create(MIXED, $urandom));
@@ -821,7 +831,7 @@ module fbc_tb;
     fork
       forever begin
         for (int row = 1; row < PEAK_ROWS; row++) begin
-          while (jobs_row.size() > 1)
+          while (jobs_row.size() > 1 || (row == 1 && !measuring))
             #1000;
           queue_band(row, create(NOISE, $urandom));
         end
@@ -830,12 +840,15 @@ module fbc_tb;
 
     // the measured frame
     wait_line(0);
+    measuring = 1'b1;
     begin_time = $realtime;
     busy0 = hram0.busy_time;
     busy1 = hram1.busy_time;
     sent_before = bands_sent;
     margin_ns = 1.0e9;
-    for (int row = 1; row < PEAK_ROWS; row++)
+    if (!valid[0] || shown[0] != GRADIENT_BAND || !valid[1] || shown[1] != smooth)
+      fail("rows 0 and 1 do not show their bands for the lane figures");
+    for (int row = 2; row < PEAK_ROWS; row++)
       if (!valid[row] || raw_tiles(shown[row]) != 32)
         fail($sformatf("row %0d is not shown raw in the measured frame", row));
     wait_line(4 * PEAK_ROWS);
@@ -847,6 +860,8 @@ module fbc_tb;
     $display("FIGURE host_mbyte_per_s %0.2f", (bands_sent - sent_before) * 12288.0e3 / ($realtime - begin_time));
     $display("FIGURE cycles %0d", longint'($realtime / period_ns));
     reg_read(LANE0_BAND_CYCLES, value);
+    $display("lane 0, row 0 of tiles coded in %0d bytes at most (%0d in all): %0d cycles", longest_tile(GRADIENT_BAND),
+             band_bytes(GRADIENT_BAND), value);
     if (value == 0)
       fail("LANE0_BAND_CYCLES reads 0 after band 0 was decoded in blanking");
     else
@@ -854,6 +869,9 @@ module fbc_tb;
     reg_read(LANE1_BAND_CYCLES, value);
     if (value == 0)
       fail("LANE1_BAND_CYCLES reads 0 after band 1 was decoded in blanking");
+    else
+      $display("lane 1, row 1 of tiles coded in %0d bytes at most (%0d in all): %0d cycles, %0.3f pixels per cycle",
+               longest_tile(smooth), band_bytes(smooth), value, 4096.0 / real'(value));
     reg_read(UNDERFLOWS, value);
     $display("FIGURE underflows %0d", value);
     if (value != 0)
