@@ -31,17 +31,25 @@ done
 gatesyn ref --top fbc_chip $lib_args $box_args --three-state --all-boxes --threads "$threads" --remove-port scan_out \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$synth/pad_boxes.v" $(cat "$file_list") > "$work/ref.log" 2>&1
 
-# the netlist, likewise without them and with their pads driven low as in the RTL; scan enable
-# is tied off behind its pad, whose box hides the port from the job's constants
-python3 - "$netlist" "$work/in/net.v" <<'PYTHON'
+# the netlist, likewise without them and with their pads driven low as in the RTL; on both sides
+# scan enable is tied off behind its pad, whose box hides the port from the job's constants
+python3 - "$netlist" "$work/in/net.v" "$work/in/ref.v" <<'PYTHON'
 import re, sys
+
+def tie_off_scan_enable(text):
+    pad = re.search(r"\bpad_scan_en\s*\((.*?)\);", text, re.S)
+    net = re.search(r"\.p2c\(\s*(\\\S+ |[^)\s]+)\s*\)", pad.group(1)).group(1)
+    text = re.sub(r"\(\s*" + re.escape(net) + r"\s*\)", "(1'b0)", text)
+    text = re.sub(r"=\s*" + re.escape(net) + r"\s*;", "= 1'b0;", text)
+    return text.replace(".p2c(1'b0)", ".p2c()")
+
 text = open(sys.argv[1]).read()
 text = re.sub(r"\n\s*output\s+\[3:0\]\s+scan_out;", "", text, count=1)
 text = re.sub(r",\s*scan_out\)", ")", text, count=1)
 text = re.sub(r"(\\pad_scan_out\[\d\]\.io\s+\(\.c2p\()(\\\S+ |[^)\s]+)\),\s*\.pad\(scan_out\[\d\]\)", r"\g<1>1'b0), .pad()", text)
-enable = re.search(r"pad_scan_en\s+\(\.p2c\((\\\S+ |[^)\s]+)\)", text).group(1)
-text = text.replace(".p2c(" + enable + ")", ".p2c()", 1).replace("(" + enable + ")", "(1'b0)")
-open(sys.argv[2], "w").write(text)
+open(sys.argv[2], "w").write(tie_off_scan_enable(text))
+reference = open(sys.argv[3]).read()
+open(sys.argv[3], "w").write(tie_off_scan_enable(reference))
 PYTHON
 cp -r "$synth/stages" "$work/in/stages"
 
