@@ -9,7 +9,12 @@ package fbc_bands;
   localparam int COMPRESSIBLE_BYTES = 96;
   localparam int MAX_BANDS = 4096;
 
-  typedef enum int { LIBRARY, NOISE, FLAT, SMOOTH, MIXED } kind_t;
+  typedef enum int { LIBRARY, NOISE, FLAT, SMOOTH, MIXED, PLANE } kind_t;
+
+  // tilted planes that left and up code in about 265 bytes and the gradient predictor in about 128:
+  // step along y, then the red, green and blue slopes
+  localparam int PLANE_SLOPES [6][4] = '{'{2, 2, 6, -6}, '{2, 5, 6, -3}, '{-2, 5, 6, -3}, '{1, 7, 6, -3},
+                                          '{2, 6, 6, -4}, '{-2, -4, 6, 6}};
 
   bit [23:0] library_pixels [LIBRARY_BANDS * 4096];
   bit [11:0] library_lengths [LIBRARY_BANDS * 32 * PREDICTORS];
@@ -28,6 +33,10 @@ package fbc_bands;
     return value;
   endfunction
 
+  function automatic bit [7:0] ramp(int slope, int position, int low, int high);
+    return 8'((slope >= 0) ? slope * (position - low) : slope * (position - high));
+  endfunction
+
   function automatic bit [23:0] pixel(int id, int x, int y);
     int unsigned seed = seeds[id];
     int unsigned noise = mix(seed ^ mix((y << 10) | x));
@@ -40,6 +49,14 @@ package fbc_bands;
         bit [7:0] g = 8'((seed >> 8) + (x * 3) / 8 + noise[0]);
         bit [7:0] b = 8'((seed >> 16) + y * 9 + x / 16);
         return {r, g, b};
+      end
+      PLANE: begin
+        int slopes [4] = PLANE_SLOPES[mix(seed + x / 32) % 6];
+        int position = x % 32 + slopes[0] * y;
+        int low = (slopes[0] < 0) ? 3 * slopes[0] : 0;
+        int high = 31 + ((slopes[0] > 0) ? 3 * slopes[0] : 0);
+        return {ramp(slopes[1], position, low, high), ramp(slopes[2], position, low, high),
+                ramp(slopes[3], position, low, high)};
       end
       default: begin
         int unsigned choice = mix(seed + x / 32) % 4;

@@ -142,6 +142,41 @@ package fbc_codec;
     return entry(best, 1'b0, best_bytes);
   endfunction
 
+  function automatic void put_bits(ref slot_t data, ref int position, input int value, int count);
+    for (int k = 0; k < count; k++) begin
+      if (position < 8 * RAW_BYTES)
+        data[position >> 3][position & 7] = value[k];
+      position++;
+    end
+  endfunction
+
+  // the code of one predictor, zero padded; returns its length in bytes
+  function automatic int encode(tile_t tile, int predictor, output slot_t data); /*verilator no_inline_task*/
+    planes_t planes;
+    int residual [3][128];
+    int position = 0;
+    transform(tile, planes);
+    for (int i = 0; i < RAW_BYTES; i++)
+      data[i] = '0;
+    for (int c = 0; c < 3; c++)
+      for (int i = 0; i < 128; i++)
+        residual[c][i] = wrap(planes[c][i / 32][i % 32] - predict_at(planes, c, i % 32, i / 32, predictor),
+                              channel_bits(c));
+    put_bits(data, position, predictor, 3);
+    for (int g = 0; g < 32; g++) begin
+      int widths [3];
+      /*verilator unroll_disable*/
+      for (int c = 0; c < 3; c++) begin
+        widths[c] = width(residual[c][4 * g], residual[c][4 * g + 1], residual[c][4 * g + 2], residual[c][4 * g + 3]);
+        put_bits(data, position, widths[c], 4);
+      end
+      for (int i = 4 * g; i < 4 * g + 4; i++)
+        for (int c = 0; c < 3; c++)
+          put_bits(data, position, residual[c][i], widths[c]);
+    end
+    return (position + 7) / 8;
+  endfunction
+
   function automatic int get_bits(const ref slot_t data, ref int position, input int count);
     int value = 0;
     for (int k = 0; k < count; k++) begin

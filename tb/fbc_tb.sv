@@ -142,6 +142,8 @@ module fbc_tb;
   int sent_id [$];
   bit sent_maybe [$];
   realtime sent_end [$];
+  int garbled [ROWS][2];
+  int alternates [2][PREDICTORS];
   int fetched [ROWS][32];
   realtime fetch_end [ROWS][32];
   realtime last_blanking = -1.0e9;
@@ -171,12 +173,20 @@ module fbc_tb;
     return channel ? hram1.peek(address) : hram0.peek(address);
   endfunction
 
+  function automatic void poke(int channel, int address, bit [7:0] value);
+    if (channel)
+      hram1.poke(address, value);
+    else
+      hram0.poke(address, value);
+  endfunction
+
   function automatic void forget_all();
     for (int row = 0; row < ROWS; row++) begin
       owner[row] = 0;
       pending[row] = 1'b0;
       valid[row] = 1'b0;
       unsure[row] = 1'b0;
+      garbled[row] = '{-1, -1};
       for (int c = 0; c < 32; c++)
         fetched[row][c] = 0;
     end
@@ -296,6 +306,54 @@ module fbc_tb;
     end
   endfunction
 
+  // Tiles of library and plane bands are rewritten in the device once the chip has written them. Where a
+  // predictor that the built encoder lacks codes the tile in no more bytes, the slot gets that code,
+  // which must show the same pixels because the lane fetches the chip's length and drops the rest. One
+  // tile of row 32 gets bytes that are no code at all. It may show anything, but the rest of the frame
+  // must not change and the lane must neither hang nor fetch beyond the length.
+  localparam int GARBLED_ROW = 32;
+  localparam int GARBLED_COLUMN = 17;
+
+  function automatic void rewrite(int channel, int row, int id, int copy);
+    tile_t tile;
+    slot_t code;
+    if (kinds[id] != LIBRARY && kinds[id] != PLANE)
+      return;
+    for (int column = 0; column < 32; column++) begin
+      int length = tiles[id][column] & 511;
+      int base = 2 * 192 * ((copy * 75 + row / 2) * 32 + column);
+      int lengths [PREDICTORS];
+      int choice = -1;
+      if (tiles[id][column] >> 9 & 1)
+        continue;
+      if (row == GARBLED_ROW && column == GARBLED_COLUMN) begin
+        for (int i = 0; i < even(length); i++)
+          poke(channel, base + i, 8'(mix(id * 4096 + i)));
+        garbled[row][copy] = column;
+        continue;
+      end
+      for (int i = 0; i < 128; i++)
+        tile[i] = tile_pixel(id, column, i);
+
+      // library tiles take the predictors in turn, planes the shortest code
+      for (int k = 0; k < PREDICTORS - NUM_PREDICTORS; k++) begin
+        int p = NUM_PREDICTORS + (column + k) % (PREDICTORS - NUM_PREDICTORS);
+        lengths[p] = (kinds[id] == LIBRARY) ? int'(library_lengths[(seeds[id] * 32 + column) * PREDICTORS + p]) :
+                                              coded_bytes(tile, p);
+        if (lengths[p] <= length && (choice < 0 || (kinds[id] == PLANE && lengths[p] < lengths[choice])))
+          choice = p;
+      end
+      if (choice < 0)
+        continue;
+      if (encode(tile, choice, code) != lengths[choice])
+        fail($sformatf("testbench encoder gives row %0d tile %0d another length with predictor %0d", row, column,
+                       choice));
+      for (int i = 0; i < lengths[choice]; i++)
+        poke(channel, base + i, code[i]);
+      alternates[channel][choice]++;
+    end
+  endfunction
+
   // Writes are held from the start of blanking until the swap, so a band whose last burst started
   // before it swaps in that blanking even when the burst ends later. Within the guard either is right.
   function automatic void band_done(int channel, realtime start, realtime at);
@@ -303,6 +361,7 @@ module fbc_tb;
     write_row[channel] = -1;
     if (write_id[channel] < 0)
       return;
+    rewrite(channel, row, write_id[channel], owner[row] ^ 1);
     bands_done++;
     pending[row] = 1'b1;
     waiting[row] = write_id[channel];
@@ -373,6 +432,7 @@ module fbc_tb;
         fail($sformatf("%s: row %0d copy %0d is the display copy", where, row, copy));
       if (column != 0 || offset != 0)
         fail($sformatf("%s: row %0d starts at tile %0d offset %0d", where, row, column, offset));
+      garbled[row][owner[row] ^ 1] = -1;
       write_row[channel] = row;
       write_column[channel] = column;
       write_bytes[channel] = offset;
@@ -473,12 +533,15 @@ module fbc_tb;
       blanking();
     if (de && line < 600 && x < 1024) begin
       bit [23:0] now = expected(row, x, line % 4, 1'b0);
-      if (unsure[row] && rgb != now)
+      bit garbage = garbled[row][owner[row]] == x / 32 || (unsure[row] && garbled[row][old_owner[row]] == x / 32);
+      if (garbage)
+        ;
+      else if (unsure[row] && rgb != now)
         settle(row, 1'b0);
       else if (unsure[row] && rgb != expected(row, x, line % 4, 1'b1))
         settle(row, 1'b1);
       now = expected(row, x, line % 4, 1'b0);
-      if (rgb != now)
+      if (rgb != now && !garbage)
         fail($sformatf("panel line %0d pixel %0d shows %h, expected %h (%s)", line, x, rgb, now,
                        valid[row] ? $sformatf("band %0d", shown[row]) : "black"));
       if (line % 4 == 0 && x % 32 == 0 && valid[row] && !traffic_ignored) begin
@@ -798,6 +861,10 @@ module fbc_tb;
     host.transfer(8'h5b, 8'd24, id, 12300);
     note_sent(24, id);
 
+    // rows 30 and 31 again, whole, as tilted planes whose slots get shorter codes with long tails
+    send(30, create(PLANE, $urandom));
+    send(31, create(PLANE, $urandom));
+
     // library bands, then burst limits that the register clamps
     for (int band = 0; band < LIBRARY_BANDS; band++)
       if (band != GRADIENT_BAND)
@@ -872,6 +939,9 @@ module fbc_tb;
     else
       $display("lane 1, row 1 of tiles coded in %0d bytes at most (%0d in all): %0d cycles, %0.3f pixels per cycle",
                longest_tile(smooth), band_bytes(smooth), value, 4096.0 / real'(value));
+    for (int lane = 0; lane < 2; lane++)
+      $display("lane %0d shows %0d, %0d, %0d and %0d tiles rewritten with predictors 2 to 5", lane, alternates[lane][2],
+               alternates[lane][3], alternates[lane][4], alternates[lane][5]);
     reg_read(UNDERFLOWS, value);
     $display("FIGURE underflows %0d", value);
     if (value != 0)
