@@ -956,6 +956,7 @@ module fbc_tb;
   // of the crossings over the run.
   task automatic test_resets();
     bit [31:0] value;
+    int id;
     watchdog(30.0);
     ring.period_ns = 100.07;
     host.half_period_ns = 10.013;
@@ -990,6 +991,18 @@ module fbc_tb;
     wait_rdy(2000.0);
     #(SNAPSHOT_NS);
     expect_reg(STATUS, 32'h1, 32'h7);
+
+    // Cut transfers of 1 to 32 FIFO entries, each followed by a host soft reset and the next at the
+    // first host_rdy, so that the reset meets the FIFO pointers at every value. The FIFO must not
+    // overflow and the band that follows must be written whole.
+    id = create(NOISE, $urandom);
+    for (int k = 0; k < 32; k++) begin
+      host.wait_ready();
+      host.transfer(8'h5b, 8'd21, id, 3 * k);
+      soft_reset(1'b0, 1'b1);
+    end
+    #(SNAPSHOT_NS);
+    expect_reg(STATUS, 32'h1, 32'hf);
     send(20, create(FLAT, $urandom));
 
     // core soft reset while the encoder writes a band
