@@ -40,6 +40,12 @@ shift                   +2.596 ns     0            -0.658 ns
 bist                    -0.895 ns     -15.87 ns    -0.658 ns
 ======================  ============  ===========  ===========
 
+The stitched netlist of global placement was proved equal to the RTL in 64 s, with scan enable
+held off behind its pad on both sides, the run starting from rst_n, the 105 pads and macros
+compared at their pins, and open values of the RTL allowed any value. A first try that tied scan
+enable off in the netlist alone parted at the encoder's clock gates, which read scan_en, and
+used up its budget after 41 minutes.
+
 The early sign-off run passed the constraint and exception checks and failed the constraint
 limits only where the sign-off configuration gives none: board loads, and pin budgets in shift.
 Clock tree, routing and the fast corner were not run.
