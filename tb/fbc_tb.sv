@@ -704,6 +704,41 @@ module fbc_tb;
     core_reset_ends();
   endtask
 
+  task automatic test_mode_band(int row, int id);
+    real low_ns = 100.0;
+    real lead_ns = host.lead_ns;
+    real half_ns = host.half_period_ns;
+    rst_n = 1'b0;
+    core_reset_begins();
+    burst_max = 192;
+    burst_max_before = 192;
+    display_enable = 1'b1;
+    test_mode = 1'b1;
+    #(low_ns);
+    @(negedge clk);
+    #(period_ns / 10.0);
+    rst_n = 1'b1;
+    fork
+      core_reset_ends();
+    join_none
+
+    // each nibble changes a quarter period after a clk edge
+    #(period_ns / 4.0 - period_ns / 10.0);
+    host.lead_ns = 0.0;
+    host.half_period_ns = period_ns / 2.0;
+    host.transfer(8'h5b, 8'(row), id, 12288);
+    note_sent(row, id);
+    host.lead_ns = lead_ns;
+    host.half_period_ns = half_ns;
+    wait_written(1.0e6);
+    rst_n = 1'b0;
+    core_reset_begins();
+    #(low_ns);
+    test_mode = 1'b0;
+    rst_n = 1'b1;
+    core_reset_ends();
+  endtask
+
   // set and cleared by consecutive ring frames, the shortest a soft reset can be
   task automatic soft_reset(bit core, bit host_port);
     reg_write(CONTROL, {29'b0, display_enable, host_port, core}, core ? CORE_RESET : HOST_RESET);
@@ -1061,11 +1096,25 @@ module fbc_tb;
       send(13 + k, create(MIXED, $urandom));
     end
 
-    // rst_n while both soft resets are held clears them too
+    // Test mode takes every reset from rst_n alone and runs every flip-flop on clk. The host port then
+    // takes one nibble at each clk edge from the first rising edge after rst_n rises.
+    test_mode_band(21, create(MIXED, $urandom));
+
+    // rst_n while both soft resets are held clears them too. It rises at a falling ring_clk edge and
+    // the ring is latched at the second rising edge, which must be ignored, and then reads the ID
+    // with a frame that starts at the third.
     reg_write(CONTROL, 32'h7, CORE_RESET);
     #(SNAPSHOT_NS);
     expect_reg(STATUS, 32'h6, 32'h7);
-    pin_reset(100.0);
+    @(negedge ring_clk);
+    fork
+      pin_reset(ring.period_ns);
+    join_none
+    #(ring.period_ns);
+    ring.stray_latch = 1'b1;
+    expect_reg(ID, 32'h46424301);
+    if (ring.leaving !== '0)
+      fail($sformatf("ring shifted out %h after a latch while rst_n was being released", ring.leaving));
     panel.de_mode = panel.DE_TIMING;
     expect_reg(CONTROL, 32'h4);
     wait_rdy(20000.0);

@@ -22,6 +22,8 @@ module ring_host (
   bit [39:0] frame = '0;
   bit read_back = 1'b0;
   bit [39:0] echo = '0;
+  bit [40:0] leaving = '0;
+  bit stray_latch = 1'b0;
   realtime last_latch = 0.0;
 
   initial begin
@@ -39,14 +41,20 @@ module ring_host (
     end
   end
 
-  // each input changes one input delay after a rising edge and is taken at the next one; ring_out is
-  // read one output delay before the following edge
+  // Each input changes one input delay after a rising edge and is taken at the next one, and ring_out is
+  // read one output delay before the following edge. A stray latch is driven for one edge ahead of the
+  // frame that is waiting, with no frame in the shift register.
   int cycle = 0;
 
   initial begin
     forever begin
       @(posedge ring_clk);
-      if (served != requests) begin
+      if (stray_latch) begin
+        #(input_delay_ns);
+        ring_in = 1'b0;
+        ring_latch = 1'b1;
+        stray_latch = 1'b0;
+      end else if (served != requests) begin
         if (cycle == 41) begin
           last_latch = $realtime;
           latches++;
@@ -55,7 +63,9 @@ module ring_host (
         ring_in = (cycle < 40) ? frame[39 - cycle] : 1'b0;
         ring_latch = cycle == 40;
         #(period_ns - output_delay_ns - input_delay_ns);
-        if (cycle >= 41)
+        if (cycle <= 40)
+          leaving[40 - cycle] = ring_out;
+        else
           echo[80 - cycle] = ring_out;
         if (cycle == (read_back ? 80 : 41)) begin
           if (read_back && echo[39:32] !== frame[39:32]) begin
