@@ -37,3 +37,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# board loads of the integration notes: 3 pF on the HyperBus lines, 5 pF elsewhere
+[[timing.port]]
+name = "hb*"
+load_ff = 3000
+[[timing.port]]
+name = "*"
+load_ff = 5000
+
+# scan shift at 25 MHz: the tester's budgets, a quarter of the 40 ns period each way
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
