@@ -36,9 +36,9 @@ set_load 5.0 [get_ports {panel_* host_rdy ring_out scan_out[*]}]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 } else {
-  set_clock_latency -source 4.3 [get_clocks {hb0_ck hb1_ck}]
+  set_clock_latency -source 4.6 [get_clocks {hb0_ck hb1_ck}]
   set_clock_latency -source 3.6 [get_clocks panel_pclk]
-  set_clock_latency 0.9 [get_pins u_core.u_hb*.u_phy.capture_*/CLK]
+  set_clock_latency 1.6 [get_pins u_core.u_hb*.u_phy.capture_*/CLK]
 }
 
 # hyperbus
@@ -62,8 +62,11 @@ set panel [get_ports {panel_de panel_hsync panel_vsync panel_r[*] panel_g[*] pan
 set_output_delay {*}[at_mean_arrival panel_pclk] -max 9.0 $panel
 set_output_delay {*}[at_mean_arrival panel_pclk] -min 0.0 $panel
 
-# panel data changes only on the clk_core edge where panel_pclk falls, so the
-# next change comes one clk_core period after the capturing rising pclk edge
+# The panel registers load on a falling clk_core edge only while panel_pclk is
+# high, 5 ns after its rising edge, so every path is launched 15 ns ahead of the
+# next rising pclk edge, never 5 ns. The testbench asserts that the panel pins
+# change only 5 ns after a rising pclk edge.
+set_multicycle_path -setup 2 -start -from [get_clocks clk_core] -to [get_clocks panel_pclk]
 set_multicycle_path -hold 1 -start -from [get_clocks clk_core] -to [get_clocks panel_pclk]
 
 # host port
