@@ -93,10 +93,16 @@ foreach {from to} {clk_host clk_core clk_core clk_host clk_ring clk_core clk_cor
 # rst_n is asserted asynchronously and released through a synchronizer in each domain
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# hb*_rst_n is held low for microseconds and host_rdy is sampled by the host at its leisure
-set_max_delay 10.0 -ignore_clock_latency -to [get_ports {hb0_rst_n hb1_rst_n host_rdy}]
-set_false_path -hold -to [get_ports {hb0_rst_n hb1_rst_n host_rdy}]
+# hb*_rst_n is held low for microseconds
+set_max_delay 10.0 -ignore_clock_latency -to [get_ports {hb0_rst_n hb1_rst_n}]
+set_false_path -hold -to [get_ports {hb0_rst_n hb1_rst_n}]
 
-# the scan outputs show the chains' last flops, which nothing reads outside shift
-set_max_delay 10.0 -ignore_clock_latency -to [get_ports scan_out[*]]
+# host_rdy is sampled by the host at its leisure; its 4 mA pad alone takes about
+# 9 ns into 5 pF, so the bound is two clk_core periods
+set_max_delay 20.0 -ignore_clock_latency -to [get_ports host_rdy]
+set_false_path -hold -to [get_ports host_rdy]
+
+# the scan outputs show the chains' last flops, which nothing reads outside
+# shift; they leave through 4 mA pads as host_rdy does
+set_max_delay 20.0 -ignore_clock_latency -to [get_ports scan_out[*]]
 set_false_path -hold -to [get_ports scan_out[*]]
