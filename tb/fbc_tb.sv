@@ -826,6 +826,7 @@ module fbc_tb;
   // smooth band, which the lanes decode in blanking for the lane figures.
   localparam int PEAK_ROWS = 24;
   bit measuring = 1'b0;
+  bit pair_sent = 1'b0;
 
   task automatic test_workload();
     int id;
@@ -930,12 +931,23 @@ module fbc_tb;
       if (row == 47)
         queue_band(5, create(NOISE, $urandom));
     end
+    // Row 5 is left out of the host's raw stream, because its second band is written after this
+    // blanking and a third would hold the encoder until the next. In the measured frame two bands
+    // for row 30 take the place of row 6. The second arrives while the first is coded under the
+    // refresh load, so it meets the row gate in the cycles after the first band's row_done, and it
+    // must wait there until the next blanking. That is after the peak rows.
     fork
       forever begin
         for (int row = 1; row < PEAK_ROWS; row++) begin
           while (jobs_row.size() > 1 || (row == 1 && !measuring))
             #1000;
-          queue_band(row, create(NOISE, $urandom));
+          if (row == 6 && measuring && !pair_sent) begin
+            queue_band(30, create(NOISE, $urandom));
+            queue_band(30, create(MIXED, $urandom));
+            pair_sent = 1'b1;
+          end else if (row != 5) begin
+            queue_band(row, create(NOISE, $urandom));
+          end
         end
       end
     join_none
@@ -981,6 +993,16 @@ module fbc_tb;
     $display("FIGURE underflows %0d", value);
     if (value != 0)
       fail($sformatf("%0d underflows during the peak workload", value));
+
+    // the second band for row 30 must be in the buffer when the first is done, and wait
+    while (!pending[30] && $realtime < begin_time + 4.0e6)
+      #1000;
+    id = -1;
+    for (int k = 0; k < sent_row.size(); k++)
+      if (sent_row[k] == 30 && sent_end[k] < done_time[30])
+        id = k;
+    if (!pending[30] || id < 0)
+      fail("row 30 has no second band waiting when its first is written");
     wait_line(4 * 51);
     check_counters(1'b0);
     finish();
