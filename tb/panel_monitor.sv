@@ -36,6 +36,10 @@ module panel_monitor (
   logic previous_de = 1'bx;
   logic previous_vsync = 1'bx;
   bit active = 1'b0;
+  bit stray = 1'b0;
+  realtime stray_ns = 0.0;
+  realtime stray_offset_ns = 0.0;
+  realtime launch_offset_ns = 0.0;
 
   function automatic void fail(string message);
     errors++;
@@ -50,7 +54,28 @@ module panel_monitor (
 
   initial samples = 0;
 
+  // launch time
+  // The pins must move a quarter pclk period after its rising edge. A stray change is judged at the
+  // next rising edge, and only if pclk kept its period, because a core reset moves the pins at any
+  // time and holds pclk low.
+  always @(de, hsync, vsync, r, g, b) begin
+    launch_offset_ns = $realtime - last_edge;
+    if (armed && !stray
+        && (launch_offset_ns < pclk_period_ns * 0.24 || launch_offset_ns > pclk_period_ns * 0.26)) begin
+      stray = 1'b1;
+      stray_ns = $realtime;
+      stray_offset_ns = launch_offset_ns;
+    end
+  end
+
   always @(posedge pclk) begin
+    if (stray) begin
+      if ($realtime - last_edge < pclk_period_ns * 1.01 && $realtime - last_edge > pclk_period_ns * 0.99)
+        fail($sformatf("pins changed at %0.3f ns, %0.3f ns after the rising pclk edge instead of %0.3f", stray_ns,
+                       stray_offset_ns, pclk_period_ns / 4.0));
+      stray = 1'b0;
+    end
+
     if (armed && de_mode == DE_LOW && de !== 1'b0)
       fail("DE high while the display is off");
     if (!armed) begin
