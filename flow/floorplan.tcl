@@ -302,10 +302,11 @@ dict for {row macros} $rows {
   }
 }
 
-# the hyperbus read delay cells keep their place in the clock path
+# synthesis uses no delay cells, so those in the netlist are the RTL's fixed HyperBus delays
+# (read capture clock, CK to its pad), which repair must neither size nor remove
 foreach inst [$block getInsts] {
-  if {[string match "*_rx_delay.*" [$inst getName]]} {
-    set_dont_touch [$inst getName]
+  if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
   }
 }
 
