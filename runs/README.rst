@@ -14,9 +14,12 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 `scan_enable`_ (after)          detailed place   -0.78     -18.0     -0.66      not run   --     8.56
 `platform_views`_               detailed place   -0.90     -15.9     -0.65      0         --     7.17
 `full_rtl`_                     detailed place   -0.90     -15.9     -0.66      0         --     7.17
+`delay_cells`_ (before)         detailed place   -4.80     -145.8    -0.65      not run   --     7.19
+`delay_cells`_ (after)          detailed place   -0.50     -8.7      -0.68      not run   --     7.19
 ==============================  ===============  ========  ========  =========  ========  =====  ===========
 
 .. _io_registers: io_registers.rst
 .. _scan_enable: scan_enable.rst
 .. _platform_views: platform_views.rst
 .. _full_rtl: full_rtl.rst
+.. _delay_cells: delay_cells.rst
