@@ -23,7 +23,7 @@ Item                           Before       After
 =============================  ===========  ===========
 Panel setup WNS                -4.80 ns     +3.72 ns
 Panel hold WNS                 --           +4.92 ns
-HyperBus write (OE to DQ)      +0.17 ns     +0.47 ns
+HyperBus write (OE to DQ)      -0.16 ns     +0.47 ns
 HyperBus read capture          -0.92 ns     -0.49 ns
 WNS / TNS, functional          -4.80 / -146 -0.495 / -8.68 ns
 Shift WNS                      +4.19 ns     +1.84 ns
