@@ -306,18 +306,19 @@ module fbc_tb;
     end
   endfunction
 
-  // Tiles of library and plane bands are rewritten in the device once the chip has written them. Where a
-  // predictor that the built encoder lacks codes the tile in no more bytes, the slot gets that code,
-  // which must show the same pixels because the lane fetches the chip's length and drops the rest. One
-  // tile of row 32 gets bytes that are no code at all. It may show anything, but the rest of the frame
-  // must not change and the lane must neither hang nor fetch beyond the length.
+  // Tiles of library and plane bands, except the gradient that the lane figure is measured on, are
+  // rewritten in the device once the chip has written them. Where a predictor that the built encoder
+  // lacks codes the tile in no more bytes, the slot gets that code, which must show the same pixels
+  // because the lane fetches the chip's length and drops the rest. One tile of row 32 gets bytes that
+  // are no code at all. It may show anything, but the rest of the frame must not change and the lane
+  // must neither hang nor fetch beyond the length.
   localparam int GARBLED_ROW = 32;
   localparam int GARBLED_COLUMN = 17;
 
   function automatic void rewrite(int channel, int row, int id, int copy);
     tile_t tile;
     slot_t code;
-    if (kinds[id] != LIBRARY && kinds[id] != PLANE)
+    if (kinds[id] != LIBRARY && kinds[id] != PLANE || id == GRADIENT_BAND)
       return;
     for (int column = 0; column < 32; column++) begin
       int length = tiles[id][column] & 511;
@@ -901,10 +902,11 @@ module fbc_tb;
     send(30, create(PLANE, $urandom));
     send(31, create(PLANE, $urandom));
 
-    // library bands, then burst limits that the register clamps
+    // Library bands, then burst limits that the register clamps. Bands 6 and 7 trade rows, so that
+    // lane 0 shows the tiles that each predictor codes best.
     for (int band = 0; band < LIBRARY_BANDS; band++)
       if (band != GRADIENT_BAND)
-        send(32 + band, band);
+        send(32 + ((band == 6 || band == 7) ? band ^ 1 : band), band);
     reg_write(BURST, 32'h10);
     expect_reg(BURST, 32'h10);
     send(25, create(MIXED, $urandom));
