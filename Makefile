@@ -122,7 +122,7 @@ early: $(LAYOUT)/$(EARLY_STAGE).odb
 	$(SIGNOFF_RUN) signoff/fbc_chip.toml --early $(LAYOUT)/$(EARLY_STAGE).def --out $(BUILD)/signoff/fbc_chip.early
 
 # continuous integration
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 ci:
 	$(SIGNOFF_RUN) signoff/fbc_chip.toml --only $(CI_CHECKS)
 	$(MAKE) ci-flow
