@@ -15,7 +15,7 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 `platform_views`_               detailed place   -0.90     -15.9     -0.65      0         --     7.17
 `full_rtl`_                     detailed place   -0.90     -15.9     -0.66      0         --     7.17
 `delay_cells`_ (before)         detailed place   -4.80     -145.8    -0.65      not run   --     7.19
-`delay_cells`_ (after)          detailed place   -0.50     -8.7      -0.68      not run   --     7.19
+`delay_cells`_ (after)          detailed place   -0.50     -8.7      -0.68      1         --     7.19
 ==============================  ===============  ========  ========  =========  ========  =====  ===========
 
 .. _io_registers: io_registers.rst
