@@ -57,6 +57,9 @@ Board loads and timing
    Host port                       host_io changes at most 4 ns after each host_sclk edge
    Ring                            ring_in and ring_latch change at most 40 ns after a ring_clk
                                    edge, and ring_out is needed 45 ns before the next one
+   Scan tester                     shift at 25 MHz on clk, every input changing at most 10 ns
+                                   after a clk edge and every output strobed 10 ns before the
+                                   next one
    Input transitions               1.0 ns or less at every input pad
    ==============================  =============================================================
 
