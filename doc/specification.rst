@@ -365,6 +365,13 @@ level by at most 5/8 x 64 = 40 words. With the refill lag, the tile switch and t
 a depth of 64 words (128 bytes) admits back-to-back raw bursts and keeps one pixel a cycle on
 coded tiles of up to about 95 bytes.
 
+A lane's decode rate is therefore specified on compressible tiles, meaning tiles coded in at
+most 96 bytes (a quarter of raw), for which the channel delivers bytes faster than the lane
+consumes them. On such a band, decoded into a free half in vertical blanking, a lane writes at
+least 0.95 pixels per core cycle, counted from its first fetch request to its last write
+(LANE0_BAND_CYCLES). Longer codes are bound by the channel: a tile of L bytes takes about
+L + 34 core cycles to fetch, so a band of 194-byte tiles decodes at about 0.64 pixels a cycle.
+
 A device that needs 1 us bursts above 85 C would move at most 67 to 80 MB/s, which cannot hold
 incompressible refresh, so the HyperRAM must stay within 85 C.
 
