@@ -19,7 +19,11 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 ==============================  ===============  ========  ========  =========  ========  =====  ===========
 
 .. _io_registers: io_registers.rst
+.. _first_synthesis: first_synthesis.rst
 .. _scan_enable: scan_enable.rst
 .. _platform_views: platform_views.rst
 .. _full_rtl: full_rtl.rst
 .. _delay_cells: delay_cells.rst
+
+The cell count at each predictor setting, and the choice of two predictor lanes, are recorded in
+`first_synthesis`_.
