@@ -1057,7 +1057,7 @@ module fbc_tb;
     id = create(NOISE, $urandom);
     for (int k = 0; k < 32; k++) begin
       host.wait_ready();
-      host.transfer(8'h5b, 8'd21, id, 3 * k);
+      host.transfer(8'h5b, 8'd21, id, 3 * k + 1);
       soft_reset(1'b0, 1'b1);
     end
     #(SNAPSHOT_NS);
