@@ -81,7 +81,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2 +fill"
     ]
   },
   "spec": "doc/specification.rst",
