@@ -243,6 +243,9 @@ are balanced to within one flip-flop, from scan_in[n] to scan_out[n] at up to 25
 held high. A clk edge with scan_en low captures, timed at the same 40 ns period. Memory BIST is
 run from the ring (BIST_CONTROL and BIST_STATUS) and needs no test pin.
 
+With test_mode high the host receiver takes one nibble at each clk edge from the first rising clk
+edge after rst_n rises, and only rst_n restarts its framing.
+
 Requests that meet
 ==================
 
@@ -260,6 +263,8 @@ Requests that meet
      - The encoder holds the band at the row gate until the next start of vertical blanking, and host_rdy falls once both halves are full. The earlier band is shown for one frame, then the new one.
    * - band completion at the start of blanking
      - A band whose last write completes in the cycle of the swap is shown one frame later. None is lost.
+   * - tile slot that holds no valid code
+     - The lane fetches exactly the entry's length rounded up to even, decodes undefined pixels in that tile only, and decodes the next tile correctly. It decodes every predictor index 0 to 5 of the tile format, whatever number of predictor lanes the encoder is built with, and drops the bytes after the 32nd group up to the tile's length.
    * - lane late at the start of blanking
      - The frame start aborts the lane. Tiles not decoded were counted as underflows, and the next frame starts from band 0 with the new copies.
    * - ring write during BIST
