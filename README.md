@@ -26,7 +26,7 @@ Closed at this stage:
 
 - The specification, interface, integration notes and review table in `doc/`, the bit-exact
   reference model, and the two Murphi models of the frame-store ownership protocol (`make model`),
-  whose counterexamples are testbench cases.
+  four of whose seven counterexamples are testbench cases, two of them in part.
 - RTL of every unit at full size with two predictor lanes (the setting nearest the planned cell
   count at the first synthesis, [runs/first_synthesis.rst](runs/first_synthesis.rst)).
 - The chip testbench passes both runs in the simulator and under the sign-off command's bench
@@ -39,12 +39,14 @@ Closed at this stage:
 
 Open:
 
-- Four mutants survive and still need better tests: `band_zero` stuck at 1 in lane 1
-  (`dec_lane.v`), the tile reader's `pixel_count` without reset (`enc_tile_reader.v`), the length
-  table's write issue ignoring a read (`ltab.v`), and the burst engine's `pulled` stuck at 1
-  (`enc_burst.v`).
-- The bench's two runs take 38 to 43 s together depending on the machine's load, at the edge of
-  the 40 s aim.
+- Mutant survivors: a length-table write meeting a lane read of the same macro in one cycle
+  (`ltab.v`) is reachable but cannot be aligned from the pins; three more (`dec_lane.v`
+  `band_zero`, `enc_tile_reader.v` `pixel_count`, `enc_burst.v` `pulled`) are judged equivalent
+  at the pins by reading the RTL, which the sign-off proof did not finish.
+- The bench's two runs take 29 s together on an idle machine and up to 38 s under load, close to
+  the 40 s limit. Three counterexamples of the ownership models (a lane late at blanking, BIST
+  between blanking start and the swap, a late frame start) each need another frame and are not
+  in the bench yet; a damaged length-table entry cannot be made from the pins.
 - Clock tree, routing, fill, seal ring, GDS, full sign-off, power, IR drop and supply EM, and the
   project's own scripts for EM, IR, TopMetal2 spacing, trunk width, insertion delay, port skew,
   scan shift, four-state reset and netlist BIST simulation.
@@ -96,7 +98,8 @@ placed netlist against the RTL, and the early sign-off run on the placed design.
 | `make picture` | a picture of the placed layout |
 | `make model` | the Murphi models of the frame-store ownership protocol (outside CI, about 7 minutes) |
 
-Everything is built under `build/`, which may be a link to a scratch disk.
+Everything is built under `build/`, which may be a link to a scratch disk. From a clean clone
+with an empty HOME, `.ci/run` passed in 15.6 minutes on 15 cores at commit 4aa1865.
 
 ## Tools
 
