@@ -9,18 +9,18 @@ pads around the core `fbc_core`, 14 SRAM macros and about 55,000 cells.
 
 ![Placed layout](runs/placed.png)
 
-The specification is [doc/specification.rst](doc/specification.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), the board-level notes and the pad plan in
-[doc/integration.rst](doc/integration.rst), and the design review in
-[doc/design_review.rst](doc/design_review.rst). Runs are recorded in [runs/](runs/README.rst).
+The design is described in the [specification](doc/specification.rst), its ports and
+registers in the [interface](doc/interface.rst), the board-level notes and the pad plan in the
+[integration notes](doc/integration.rst), and the review of the plan in the
+[design review](doc/design_review.rst). Runs are recorded in the [run table](runs/README.rst).
 
 ## Status
 
 The design is at its first placement: every unit is written and integrated, the testbench
 passes, and the flow runs from synthesis through detailed placement with scan stitched. Nothing
 has been routed, so **the design is not signed off**, and no sign-off run beyond the checks
-below has been made. The open items, each with its figure or cause, stand in
-[signoff/pending](signoff/pending).
+below has been made. The open items, each with its figure or cause, stand in the
+sign-off [pending list](signoff/pending).
 
 Closed at this stage:
 
@@ -28,7 +28,7 @@ Closed at this stage:
   reference model, and the two Murphi models of the frame-store ownership protocol (`make model`),
   four of whose seven counterexamples are testbench cases, two of them in part.
 - RTL of every unit at full size with two predictor lanes (the setting nearest the planned cell
-  count at the first synthesis, [runs/first_synthesis.rst](runs/first_synthesis.rst)).
+  count at the first synthesis, see [First synthesis](runs/first_synthesis.rst)).
 - The chip testbench passes both runs in the simulator and under the sign-off command's bench
   check, with 0 underflows under the peak workload and 0.98 pixels a cycle on a compressible band.
   Line and branch coverage pass the sign-off bars, and the benches catch 28 of 30 mutants over
@@ -67,7 +67,7 @@ and each row names its run.
 | hold, 50 ps uncertainty, slow and fast | -0.684 ns at SRAM data pins (slow, unrepaired); fast corner not run | [delay_cells](runs/delay_cells.rst) |
 | HyperBus output delay 4.5 ns, input 5.5 ns per half-cycle | write +0.47 ns; read capture -0.49 ns (ideal clocks) | [delay_cells](runs/delay_cells.rst) |
 | panel output delay 9 ns against pclk | setup +3.72 ns, hold +4.92 ns | [delay_cells](runs/delay_cells.rst) |
-| host input delay 4 ns per half-cycle; ring 40 ns in, 45 ns out | met at placement (no path in the worst list) | [delay_cells](runs/delay_cells.rst) |
+| host input delay 4 ns per half-cycle; ring 40 ns in, 45 ns out | host_io +2.39 ns, host_cs_n +4.11 ns; ring_in +57.5 ns, ring_latch +54.9 ns, ring_out +48.0 ns (ideal clocks) | [delay_cells](runs/delay_cells.rst) |
 | core clock insertion delay at most 3.5 ns | not built (a trial tree read 3.8 ns) | -- |
 | core utilization 52% | 52.9% after detailed placement, core 4629.6 x 1553.6 um, die 5370.0 x 2294.5 um | [delay_cells](runs/delay_cells.rst) |
 | static IR drop at most 2% at 1.25 times peak power | not run | -- |
@@ -105,7 +105,7 @@ with an empty HOME, `.ci/run` passed in 15.6 minutes on 15 cores at commit 4aa18
 
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS counts as signed off),
 the synthesis, place-and-route, simulation and equivalence tools listed with their versions and
-steps in [tools/README.rst](tools/README.rst), Verilator, OpenROAD (pictures), Python 3, `jq`,
+steps in the [tools](tools/README.rst) folder, Verilator, OpenROAD (pictures), Python 3, `jq`,
 and for `make model` the Murphi compiler rumur with a C compiler. Every command of the four
 implementation tools stands in `tools/`; the constraints and the layout's Tcl stages keep to
 OpenROAD's commands.
