@@ -53,7 +53,9 @@ Open:
 - Timing at placement: the HyperBus read capture (-0.49 ns with ideal clocks) and the
   SRAM input hold (-0.68 ns, repaired after the tree); the BIST compare behind a length-table
   macro has 0.09 ns.
-- The clk duty-cycle extremes (45% and 55%) are derived in the specification but not yet timed.
+- At 45% clk high time the HyperBus write setup misses by 34 ps at placement, with a delay cell
+  already in each CK path (see the [duty-cycle run](runs/duty_cycle.rst)); a second cell, with a
+  matching read capture delay, is the planned cure once a clock tree exists.
 - RTL is not frozen yet.
 
 Layout figures below come from the flow at commit a5f8e7b, bench figures from commit 1662176,
