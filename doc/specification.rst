@@ -433,6 +433,12 @@ taken from the hold margin.
    Fast          0.15                1.15                4.01                3.01
    ============  ==================  ==================  ==================  ==================
 
+The table is a budget from the pad and cell tables before any layout. Timed on the detailed
+placement at the slow corner with ideal clocks and the constraints' latency estimates, the write
+keeps +0.47 ns at 50% but misses by 34 ps at 45%, with 3.3 ns of hold left, so a second delay
+cell in the CK path, with the read capture chain lengthened to match, may be needed once the
+clock tree gives real latencies.
+
 HyperBus read capture
 ---------------------
 
