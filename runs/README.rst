@@ -21,6 +21,7 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 .. _io_registers: io_registers.rst
 .. _first_synthesis: first_synthesis.rst
 .. _duty_cycle: duty_cycle.rst
+.. _signoff_ci: signoff_ci.rst
 .. _scan_enable: scan_enable.rst
 .. _platform_views: platform_views.rst
 .. _full_rtl: full_rtl.rst
@@ -29,3 +30,4 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 The cell count at each predictor setting, and the choice of two predictor lanes, are recorded in
 `first_synthesis`_.
 The HyperBus write at 45% and 55% clk duty cycle is timed in `duty_cycle`_.
+Excerpts of the sign-off checks that CI runs are in `signoff_ci`_.
