@@ -16,7 +16,7 @@ endif
 SDC := $(foreach mode,$(MODES),constraints/$(mode).sdc)
 FLOW_COMMON := flow/settings.tcl $(SDC)
 
-.PHONY: all ci synth floorplan place ci-flow eqcheck early model picture timing check-place tools-check clean FORCE
+.PHONY: all ci synth floorplan place ci-flow equivalence early model picture timing check-place tools-check clean FORCE
 all: place
 
 # a stamp holds the sum of its inputs' contents and changes only when they do
@@ -112,8 +112,8 @@ check-place: $(LAYOUT)/6_place_detail.odb
 	  grep -E '^(FAIL|utilization|scan chains|floorplan check)' $(LAYOUT)/check_floorplan_detail.log; exit $$status
 
 # the last netlist of ci-flow against the RTL
-eqcheck: $(LAYOUT)/5_scan_stitch.odb
-	$(EQCHECK_RUN) $(LAYOUT)/5_scan_stitch.v $(FILE_LIST) $(SYNTH) $(BUILD)/eqcheck $(THREADS)
+equivalence: $(LAYOUT)/5_scan_stitch.odb
+	$(EQCHECK_RUN) $(LAYOUT)/5_scan_stitch.v $(FILE_LIST) $(SYNTH) $(BUILD)/equivalence $(THREADS)
 
 # sign-off's constraint and tap checks on the placed design, or in CI on the design through
 # global placement
@@ -126,7 +126,7 @@ CI_CHECKS ?= lock,design,bench,mutants
 ci:
 	$(SIGNOFF_RUN) signoff/fbc_chip.toml --only $(CI_CHECKS)
 	$(MAKE) ci-flow
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early EARLY_STAGE=5_scan_stitch
 
 model:

@@ -95,7 +95,7 @@ placed netlist against the RTL, and the early sign-off run on the placed design.
 |---|---|
 | `make synth` | synthesis of `fbc_chip` |
 | `make place` | floorplan, pad ring, power grid, scan swap, global placement, scan stitching, detailed placement, timing in every mode |
-| `make eqcheck` | the placed netlist against the RTL |
+| `make equivalence` | the placed netlist against the RTL |
 | `make early` | the sign-off command's constraint checks on the placed design |
 | `make picture` | a picture of the placed layout |
 | `make model` | the Murphi models of the frame-store ownership protocol (outside CI, about 7 minutes) |
