@@ -101,7 +101,7 @@ placed netlist against the RTL, and the early sign-off run on the placed design.
 | `make model` | the Murphi models of the frame-store ownership protocol (outside CI, about 7 minutes) |
 
 Everything is built under `build/`, which may be a link to a scratch disk. From a clean clone
-with an empty HOME, `.ci/run` passed in 15.6 minutes on 15 cores at commit 4aa1865.
+with an empty HOME, `.ci/run` passed in 13.9 minutes on 15 cores at commit 348b0c4.
 
 ## Tools
 
