@@ -129,6 +129,8 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) early EARLY_STAGE=5_scan_stitch
 
+include mk/netlist_sims.mk mk/checks.mk mk/gds.mk
+
 model:
 	$(MAKE) -C murphi
 

@@ -1,0 +1,3 @@
+.PHONY: own-checks
+own-checks:
+	@echo "own sign-off scripts not written yet"; exit 1

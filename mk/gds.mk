@@ -1,0 +1,3 @@
+.PHONY: gds
+gds:
+	@echo "GDS merge not written yet"; exit 1
