@@ -9,3 +9,5 @@ tools-check:
 	@for tool in gatesyn laypnr eqcheck poppy; do \
 	  command -v $$tool > /dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+SIM_RUN = poppy sim
