@@ -1,0 +1,70 @@
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+proc um {value} { return [format %.4f [ord::dbu_to_microns $value]] }
+proc corners {box} { return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] }
+
+set out [open $::env(OUT) w]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "supply net $name is missing"
+  }
+
+  # straps, rings, rails and via arrays
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} {
+        puts $out [join [list wire $name [[$box getTechLayer] getName] {*}[corners $box] [$box getWireShapeType]] \t]
+        continue
+      }
+      set cut ""
+      set cuts 0
+      set metals {}
+      foreach part [$box getViaBoxes] {
+        set layer [$part getTechLayer]
+        if {[$layer getType] eq "CUT"} {
+          set cut [$layer getName]
+          incr cuts
+        } else {
+          lappend metals $layer
+          puts $out [join [list wire $name [$layer getName] {*}[corners $part] VIA] \t]
+        }
+      }
+      set metals [lsort -command {apply {{a b} { expr {[$a getRoutingLevel] - [$b getRoutingLevel]} }}} $metals]
+      puts $out [join [list via $name [[lindex $metals 0] getName] [[lindex $metals end] getName] $cut $cuts {*}[corners $box]] \t]
+    }
+  }
+
+  # chip pins at the bond pads
+  foreach port [$net getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        puts $out [join [list pin $name [[$box getTechLayer] getName] {*}[corners $box] PAD [$port getName]] \t]
+      }
+    }
+  }
+
+  # supply pins of macros, pads and bond pads
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE"} {
+      continue
+    }
+    set transform [$inst getTransform]
+    foreach pin [[$iterm getMTerm] getMPins] {
+      foreach shape [$pin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+          continue
+        }
+        set box [odb::Rect]
+        $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        $transform apply $box
+        set kind [expr {[$master isBlock] ? "MACRO" : "PAD"}]
+        puts $out [join [list pin $name [$layer getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $kind [$inst getName]] \t]
+      }
+    }
+  }
+}
+close $out
