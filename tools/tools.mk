@@ -11,3 +11,4 @@ tools-check:
 	done
 
 SIM_RUN = poppy sim
+SIM_OPTIONS = -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
