@@ -1,0 +1,145 @@
+#!/usr/bin/env tclsh
+
+if {[llength $argv] < 1 || [llength $argv] > 2} {
+  puts stderr "usage: scan_chains.tcl NETLIST \[PLUSARG_FILE\]"
+  exit 2
+}
+set netlist [lindex $argv 0]
+set plusarg_file [lindex $argv 1]
+
+set chains 4
+
+proc net_name {text} {
+  return [string trimleft [string trim $text] "\\"]
+}
+
+# read the instances
+set channel [open $netlist r]
+set text [read $channel]
+close $channel
+
+set scan_flops 0
+foreach statement [split $text ";"] {
+  if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)\)\s*$} $statement \
+          -> cell instance body]} {
+    continue
+  }
+  if {$cell in {module input output inout wire assign}} {
+    continue
+  }
+  set instance [net_name $instance]
+  set pins [dict create]
+  foreach {-> pin net} [regexp -all -inline {\.([A-Za-z0-9_]+)\s*\(\s*([^(){},]*?)\s*\)} $body] {
+    dict set pins $pin [net_name $net]
+  }
+
+  if {[dict exists $pins SCD]} {
+    incr scan_flops
+    lappend scan_sink([dict get $pins SCD]) [list flop $instance [dict get $pins Q]]
+  } elseif {[regexp {^sg13g2_(buf|dlygate4sd[0-9])_} $cell]} {
+    lappend scan_sink([dict get $pins A]) [list buffer $instance [dict get $pins X]]
+  } elseif {[regexp {^sg13g2_dllrq_} $cell]} {
+    lappend scan_sink([dict get $pins D]) [list latch $instance [dict get $pins Q]]
+  } elseif {[regexp {^pad_scan_in\[([0-9])\]\.io$} $instance -> index]} {
+    set chain_start($index) [dict get $pins p2c]
+  } elseif {[regexp {^pad_scan_out\[([0-9])\]\.io$} $instance -> index]} {
+    lappend scan_sink([dict get $pins c2p]) [list output $index {}]
+  }
+}
+
+# Follow each chain from its scan_in pad to its scan_out pad. Buffers and lockup latches in the
+# path are passed through and not counted, because neither adds a shift stage.
+set failures 0
+set visited [dict create]
+set lengths {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  if {![info exists chain_start($chain)]} {
+    puts "FAIL chain $chain: no scan_in\[$chain\] pad"
+    incr failures
+    lappend lengths 0
+    continue
+  }
+  set net $chain_start($chain)
+  set length 0
+  set first {}
+  set last {}
+  set ending {}
+  while {$ending eq {}} {
+    set frontier [list $net]
+    set targets {}
+    while {[llength $frontier] > 0} {
+      set next_frontier {}
+      foreach frontier_net $frontier {
+        if {![info exists scan_sink($frontier_net)]} {
+          continue
+        }
+        foreach sink $scan_sink($frontier_net) {
+          lassign $sink kind name output
+          if {$kind in {buffer latch}} {
+            lappend next_frontier $output
+          } else {
+            lappend targets $sink
+          }
+        }
+      }
+      set frontier $next_frontier
+    }
+
+    if {[llength $targets] != 1} {
+      set names {}
+      foreach target $targets {
+        lappend names "[lindex $target 0] [lindex $target 1]"
+      }
+      set ending "FAIL chain $chain: after $length flip-flops net $net reaches [llength $targets] scan inputs ([join $names {, }])"
+      break
+    }
+    lassign [lindex $targets 0] kind name output
+    if {$kind eq "output"} {
+      if {$name != $chain} {
+        set ending "FAIL chain $chain: ends on scan_out\[$name\] after $length flip-flops"
+      } else {
+        set ending ok
+      }
+      break
+    }
+    if {[dict exists $visited $name]} {
+      set ending "FAIL chain $chain: $name entered twice (from chain [dict get $visited $name])"
+      break
+    }
+    dict set visited $name $chain
+    if {$length == 0} {
+      set first $name
+    }
+    set last $name
+    incr length
+    set net $output
+  }
+
+  if {$ending ne "ok"} {
+    puts $ending
+    incr failures
+  } else {
+    puts "chain $chain: $length flip-flops, first $first, last $last"
+  }
+  lappend lengths $length
+}
+
+set unchained [expr {$scan_flops - [dict size $visited]}]
+if {$unchained != 0} {
+  puts "FAIL $unchained of $scan_flops scan flip-flops are on no chain"
+  incr failures
+}
+
+if {$plusarg_file ne ""} {
+  set channel [open $plusarg_file w]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    puts $channel "+chain${chain}_length=[lindex $lengths $chain]"
+  }
+  close $channel
+}
+
+if {$failures > 0} {
+  puts "scan chains FAIL: [join $lengths { }] of $scan_flops scan flip-flops"
+  exit 1
+}
+puts "scan chains: [join $lengths { }] ($scan_flops scan flip-flops)"
