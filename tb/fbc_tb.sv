@@ -162,6 +162,7 @@ module fbc_tb;
   realtime bist_quiet_until = 0.0;
   int bands_sent = 0;
   int frame_starts = 0;
+  int bands_released = 0;
 
   // band being written, per channel
   int write_row [2] = '{-1, -1};
@@ -364,6 +365,7 @@ module fbc_tb;
       return;
     rewrite(channel, row, write_id[channel], owner[row] ^ 1);
     bands_done++;
+    bands_released++;
     pending[row] = 1'b1;
     waiting[row] = write_id[channel];
     done_time[row] = at;
@@ -829,6 +831,110 @@ module fbc_tb;
   bit measuring = 1'b0;
   bit pair_sent = 1'b0;
 
+  // CS# low time per channel, the burst under way included
+  realtime cs_low [2] = '{0.0, 0.0};
+  realtime cs_fell [2] = '{0.0, 0.0};
+
+  always @(negedge hb0_cs_n) cs_fell[0] = $realtime;
+  always @(posedge hb0_cs_n) cs_low[0] += $realtime - cs_fell[0];
+  always @(negedge hb1_cs_n) cs_fell[1] = $realtime;
+  always @(posedge hb1_cs_n) cs_low[1] += $realtime - cs_fell[1];
+
+  function automatic realtime cs_low_until_now(int channel);
+    logic cs_n = channel ? hb1_cs_n : hb0_cs_n;
+    return cs_low[channel] + (cs_n === 1'b0 ? $realtime - cs_fell[channel] : 0.0);
+  endfunction
+
+  // Host throttling. host_rdy must be high exactly while fewer than two halves of the host band
+  // buffer are taken, counting the band in transfer, the bands received and not yet written and the
+  // band being written. The bench sees a half come free at the end of the band's last write burst and
+  // the encoder releases it a few cycles later, so host_rdy is judged only once the count has held for
+  // a microsecond.
+  localparam realtime THROTTLE_SETTLE_NS = 1000.0;
+  realtime rdy_low_time = 0.0;
+
+  function automatic int halves_taken();
+    int taken = sent_row.size() + int'(host.busy);
+    for (int channel = 0; channel < 2; channel++)
+      taken += int'(write_row[channel] >= 0 && write_id[channel] >= 0);
+    return taken;
+  endfunction
+
+  task automatic watch_throttle();
+    int taken;
+    int state [3];
+    int last_state [3] = '{-1, -1, -1};
+    realtime since = $realtime;
+    int misses = 0;
+    forever begin
+      taken = halves_taken();
+      state = '{taken, bands_released, host.transfers};
+      if (state != last_state) begin
+        last_state = state;
+        since = $realtime;
+      end else if ($realtime - since >= THROTTLE_SETTLE_NS && host_rdy !== (taken < 2)) begin
+        if (misses++ == 0)
+          fail($sformatf("host_rdy is %b with %0d halves of the host band buffer taken (rows %p received, %0d and %0d being written, transfer %0s)",
+                         host_rdy, taken, sent_row, write_row[0], write_row[1], host.busy ? "under way" : "idle"));
+      end
+      if (host_rdy !== 1'b1)
+        rdy_low_time += 100.0;
+      #100;
+    end
+  endtask
+
+  // Peak window: the first band that the host sends at full port rate once the scanout shows row 2,
+  // while both lanes fetch raw rows and the encoder writes the raw band before it. Raw refresh alone
+  // keeps CS# low for about 145 us of every 215 us, so a share below 60% means a channel went idle.
+  localparam real PEAK_CS_LOW_PERCENT = 60.0;
+  realtime peak_from = 0.0;
+  realtime peak_to = 0.0;
+
+  task automatic watch_peak();
+    int id;
+    int row;
+    int first_line;
+    realtime low [2];
+    realtime rdy_low;
+    longint written [2];
+    longint read [2];
+    real share;
+    while (!(panel.locked && panel.line >= 8 && panel.line < 600))
+      #100;
+    @(negedge host_cs_n);
+    peak_from = $realtime;
+    first_line = panel.line;
+    id = jobs_id[0];
+    row = jobs_row[0];
+    for (int channel = 0; channel < 2; channel++)
+      low[channel] = cs_low_until_now(channel);
+    written = '{hram0.bytes_written, hram1.bytes_written};
+    read = '{hram0.bytes_read, hram1.bytes_read};
+    rdy_low = rdy_low_time;
+    @(posedge host_cs_n);
+    peak_to = $realtime;
+    $display("FIGURE peak_from_ns %0.0f", peak_from);
+    $display("FIGURE peak_to_ns %0.0f", peak_to);
+    $display("peak window: row %0d, %0d raw tiles, %0.0f us at %0.1f MB/s, lines %0d to %0d shown", row,
+             raw_tiles(id), (peak_to - peak_from) / 1000.0, 12290.0e3 / (peak_to - peak_from),
+             first_line, panel.line);
+    if (raw_tiles(id) != 32 || host.half_period_ns != 10.0)
+      fail("the peak window does not carry a raw band at the full port rate");
+    if (panel.line >= 4 * (PEAK_ROWS - 2))
+      fail($sformatf("the peak window ends at line %0d, past the raw rows", panel.line));
+    for (int channel = 0; channel < 2; channel++) begin
+      share = 100.0 * (cs_low_until_now(channel) - low[channel]) / (peak_to - peak_from);
+      $display("peak window: channel %0d CS# low in %0.1f%% of the cycles, %0d bytes read, %0d written", channel,
+               share, (channel ? hram1.bytes_read : hram0.bytes_read) - read[channel],
+               (channel ? hram1.bytes_written : hram0.bytes_written) - written[channel]);
+      if (share < PEAK_CS_LOW_PERCENT)
+        fail($sformatf("channel %0d is busy for only %0.1f%% of the peak window", channel, share));
+    end
+    $display("peak window: host_rdy low in %0.1f%% of it", 100.0 * (rdy_low_time - rdy_low) / (peak_to - peak_from));
+    if (hram0.bytes_written + hram1.bytes_written - written[0] - written[1] < 384)
+      fail("no raw tile written during the peak window");
+  endtask
+
   task automatic test_workload();
     int id;
     bit [31:0] value;
@@ -958,6 +1064,10 @@ module fbc_tb;
     wait_line(0);
     measuring = 1'b1;
     begin_time = $realtime;
+    fork
+      watch_throttle();
+      watch_peak();
+    join_none
     busy0 = hram0.busy_time;
     busy1 = hram1.busy_time;
     sent_before = bands_sent;
@@ -968,6 +1078,8 @@ module fbc_tb;
       if (!valid[row] || raw_tiles(shown[row]) != 32)
         fail($sformatf("row %0d is not shown raw in the measured frame", row));
     wait_line(4 * PEAK_ROWS);
+    if (peak_to == 0.0)
+      fail("no band was sent at the full port rate while the raw rows were shown");
     $display("FIGURE peak_begin_ns %0.0f", begin_time);
     $display("FIGURE peak_end_ns %0.0f", $realtime);
     $display("FIGURE refresh_margin_us %0.2f", margin_ns / 1000.0);

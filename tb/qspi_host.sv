@@ -20,6 +20,7 @@ module qspi_host (
   realtime band_start = 0.0;
   realtime band_end = 0.0;
   int bands_sent = 0;
+  int transfers = 0;
   bit busy = 1'b0;
 
   initial begin
@@ -49,6 +50,7 @@ module qspi_host (
   task automatic transfer(bit [7:0] opcode, bit [7:0] row, int id, int bytes);
     bit [7:0] value;
     busy = 1'b1;
+    transfers++;
     cs_n = 1'b0;
     band_start = $realtime;
     io = opcode[7:4];
