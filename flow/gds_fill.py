@@ -1,0 +1,131 @@
+import sys
+import time
+
+import klayout.db as db
+
+FILL = 22
+EDGE_SEAL = (39, 0)
+SEAL_MARGIN = 10.0
+ROW_HEIGHT = 10.0
+TILE = 200.0
+
+# keep-outs, in um
+BLOCK_MARGIN = {"feol": 3.0, "metal": 2.0, "top": 5.0}
+CELL_MARGIN = 1.2
+
+# fill shapes as (width, height, x pitch, y pitch), largest first
+ACTIV = (3.0, 4.0)
+POLY = (2.0, 4.0)
+FEOL_PITCH = (6.2, 4.9)
+METALS = {
+    "Metal1": (8, 0.42, [(3.0, 3.0, 4.2, 4.2), (1.2, 1.2, 2.0, 2.0)]),
+    "Metal2": (10, 0.42, [(3.0, 3.0, 4.2, 4.2), (1.2, 1.2, 2.0, 2.0)]),
+    "Metal3": (30, 0.42, [(3.0, 3.0, 4.2, 4.2), (1.2, 1.2, 2.0, 2.0)]),
+    "Metal4": (50, 0.42, [(3.0, 3.0, 4.2, 4.2), (1.2, 1.2, 2.0, 2.0)]),
+    "Metal5": (67, 0.42, [(3.0, 3.0, 4.2, 4.2), (1.2, 1.2, 2.0, 2.0)]),
+    "TopMetal1": (126, 3.0, [(8.0, 8.0, 11.0, 11.0), (5.0, 5.0, 8.0, 8.0)]),
+    "TopMetal2": (134, 3.0, [(8.0, 8.0, 11.0, 11.0), (5.0, 5.0, 8.0, 8.0)]),
+}
+
+
+def um(layout, value):
+    return round(value / layout.dbu)
+
+
+def shapes(layout, top, number, skipped, datatypes=(0, 2)):
+    region = db.Region()
+    for datatype in datatypes:
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            shapes = top.begin_shapes_rec(index)
+            shapes.unselect_cells(skipped)
+            region.insert(shapes)
+    return region
+
+
+def fill_cell(layout, name, boxes):
+    cell = layout.create_cell(name)
+    for (number, datatype), box in boxes:
+        cell.shapes(layout.layer(number, datatype)).insert(db.DBox(*box))
+    return cell
+
+
+def tiled_fill(layout, top, name, allowed, passes, spacing):
+    # each pass keeps to one lattice from the die origin, so tiles need no seam handling
+    holder = layout.create_cell(name)
+    top.insert(db.CellInstArray(holder.cell_index(), db.Trans()))
+    step, frame = um(layout, TILE), allowed.bbox()
+    for y in range(frame.bottom, frame.top, step):
+        for x in range(frame.left, frame.right, step):
+            region = allowed & db.Region(db.Box(x, y, x + step, y + step))
+            for cell, footprint, column, row in passes:
+                if region.is_empty():
+                    break
+                left = db.Region()
+                holder.fill_region(region, cell.cell_index(), footprint, db.Vector(column, 0), db.Vector(0, row),
+                                   db.Point(0, 0), left, db.Vector(spacing, spacing), None)
+                region = left
+    placed = {cell.cell_index(): 0 for cell, *_ in passes}
+    for instance in holder.each_inst():
+        placed[instance.cell_index] += instance.size()
+    return [placed[cell.cell_index()] for cell, *_ in passes]
+
+
+def main(source, target):
+    start = time.time()
+    layout = db.Layout()
+    layout.read(source)
+    top = layout.top_cell()
+    die = top.bbox().area()
+
+    # placed cells: rows of standard cells, and blocks (macros, pads)
+    rows, blocks, block_cells = db.Region(), db.Region(), set()
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name.startswith("VIA_") or not instance.cell.bbox(layout.layer(*EDGE_SEAL)).empty():
+            continue
+        box = instance.bbox()
+        if box.height() > um(layout, ROW_HEIGHT):
+            blocks.insert(box)
+            block_cells.add(instance.cell_index)
+        else:
+            rows.insert(box)
+    blocks.merge()
+
+    seal = db.Region(top.begin_shapes_rec(layout.layer(*EDGE_SEAL))).merged()
+    if seal.is_empty():
+        sys.exit("no seal ring in the layout")
+    inside = seal.holes().sized(-um(layout, SEAL_MARGIN))
+    print(f"{len(block_cells)} block masters, {blocks.count()} block outlines, {rows.count()} row cells")
+
+    # activ and gate poly, outside every cell
+    feol = inside - blocks.sized(um(layout, BLOCK_MARGIN["feol"])) - rows.sized(um(layout, CELL_MARGIN))
+    activ_width, activ_height = ACTIV
+    poly_width, poly_height = POLY
+    gap = (FEOL_PITCH[0] - activ_width - poly_width) / 2
+    unit = fill_cell(layout, "fill_activ_poly", [((1, FILL), (0, 0, activ_width, activ_height)),
+                                                 ((5, FILL), (activ_width + gap, 0, activ_width + gap + poly_width, poly_height))])
+    footprint = db.Box(0, 0, um(layout, activ_width + gap + poly_width), um(layout, max(activ_height, poly_height)))
+    (count,) = tiled_fill(layout, top, "fill_feol", feol, [(unit, footprint, um(layout, FEOL_PITCH[0]), um(layout, FEOL_PITCH[1]))], 0)
+    print(f"Activ fill {100 * count * activ_width * activ_height / (die * layout.dbu ** 2):.2f}% of the die, "
+          f"GatPoly fill {100 * count * poly_width * poly_height / (die * layout.dbu ** 2):.2f}%, {time.time() - start:.0f} s")
+
+    # metals, spaced from every wire and pin outside the blocks
+    skipped = list(block_cells)
+    for name, (number, spacing, sizes) in METALS.items():
+        margin = BLOCK_MARGIN["top" if name.startswith("Top") else "metal"]
+        metal = shapes(layout, top, number, skipped)
+        allowed = inside - blocks.sized(um(layout, margin)) - metal.sized(um(layout, spacing))
+        passes = []
+        for width, height, column, row in sizes:
+            cell = fill_cell(layout, f"fill_{name.lower()}_{width:g}", [((number, FILL), (0, 0, width, height))])
+            passes.append((cell, db.Box(0, 0, um(layout, width), um(layout, height)), um(layout, column), um(layout, row)))
+        counts = tiled_fill(layout, top, f"fill_{name.lower()}", allowed, passes, um(layout, spacing))
+        area = sum(count * width * height for count, (width, height, *_) in zip(counts, sizes))
+        print(f"{name} fill {100 * area / (die * layout.dbu ** 2):.2f}% of the die, {time.time() - start:.0f} s")
+
+    layout.write(target)
+
+
+if __name__ == "__main__":
+    main(*sys.argv[1:3])
