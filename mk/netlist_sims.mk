@@ -13,7 +13,8 @@ NETLIST_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(SRAM_MODELS)
 RTL_MODELS := tb/kit_cells.v $(SRAM_MODELS)
 
-.PHONY: netlist-sims scan_shift_sim four_state_reset four_state_reset_rtl bist_netlist_sim
+.PHONY: netlist-sims scan_shift_sim four_state_reset four_state_reset_rtl bist_netlist_sim bist_netlist_clean \
+  bist_netlist_fault
 
 netlist-sims:
 	@status=0; \
@@ -58,7 +59,17 @@ four_state_reset: $(NETLIST) four_state_reset_rtl
 	$(call simulate,four_state_reset,four_state_reset,$(NETLIST_MODELS) $(NETLIST) tb/netlist/four_state_reset_tb.sv,\
 	  four_state_reset_tb -DNETLIST)
 
-# memory BIST of all macros through the ring
+# Memory BIST of all macros through the ring, once clean and once with a stuck read bit in one
+# macro. The two runs take one thread each and go side by side.
+FAULT_MACRO ?= 9
+
 bist_netlist_sim: $(NETLIST)
-	$(call simulate,bist_netlist_sim,bist_netlist_sim,$(NETLIST_MODELS) $(NETLIST) tb/ring_host.sv tb/netlist/bist_netlist_tb.sv,\
-	  bist_netlist_tb -DNETLIST $(if $(FAULT_MACRO),+fault_macro=$(FAULT_MACRO)))
+	@$(MAKE) --no-print-directory -j2 --output-sync=target bist_netlist_clean bist_netlist_fault SIM_THREADS=1
+
+BIST_FILES = $(NETLIST_MODELS) $(NETLIST) tb/ring_host.sv tb/netlist/bist_netlist_tb.sv
+
+bist_netlist_clean:
+	$(call simulate,bist_netlist_clean,bist_netlist_sim,$(BIST_FILES),bist_netlist_tb -DNETLIST)
+
+bist_netlist_fault:
+	$(call simulate,bist_netlist_fault,bist_netlist_sim,$(BIST_FILES),bist_netlist_tb -DNETLIST +fault_macro=$(FAULT_MACRO))
