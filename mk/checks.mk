@@ -1,8 +1,11 @@
 CHECKS := $(BUILD)/checks
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+STDCELL_LIBS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 CHECK_DATABASE ?= $(LAYOUT)/final.odb
 CHECK_GDS ?= $(LAYOUT)/fbc_chip.gds
+CHECK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SDC_DIR ?= constraints
 
 # the full sign-off run if it has the supply currents, else a power and IR run of its own
 SIGNOFF_FULL ?= $(BUILD)/signoff/fbc_chip.full
@@ -18,7 +21,7 @@ own-checks:
 	@mkdir -p $(CHECKS)
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory -s $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: none failed"
@@ -29,15 +32,49 @@ signoff-ir:
 # The checks read the layout as it stands and never name it as a prerequisite, so that they do
 # not start the flow. A missing input fails the check.
 
-# supply electromigration
+# supply electromigration and static IR at 1.25 times peak power
 em_supply:
 	@mkdir -p $(CHECKS)
-	DATABASE=$(CHECK_DATABASE) OUT=$(CHECKS)/supply_shapes.tsv $(PNR_RUN) scripts/supply_shapes.tcl \
-	  > $(CHECKS)/supply_shapes.log 2>&1 || (tail -5 $(CHECKS)/supply_shapes.log; echo "em_supply: FAIL, cannot read $(CHECK_DATABASE)"; exit 1)
-	$(PYTHON) scripts/check_em_supply.py --run $(IR_RUN) --shapes $(CHECKS)/supply_shapes.tsv --lef $(TECH_LEF) \
-	  --report $(CHECKS)/em_supply.txt
+	@DATABASE=$(CHECK_DATABASE) OUT=$(CHECKS)/supply_shapes.tsv $(PNR_RUN) scripts/supply_shapes.tcl \
+	  > $(CHECKS)/supply_shapes.log 2>&1 || { echo "em_supply: FAIL, cannot read $(CHECK_DATABASE)"; exit 1; }
+	@$(PYTHON) scripts/check_em_supply.py --run $(IR_RUN) --shapes $(CHECKS)/supply_shapes.tsv --lef $(TECH_LEF) \
+	  --report $(CHECKS)/em_supply.txt > $(CHECKS)/em_supply.log; status=$$?; tail -1 $(CHECKS)/em_supply.log; exit $$status
 
-# TopMetal2 wide-line spacing
+ir_peak:
+	@mkdir -p $(CHECKS)
+	@$(PYTHON) scripts/check_ir_peak.py --run $(IR_RUN) --liberty-dir $(STDCELL_LIBS) --report $(CHECKS)/ir_peak.txt
+
+# TopMetal2 wide-line spacing on the GDS
 tm2_spacing:
 	@mkdir -p $(CHECKS)
-	$(PYTHON) scripts/check_tm2_spacing.py --gds $(CHECK_GDS) --report $(CHECKS)/tm2_spacing.txt
+	@$(PYTHON) scripts/check_tm2_spacing.py --gds $(CHECK_GDS) --report $(CHECKS)/tm2_spacing.txt
+
+# layout figures
+clock_trunk_width utilization:
+	@mkdir -p $(CHECKS)
+	@DATABASE=$(CHECK_DATABASE) REPORT=$(CHECKS)/$@.txt $(PNR_RUN) \
+	  scripts/check_$@.tcl > $(CHECKS)/$@.log 2>&1; status=$$?; \
+	  grep "^$@:" $(CHECKS)/$@.log || { tail -3 $(CHECKS)/$@.log; echo "$@: FAIL, cannot run"; status=1; }; \
+	  exit $$status
+
+# clock timing at each corner, one session per corner
+insertion_delay port_skew:
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in $(CHECK_CORNERS); do \
+	  DATABASE=$(CHECK_DATABASE) CORNER=$$corner MODE=func SDC_DIR=$(SDC_DIR) SPEF_DIR=$(SPEF_DIR) \
+	    REPORT=$(CHECKS)/$@_$$corner.txt $(PNR_RUN) scripts/check_$@.tcl > $(CHECKS)/$@_$$corner.log 2>&1 || status=1; \
+	  grep "^$@ $$corner:" $(CHECKS)/$@_$$corner.log || { tail -3 $(CHECKS)/$@_$$corner.log; echo "$@ $$corner: FAIL, cannot run"; status=1; }; \
+	done; \
+	echo "$@: $$([ $$status -eq 0 ] && echo pass || echo FAIL) at $(words $(CHECK_CORNERS)) corners"; exit $$status
+
+# clock-tree slew, at each corner and mode if the constraints limit it
+clock_slew:
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in $(CHECK_CORNERS); do for mode in $(MODES); do \
+	  log=$(CHECKS)/clock_slew_$${corner}_$$mode.log; \
+	  MODES="$(MODES)" DATABASE=$(CHECK_DATABASE) CORNER=$$corner MODE=$$mode SDC_DIR=$(SDC_DIR) SPEF_DIR=$(SPEF_DIR) \
+	    REPORT=$(CHECKS)/clock_slew_$${corner}_$$mode.txt $(PNR_RUN) scripts/check_clock_slew.tcl > $$log 2>&1 || status=1; \
+	  grep "^clock_slew" $$log || { tail -3 $$log; echo "clock_slew $$corner $$mode: FAIL, cannot run"; status=1; }; \
+	  if grep -q "^clock_slew: N/A" $$log; then exit $$status; fi; \
+	done; done; \
+	echo "clock_slew: $$([ $$status -eq 0 ] && echo pass || echo FAIL) at $(words $(CHECK_CORNERS)) corners and $(words $(MODES)) modes"; exit $$status

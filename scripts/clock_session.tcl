@@ -1,0 +1,85 @@
+source flow/settings.tcl
+set corner $::env(CORNER)
+set mode $::env(MODE)
+
+# views of the corner: the kit's standard cells and SRAMs, and the IO library that sign-off names
+set libs [list $KIT_DIR/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
+set handle [open signoff/fbc_chip.toml]
+set toml [read $handle]
+close $handle
+if {![regexp "name = \"$corner\"\\s*\nextra_lib = \\\[(\[^\]\]*)\\\]" $toml -> extra]} {
+  error "signoff/fbc_chip.toml names no IO library for corner $corner"
+}
+foreach path [regexp -all -inline {"[^"]+"} $extra] {
+  lappend libs [string map [list {$PDK_ROOT} $::env(PDK_ROOT)] [string trim $path {"}]]
+}
+set role [lindex [split $corner _] 0]
+foreach cell $MACRO_CELLS {
+  set found [glob -nocomplain $KIT_DIR/sg13g2_sram/lib/${cell}_${role}_*.lib]
+  if {[llength $found] != 1} {
+    error "corner $corner: [llength $found] $role libraries of $cell"
+  }
+  lappend libs {*}$found
+}
+foreach lib $libs {
+  if {![file exists $lib]} {
+    error "corner $corner: $lib is missing"
+  }
+  read_liberty $lib
+}
+
+read_db $::env(DATABASE)
+
+# parasitics: sign-off's for the corner, else extracted here at nominal RC
+set spef $::env(SPEF_DIR)/$corner.spef
+if {[file exists $spef]} {
+  set parasitics "$spef"
+  read_spef $spef
+} else {
+  set parasitics "extracted here at nominal RC, since $spef is missing"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $PLATFORM_DIR/IHP_rcx_patterns.rules
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_DIR)/$mode.sdc
+set_cmd_units -time ns
+
+# latency of a register clock pin: from the source edge of the clock that triggers it, through
+# the tree, at the pin; empty where that clock does not arrive in this mode
+proc latency {pin sources source_edge} {
+  set worst ""
+  foreach vertex [$pin vertices] {
+    foreach transition {rise fall} {
+      set path [sta::vertex_worst_arrival_path_rf $vertex $transition max]
+      if {$path eq "NULL" || $path eq ""} {
+        continue
+      }
+      set start [$path start_path]
+      if {[$start edge] ne $source_edge || [get_full_name [$start pin]] ni $sources} {
+        continue
+      }
+      set value [expr {1e9 * ([$path arrival] - [$start arrival])}]
+      if {$worst eq "" || $value > $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+
+# latency of every register and macro clock pin that the clock reaches, by pin name
+proc clock_latencies {clock} {
+  set sources [lmap source [get_property [get_clocks $clock] sources] { get_full_name $source }]
+  set found {}
+  foreach {option edge} {-rise_clock ^ -fall_clock v} {
+    foreach pin [all_registers $option $clock -clock_pins] {
+      set value [latency $pin $sources $edge]
+      set name [get_full_name $pin]
+      if {$value ne "" && (![dict exists $found $name] || $value > [dict get $found $name])} {
+        dict set found $name $value
+      }
+    }
+  }
+  return $found
+}
