@@ -10,7 +10,8 @@ SRAM_MODELS := $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_b
 NETLIST_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT_MODELS)/sg13g2_io/verilog/sg13g2_io.v \
-  $(SRAM_MODELS)
+  $(SRAM_MODELS) \
+  tb/netlist/bondpad.v
 RTL_MODELS := tb/kit_cells.v $(SRAM_MODELS)
 
 .PHONY: netlist-sims scan_shift_sim four_state_reset four_state_reset_rtl bist_netlist_sim bist_netlist_clean \

@@ -38,6 +38,8 @@ foreach statement [split $text ";"] {
     lappend scan_sink([dict get $pins SCD]) [list flop $instance [dict get $pins Q]]
   } elseif {[regexp {^sg13g2_(buf|dlygate4sd[0-9])_} $cell]} {
     lappend scan_sink([dict get $pins A]) [list buffer $instance [dict get $pins X]]
+  } elseif {[regexp {^sg13g2_inv_} $cell]} {
+    lappend scan_sink([dict get $pins A]) [list inverter $instance [dict get $pins Y]]
   } elseif {[regexp {^sg13g2_dllrq_} $cell]} {
     lappend scan_sink([dict get $pins D]) [list latch $instance [dict get $pins Q]]
   } elseif {[regexp {^pad_scan_in\[([0-9])\]\.io$} $instance -> index]} {
@@ -47,38 +49,45 @@ foreach statement [split $text ";"] {
   }
 }
 
-# Follow each chain from its scan_in pad to its scan_out pad. Buffers and lockup latches in the
-# path are passed through and not counted, because neither adds a shift stage.
+# Follow each chain from its scan_in pad to its scan_out pad. Buffers, inverters and lockup
+# latches in the path are passed through and not counted, because none adds a shift stage.
+# Repair puts inverter pairs on long scan connections, so the inversions are counted too.
 set failures 0
 set visited [dict create]
 set lengths {}
+set inversions {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   if {![info exists chain_start($chain)]} {
     puts "FAIL chain $chain: no scan_in\[$chain\] pad"
     incr failures
     lappend lengths 0
+    lappend inversions 0
     continue
   }
   set net $chain_start($chain)
+  set inverted 0
   set length 0
   set first {}
   set last {}
   set ending {}
   while {$ending eq {}} {
-    set frontier [list $net]
+    set frontier [list [list $net 0]]
     set targets {}
     while {[llength $frontier] > 0} {
       set next_frontier {}
-      foreach frontier_net $frontier {
+      foreach item $frontier {
+        lassign $item frontier_net parity
         if {![info exists scan_sink($frontier_net)]} {
           continue
         }
         foreach sink $scan_sink($frontier_net) {
           lassign $sink kind name output
           if {$kind in {buffer latch}} {
-            lappend next_frontier $output
+            lappend next_frontier [list $output $parity]
+          } elseif {$kind eq "inverter"} {
+            lappend next_frontier [list $output [expr {1 - $parity}]]
           } else {
-            lappend targets $sink
+            lappend targets [concat $sink $parity]
           }
         }
       }
@@ -93,7 +102,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set ending "FAIL chain $chain: after $length flip-flops net $net reaches [llength $targets] scan inputs ([join $names {, }])"
       break
     }
-    lassign [lindex $targets 0] kind name output
+    lassign [lindex $targets 0] kind name output parity
+    set inverted [expr {$inverted ^ $parity}]
     if {$kind eq "output"} {
       if {$name != $chain} {
         set ending "FAIL chain $chain: ends on scan_out\[$name\] after $length flip-flops"
@@ -119,9 +129,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts $ending
     incr failures
   } else {
-    puts "chain $chain: $length flip-flops, first $first, last $last"
+    puts "chain $chain: $length flip-flops[expr {$inverted ? ", inverted" : ""}], first $first, last $last"
   }
   lappend lengths $length
+  lappend inversions $inverted
 }
 
 set unchained [expr {$scan_flops - [dict size $visited]}]
@@ -134,6 +145,7 @@ if {$plusarg_file ne ""} {
   set channel [open $plusarg_file w]
   for {set chain 0} {$chain < $chains} {incr chain} {
     puts $channel "+chain${chain}_length=[lindex $lengths $chain]"
+    puts $channel "+chain${chain}_inverted=[lindex $inversions $chain]"
   }
   close $channel
 }

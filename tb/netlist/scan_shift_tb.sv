@@ -67,6 +67,7 @@ module scan_shift_tb;
   string block_name [BLOCKS] = '{"flush", "marker", "all-one", "alternating", "random", "tail"};
 
   int length [CHAINS];
+  bit inverted [CHAINS];
   int longest = 0;
   int seed = 1;
   bit stream [CHAINS][$];
@@ -96,6 +97,8 @@ module scan_shift_tb;
         $display("scan_shift_sim FAIL: no length for chain %0d", chain);
         $fatal(1);
       end
+      inverted[chain] = 1'b0;
+      void'($value$plusargs($sformatf("chain%0d_inverted=%%d", chain), inverted[chain]));
       if (length[chain] > longest)
         longest = length[chain];
     end
@@ -125,7 +128,7 @@ module scan_shift_tb;
       unknown[chain] = 0;
       measured[chain] = -1;
       for (int cycle = MARKER * longest; cycle < cycles && measured[chain] < 0; cycle++)
-        if (observed[chain][cycle] === 1'b1)
+        if (observed[chain][cycle] === !inverted[chain])
           measured[chain] = cycle - MARKER * longest;
 
       for (int block = 0; block < BLOCKS; block++)
@@ -135,10 +138,10 @@ module scan_shift_tb;
         source = cycle - length[chain];
         if ($isunknown(observed[chain][cycle]))
           unknown[chain]++;
-        if (observed[chain][cycle] !== stream[chain][source]) begin
+        if (observed[chain][cycle] !== (stream[chain][source] ^ inverted[chain])) begin
           if (mismatches[chain][source / longest]++ == 0)
             $display("chain %0d: %s block bit %0d left as %b, expected %b", chain, block_name[source / longest],
-                     source % longest, observed[chain][cycle], stream[chain][source]);
+                     source % longest, observed[chain][cycle], stream[chain][source] ^ inverted[chain]);
         end
       end
 
