@@ -20,6 +20,10 @@ close $channel
 
 set scan_flops 0
 foreach statement [split $text ";"] {
+  if {[regexp {^\s*assign\s+(\S+)\s*=\s*(\S+)\s*$} $statement -> target source]} {
+    lappend scan_sink([net_name $source]) [list buffer assign [net_name $target]]
+    continue
+  }
   if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)\)\s*$} $statement \
           -> cell instance body]} {
     continue
