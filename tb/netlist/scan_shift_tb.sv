@@ -80,6 +80,7 @@ module scan_shift_tb;
       ONES: return 1'b1;
       ALTERNATING: return index[0];
       RANDOM: return $urandom_range(1);
+      FLUSH, TAIL: return 1'b0;
       default: return 1'b0;
     endcase
   endfunction
