@@ -3,6 +3,9 @@ NETLIST ?= $(LAYOUT)/final.v
 SIM_THREADS ?= 2
 SIM_SEED ?= 1
 
+# the final netlist is written with the final DEF
+$(LAYOUT)/final.v: $(LAYOUT)/final.def
+
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS := $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
