@@ -16,7 +16,7 @@ endif
 SDC := $(foreach mode,$(MODES),constraints/$(mode).sdc)
 FLOW_COMMON := flow/settings.tcl $(SDC)
 
-.PHONY: all ci synth floorplan place ci-flow equivalence early model picture timing check-place tools-check clean FORCE
+.PHONY: all ci synth floorplan place cts route ci-flow equivalence early model picture timing check-place tools-check clean FORCE
 all: place
 
 # a stamp holds the sum of its inputs' contents and changes only when they do
@@ -84,8 +84,36 @@ $(STAMPS)/6_place_detail.sum: $(LAYOUT)/5_scan_stitch.odb flow/place_detail.tcl 
 $(LAYOUT)/6_place_detail.odb: $(STAMPS)/6_place_detail.sum
 	$(call run_stage,6_place_detail,$(LAYOUT)/5_scan_stitch.odb,place_detail)
 
+$(STAMPS)/7_cts.sum: $(LAYOUT)/6_place_detail.odb flow/cts.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(LAYOUT)/7_cts.odb: $(STAMPS)/7_cts.sum
+	$(call run_stage,7_cts,$(LAYOUT)/6_place_detail.odb,cts)
+
+$(STAMPS)/8_route_global.sum: $(LAYOUT)/7_cts.odb flow/route_global.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(LAYOUT)/8_route_global.odb: $(STAMPS)/8_route_global.sum
+	$(call run_stage,8_route_global,$(LAYOUT)/7_cts.odb,route_global)
+
+$(STAMPS)/9_route_detail.sum: $(LAYOUT)/8_route_global.odb flow/route_detail.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(LAYOUT)/9_route_detail.odb: $(STAMPS)/9_route_detail.sum
+	$(call run_stage,9_route_detail,$(LAYOUT)/8_route_global.odb,route_detail)
+
+$(STAMPS)/10_eco.sum: $(LAYOUT)/9_route_detail.odb flow/eco.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(LAYOUT)/10_eco.odb: $(STAMPS)/10_eco.sum
+	$(call run_stage,10_eco,$(LAYOUT)/9_route_detail.odb,eco)
+
+# the final database, DEF and netlist are those of the last stage
+$(LAYOUT)/final.def: $(LAYOUT)/10_eco.odb
+	cp $(LAYOUT)/10_eco.odb $(LAYOUT)/final.odb
+	cp $(LAYOUT)/10_eco.v $(LAYOUT)/final.v
+	cp $(LAYOUT)/10_eco.def $@
+
 floorplan: $(LAYOUT)/3_pdn.odb
 place: $(LAYOUT)/6_place_detail.odb timing
+cts: $(LAYOUT)/7_cts.odb
+route: $(LAYOUT)/final.def
 
 # timing of the placed design in every mode
 $(LAYOUT)/timing_%.log: $(LAYOUT)/6_place_detail.odb flow/report_timing.tcl $(FLOW_COMMON)

@@ -32,13 +32,16 @@ set_load 5.0 [get_ports {panel_* host_rdy ring_out scan_out[*]}]
 
 # clock tree
 # before the tree is built, a forwarded clock is given the delay of its toggle flop and output
-# pad, which its data sees too, and the read capture flops the delay of the cell before them
+# pad, which its data sees too, and the read capture flops the delay of the cell before them;
+# the clock pad passes a falling edge 1.1 ns later than a rising one, which shortens the
+# half-cycle paths from falling-edge registers
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 } else {
-  set_clock_latency -source 4.6 [get_clocks {hb0_ck hb1_ck}]
+  set_clock_latency -fall 1.1 [get_clocks clk_core]
+  set_clock_latency -source 5.0 [get_clocks {hb0_ck hb1_ck}]
   set_clock_latency -source 3.6 [get_clocks panel_pclk]
-  set_clock_latency 1.6 [get_pins u_core.u_hb*.u_phy.capture_*/CLK]
+  set_clock_latency 2.5 [get_pins u_core.u_hb*.u_phy.capture_*/CLK]
 }
 
 # hyperbus

@@ -21,7 +21,7 @@ set_load 5.0 [get_ports {panel_* host_rdy ring_out scan_out[*]}]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 } else {
-  set_clock_latency 1.6 [get_pins u_core.u_hb*.u_phy.capture_*/CLK]
+  set_clock_latency 2.5 [get_pins u_core.u_hb*.u_phy.capture_*/CLK]
 }
 
 # tester

@@ -4,8 +4,25 @@ set block [ord::get_db_block]
 proc um {value} { return [ord::dbu_to_microns $value] }
 proc dbu {value} { return [ord::microns_to_dbu $value] }
 
-# io registers: every flip-flop that drives or samples a pad directly is put on the free site
-# nearest its pad pins and held there through global placement
+# io registers: every flip-flop that drives or samples a pad directly, or through the fixed
+# HyperBus CK delay cells, is put on the free site nearest its pad pins and held there through
+# global placement
+proc through_delay_cells {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_dlygate* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 set io_flops {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
@@ -18,7 +35,8 @@ foreach inst [$block getInsts] {
     }
     lassign [$iterm getAvgXY] found x y
     set data_pins [expr {$pin eq "p2c" ? {D} : {Q Q_N}}]
-    foreach other [[$iterm getNet] getITerms] {
+    set net [expr {$pin eq "p2c" ? [$iterm getNet] : [through_delay_cells $iterm]}]
+    foreach other [$net getITerms] {
       set cell [$other getInst]
       if {[[$cell getMaster] isSequential] && [[$other getMTerm] getName] in $data_pins} {
         dict lappend io_flops [$cell getName] [list $x $y]

@@ -17,6 +17,12 @@ foreach cell $MACRO_CELLS {
   lappend SLOW_LIB_FILES $KIT_DIR/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib
 }
 
+set FAST_LIB_FILES [list $KIT_DIR/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $KIT_DIR/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach cell $MACRO_CELLS {
+  lappend FAST_LIB_FILES $KIT_DIR/sg13g2_sram/lib/${cell}_fast_1p32V_m55C.lib
+}
+
 set DESIGN_NAME fbc_chip
 set PLACE_SITE CoreSite
 
@@ -76,18 +82,48 @@ set MIN_ROUTING_LAYER Metal2
 set MAX_ROUTING_LAYER Metal5
 set SETUP_SLACK_MARGIN 0.0
 
+# clock tree
+set CTS_CLUSTER_SIZE 8
+set CTS_MAX_SKEW 0.3
+set TRUNK_WIDTH_FACTOR 2
+set HOLD_SLACK_MARGIN 0.1
+set HB_LEAF_CELL sg13g2_buf_8
+set HB_TOGGLE_INVERTER sg13g2_inv_2
+
+# routing
+set MIN_CLOCK_LAYER Metal3
+set GRT_LAYER_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set DIODE_CELL sg13g2_antennanp
+set ANTENNA_MARGIN 10
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set DROUTE_TIME_LIMIT 5400
+
+# repair on the routed database
+set ECO_ROUNDS 3
+set ECO_HOLD_MARGIN 0.05
+
 # a stage starts from the last one's database, timed in the functional and the shift mode at the
-# slow corner; bist has the functional constraints
-proc load_stage {database} {
-  global SLOW_LIB_FILES PLATFORM_DIR DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+# slow corner, and from the clock tree on at the fast corner too; bist has the functional
+# constraints
+proc load_stage {database {corners slow}} {
+  global SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
   foreach lib $SLOW_LIB_FILES {
     read_liberty $lib
+  }
+  if {"fast" in $corners} {
+    foreach lib $FAST_LIB_FILES {
+      read_liberty $lib
+    }
   }
   read_db $database
   read_sdc -mode func constraints/func.sdc
   read_sdc -mode shift constraints/shift.sdc
   define_scene func -mode func -liberty $SLOW_LIB_FILES
   define_scene shift -mode shift -liberty $SLOW_LIB_FILES
+  if {"fast" in $corners} {
+    define_scene func_fast -mode func -liberty $FAST_LIB_FILES
+    define_scene shift_fast -mode shift -liberty $FAST_LIB_FILES
+  }
   source $PLATFORM_DIR/setRC.tcl
   set_dont_use $DONT_USE_CELLS
   set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER

@@ -1,0 +1,28 @@
+source flow/settings.tcl
+set ::clock_tree_built 1
+load_stage $::env(IN).odb {slow fast}
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
+
+# the last misses on extracted wires; fillers make room for the new cells and come back after
+remove_fillers
+repair_routed_timing -rounds $ECO_ROUNDS -setup_margin $SETUP_SLACK_MARGIN -hold_margin $ECO_HOLD_MARGIN \
+  -extract_args "-ext_model_file $PLATFORM_DIR/rcx_patterns.rules"
+filler_placement $FILL_CELLS
+global_connect
+check_placement -verbose
+
+global_route -start_incremental
+global_route -end_incremental
+detailed_route -output_drc $::env(OUT)_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+  -top_routing_layer $MAX_ROUTING_LAYER -droute_time_limit $DROUTE_TIME_LIMIT
+check_antennas -report_file $::env(OUT)_antenna.rpt
+
+# extraction drops the router's patches, so the database is written first
+save_stage $::env(OUT)
+write_verilog $::env(OUT).v
+
+extract_parasitics -for_timing -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+foreach scene {func shift func_fast shift_fast} {
+  report_checks -path_delay min_max -scenes $scene -group_path_count 1 -format end
+}
+report_clock_latency -digits 3
