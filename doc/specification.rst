@@ -415,50 +415,54 @@ HyperBus write
 
 DQ, RWDS and CS# are launched on the rising clk_core edge and CK toggles on the falling edge,
 both in one clock leaf beside the pads. The device needs data 4.5 ns before and 0 ns after each
-CK edge at its pin. With H the high time of ``clk`` at the pad, the write setup slack is about
-H - 4.32 ns at the slow corner and H - 4.51 ns at the fast corner. Hold has more than 2.4 ns in
-all cases. The clock source is specified with a duty cycle of 45% to 55% (H from 4.5 to
-5.5 ns), for which the fast corner misses by 0.01 ns at 45%.
+CK edge at its pin. With H the high time of ``clk`` at the pad, the write setup slack without a
+delay in the CK path is about H - 4.32 ns at the slow corner and H - 4.51 ns at the fast corner.
+Hold has more than 2.4 ns in all cases. The clock source is specified with a duty cycle of 45% to
+55% (H from 4.5 to 5.5 ns).
 
-The design therefore adds a fixed delay of one ``sg13g2_dlygate4sd1_1`` (0.36 ns slow, 0.17 ns
-fast) in each CK output path between the toggle flip-flop and the pad, kept with dont_touch and
-taken from the hold margin.
+The CK output path therefore holds two ``sg13g2_dlygate4sd1_1`` cells (about 0.72 ns slow,
+0.34 ns fast) between the toggle flip-flop and the pad, kept with dont_touch and taken from the
+hold margin. With one cell the placed design missed by 34 ps at 45% duty.
 
-.. table:: HyperBus write slack with the CK delay (ns)
+.. table:: HyperBus write slack with two CK delay cells (ns)
 
    ============  ==================  ==================  ==================  ==================
    Corner        Setup at 45%        Setup at 55%        Hold at 45%         Hold at 55%
    ============  ==================  ==================  ==================  ==================
-   Slow          0.52                1.52                3.60                2.60
-   Fast          0.15                1.15                4.01                3.01
+   Slow          0.88                1.88                3.24                2.24
+   Fast          0.32                1.32                3.84                2.84
    ============  ==================  ==================  ==================  ==================
 
-The table is a budget from the pad and cell tables before any layout. Timed on the detailed
-placement at the slow corner with ideal clocks and the constraints' latency estimates, the write
-keeps +0.47 ns at 50% but misses by 34 ps at 45%, with 3.3 ns of hold left, so a second delay
-cell in the CK path, with the read capture chain lengthened to match, may be needed once the
-clock tree gives real latencies.
+The table is a budget from the pad and cell tables. Static timing after the clock tree is the
+check, at 50% duty as sign-off runs it, and at 45% and 55% for the write by a constraint set
+of its own.
 
 HyperBus read capture
 ---------------------
 
 The device drives DQ and RWDS 0 to 5.5 ns after each CK edge at its pin. A byte strobed by the
-CK edge launched on the falling clk_core edge F is valid at the capture flip-flops from F + 11.94
-to F + 14.82 ns at the slow corner and from F + 8.98 to F + 12.14 ns at the fast corner, with F
-taken at the clock pad and the CK delay above included. No clk_core edge falls inside both
-windows, so DQ and RWDS are captured beside the pads on the falling edge of a copy of clk_core
-delayed by a fixed chain (``rx_clock_delay``), then taken onto the rising clk_core edge.
+CK edge launched on a falling clk_core edge F reaches the capture flip-flops about 11.5 ns after
+the toggle flip-flop's clock at the slow corner and 7.9 ns at the fast corner at the latest, and
+stays until the next CK edge's earliest data, about 15.4 ns and 12.0 ns after it. No clk_core
+edge falls inside both windows, so DQ and RWDS are captured beside the pads on the falling edge
+of a copy of clk_core delayed by a fixed chain (``rx_clock_delay``) that starts on the CK toggle
+flip-flop's leaf, and are then taken onto the next falling clk_core edge (``rx_dq``,
+``rx_rwds``), which the controller samples on the rising edge after it. The chain is three
+``dlygate4sd3`` and four ``dlygate4sd1`` cells, about 2.5 ns at the slow corner and 1.1 ns at
+the fast one, and its delay scales with the pads' between corners.
 
-.. table:: Read capture with the chain of two ``dlygate4sd3`` and one ``dlygate4sd1`` cells
+.. table:: Read capture after the clock tree (detailed placement, estimated wires)
 
-   ============  ==============  ==================  ==================  ============================
-   Corner        Chain delay     Capture edge        Setup / hold slack  Capture to clk_core slack
-   ============  ==============  ==================  ==================  ============================
-   Slow          1.86 ns         F + 12.95 ns        0.49 / 1.56 ns      0.42 ns at 55% duty
-   Fast          0.86 ns         F + 11.63 ns        2.25 / 0.32 ns      2.16 ns at 55% duty
-   ============  ==============  ==================  ==================  ============================
+   ============  ===========================  ===========================
+   Corner        Setup slack (hb0, hb1)       Hold slack (hb0, hb1)
+   ============  ===========================  ===========================
+   Slow          0.49, 0.74 ns                1.23, 1.05 ns
+   Fast          2.28, 2.36 ns                0.23, 0.17 ns
+   ============  ===========================  ===========================
 
-A single ``dlygate4sd3`` cell, as in the first plan, leaves the slow-corner setup 0.18 ns short.
+A chain of two ``dlygate4sd3`` and one ``dlygate4sd1`` cells, with one CK delay cell, missed the
+slow-corner setup by 1.1 ns once the tree was built, and the capture flip-flops could not be
+taken onto the rising clk_core edge after a longer chain (0.83 ns short at the slow corner).
 
 Panel
 -----
@@ -537,11 +541,16 @@ Clock plan
 The clock enters at the north-centre pad, runs down a channel to band 1 on a trunk and fans out
 as a tree. The trunk from the pad to the first branch is routed at twice the minimum width or
 more, for the 125 C, 15-year mission profile. The insertion delay from the pad to any clk_core
-pin is at most 3.5 ns at the slow corner, measured on the rising edge. The falling edge reaches
-the CK toggle and read capture flip-flops about 0.94 ns later because of the input pad, which
-the windows above include. The HyperBus CK toggle flip-flop, the IO registers and the capture
-flip-flops of one channel hang on one leaf beside the pads, so only their own cells differ
-between the paths of a window.
+pin is at most 3.5 ns at the slow corner, measured on the rising edge. The read capture
+flip-flops behind the fixed delay chain are left out of that figure, since the chain is part of
+their capture window. The falling edge reaches every pin about 1.1 ns later than the rising edge
+because of the input pad, which the windows above include.
+
+The HyperBus CK toggle flip-flop, the IO registers and the input of the capture chain of one
+channel hang on two buffers that share one leaf net of the tree beside the pads, so only their
+own cells differ between the paths of a window. The toggle flip-flop takes the falling edge
+through an inverter of its own. The clock tree stage builds these leaves after the tree, because
+the tree builder would otherwise balance the chain's delay away.
 
 Power grid
 ==========

@@ -58,7 +58,7 @@ module hb_phy (
   end
 
   // A fixed delay between the toggle flop and the pad moves CK later against
-  // DQ, so the write setup holds at the fast corner with a 45% clock duty.
+  // DQ, so the write setup holds at both corners with a 45% clock duty.
   hb_ck_delay u_ck_delay (
     .ck_in  (ck_toggle),
     .ck_out (hb_ck)
@@ -77,8 +77,10 @@ module hb_phy (
     end
   end
 
-  // back onto clk
-  always @(posedge clk or negedge rst_n) begin
+  // Back onto clk on its falling edge, which leaves half a cycle for the
+  // delayed capture clock at the slow corner. The consumers sample rx_dq on the
+  // next rising edge, as before.
+  always @(negedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_dq   <= 8'h00;
       rx_rwds <= 1'b0;
