@@ -30,8 +30,8 @@ def current_densities(lef):
                 layers[layer] = level
         elif match := re.match(r"\s*DCCURRENTDENSITY\s+AVERAGE\s+([0-9.]+)", line):
             densities[layer] = float(match[1])
-        elif re.match(r"\s*END\s+", line):
-            layer = None if line.split()[1] == layer else layer
+        elif re.match(r"\s*END\s+(\S+)", line) and line.split()[1] == layer:
+            layer = None
     if not densities:
         raise CannotRun(f"{lef} has no DCCURRENTDENSITY")
     return densities, layers

@@ -14,6 +14,21 @@ set over [llength [lmap {pin value} $order { expr {$value > $limit ? $pin : [con
 lassign [lrange $order 0 1] worst_pin worst
 lassign [lrange $order end-1 end] best_pin best
 
+# the falling-edge registers apart, since the pad passes a falling edge more slowly
+set falling {}
+foreach pin [all_registers -fall_clock $clock -clock_pins] {
+  dict set falling [get_full_name $pin] 1
+}
+set worst_rising 0.0
+set worst_falling 0.0
+dict for {pin value} $latencies {
+  if {[dict exists $falling $pin]} {
+    set worst_falling [expr {max($worst_falling, $value)}]
+  } else {
+    set worst_rising [expr {max($worst_rising, $value)}]
+  }
+}
+
 # the same without the constraints' 5% derates, for reference only
 unset_timing_derate
 set plain [tcl::mathfunc::max {*}[dict values [clock_latencies $clock]]]
@@ -24,6 +39,7 @@ puts $report "parasitics: $parasitics"
 puts $report "latency at the triggering edge, from the port through the pad cell, with the constraints' derates and input transition"
 puts $report "[expr {$registers - $pins}] of the $registers register clock pins that STA lists for $clock see no $clock edge in this mode"
 puts $report [format "%d clock pins, latency %.3f to %.3f ns, limit %.2f ns, %d over" $pins $best $worst $limit $over]
+puts $report [format "worst at rising-edge registers %.3f ns, at the %d falling-edge registers %.3f ns" $worst_rising [dict size $falling] $worst_falling]
 puts $report [format "worst without the derates %.3f ns" $plain]
 puts $report ""
 foreach {pin value} [lrange $order 0 39] {
