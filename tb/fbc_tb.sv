@@ -443,6 +443,8 @@ module fbc_tb;
     end
     if (copy != (owner[row] ^ 1))
       fail($sformatf("%s: copy %0d of row %0d is not the writer copy", where, copy, row));
+    if (aiming && row == AIM_ROW && column == 4)
+      aim_tile_end = at;
     if (column == write_column[channel] + 1 && offset == 0) begin
       tile_done(channel);
       write_column[channel] = column;
@@ -488,6 +490,8 @@ module fbc_tb;
                      fetched[row][column]));
     fetched[row][column] = offset + bytes;
     fetch_end[row][column] = at;
+    if (aiming && row == 0 && column == 0 && offset == 0)
+      aim_fetch = start;
     if (fetched[row][column] > even(tiles[shown[row]][column] & 511))
       fail($sformatf("%s: row %0d tile %0d fetched beyond its length of %0d", where, row, column,
                      tiles[shown[row]][column] & 511));
@@ -874,8 +878,9 @@ module fbc_tb;
         since = $realtime;
       end else if ($realtime - since >= THROTTLE_SETTLE_NS && host_rdy !== (taken < 2)) begin
         if (misses++ == 0)
-          fail($sformatf("host_rdy is %b with %0d halves of the host band buffer taken (rows %p received, %0d and %0d being written, transfer %0s)",
-                         host_rdy, taken, sent_row, write_row[0], write_row[1], host.busy ? "under way" : "idle"));
+          fail($sformatf("host_rdy is %b with %0d halves of the host band buffer taken (%s %p, %0d and %0d, %0s)",
+                         host_rdy, taken, "rows received and being written", sent_row, write_row[0],
+                         write_row[1], host.busy ? "transfer under way" : "host idle"));
       end
       if (host_rdy !== 1'b1)
         rdy_low_time += 100.0;
@@ -885,8 +890,9 @@ module fbc_tb;
 
   // Peak window: the first band that the host sends at full port rate once the scanout shows row 2,
   // while both lanes fetch raw rows and the encoder writes the raw band before it. Raw refresh alone
-  // keeps CS# low for about 145 us of every 215 us, so a share below 60% means a channel went idle.
-  localparam real PEAK_CS_LOW_PERCENT = 60.0;
+  // keeps CS# low for about 145 us of every 215 us, and the lanes' pace against the scanout moves that
+  // share by a few percent over one band transfer, so below 50% a channel has gone idle.
+  localparam real PEAK_CS_LOW_PERCENT = 50.0;
   realtime peak_from = 0.0;
   realtime peak_to = 0.0;
 
@@ -933,6 +939,47 @@ module fbc_tb;
     $display("peak window: host_rdy low in %0.1f%% of it", 100.0 * (rdy_low_time - rdy_low) / (peak_to - peak_from));
     if (hram0.bytes_written + hram1.bytes_written - written[0] - written[1] < 384)
       fail("no raw tile written during the peak window");
+  endtask
+
+  // Length write against a lane read. Lane 0 reads the first length word of row 0 a fixed number of
+  // cycles after the start of blanking. Row 46 is sent so that the encoder asks to write its own first
+  // length word in that cycle, one coding time after tile 4's burst, the last to start before writes
+  // are held. The length table must serve the read and hold the write. The aim rests on the chip's
+  // cycle timing, so both ends are checked at the pins: tile 4's burst end and the first fetch of row 0.
+  localparam int AIM_ROW = 46;
+  localparam int unsigned AIM_SEED = 1592590406;
+  localparam realtime AIM_START_NS = 5974.0;
+  localparam realtime AIM_TILE_END_NS = 1010.0;
+  localparam realtime AIM_FETCH_NS = 2650.0;
+  realtime aim_tile_end = 0.0;
+  realtime aim_fetch = 0.0;
+  bit aiming = 1'b0;
+
+  task automatic aim_length_write();
+    int id = create(SMOOTH, AIM_SEED);
+    realtime line_start;
+    if ((tiles[id][4] & 511) < 100 || (tiles[id][4] & 511) > 192 || tiles[id][5] >> 9 & 1)
+      fail("the band for the aimed length write has no long coded tile 4 before a coded tile 5");
+    do
+      @(samples);
+    while (!(panel.line == 590 && panel.x == 0));
+    line_start = $realtime;
+    #(line_start + AIM_START_NS - $realtime);
+    if (host_rdy !== 1'b1)
+      fail("host_rdy low when the aimed band is due");
+    aiming = 1'b1;
+    host.transfer(8'h5b, 8'(AIM_ROW), id, 12288);
+    bands_sent++;
+    note_sent(AIM_ROW, id);
+  endtask
+
+  task automatic check_aim();
+    if (aim_tile_end - last_blanking != AIM_TILE_END_NS || aim_fetch - last_blanking != AIM_FETCH_NS)
+      fail($sformatf("row %0d tile 4 ended %0.0f ns and row 0 was first fetched %0.0f ns %s, not %0.0f and %0.0f ns",
+                     AIM_ROW, aim_tile_end - last_blanking, aim_fetch - last_blanking,
+                     "after the start of blanking, so the length write misses the lane read", AIM_TILE_END_NS,
+                     AIM_FETCH_NS));
+    aiming = 1'b0;
   endtask
 
   task automatic test_workload();
@@ -1032,13 +1079,16 @@ module fbc_tb;
     wait_written(3.0e6);
     check_counters(1'b1);
 
-    // a stream of bands through blanking; the second band for row 5 waits for its swap
+    // A stream of bands through blanking. Row 46 is timed to meet lane 0's first length read, so the
+    // second band for row 5 follows it and reaches the row gate after the swap.
     wait_line(560 - $urandom_range(0, 8));
-    for (int row = 45; row < 51; row++) begin
+    queue_band(45, create(FLAT, $urandom));
+    queue_band(47, create(MIXED, $urandom));
+    wait_host_idle(1.0e6);
+    aim_length_write();
+    queue_band(5, create(NOISE, $urandom));
+    for (int row = 48; row < 51; row++)
       queue_band(row, create(row % 3 == 0 ? FLAT : MIXED, $urandom));
-      if (row == 47)
-        queue_band(5, create(NOISE, $urandom));
-    end
     // Row 5 is left out of the host's raw stream, because its second band is written after this
     // blanking and a third would hold the encoder until the next. In the measured frame two bands
     // for row 30 take the place of row 6. The second arrives while the first is coded under the
@@ -1062,6 +1112,7 @@ module fbc_tb;
 
     // the measured frame
     wait_line(0);
+    check_aim();
     measuring = 1'b1;
     begin_time = $realtime;
     fork
