@@ -163,6 +163,7 @@ module fbc_tb;
   int bands_sent = 0;
   int frame_starts = 0;
   int bands_released = 0;
+  int previous_id = -1;
 
   // band being written, per channel
   int write_row [2] = '{-1, -1};
@@ -631,6 +632,7 @@ module fbc_tb;
     start_epoch = epoch;
     host.transfer(8'h5b, 8'(row), id, 12288);
     bands_sent++;
+    previous_id = id;
     if (epoch == start_epoch)
       note_sent(row, id);
   endtask
@@ -856,6 +858,14 @@ module fbc_tb;
   // a microsecond.
   localparam realtime THROTTLE_SETTLE_NS = 1000.0;
   realtime rdy_low_time = 0.0;
+  realtime rdy_fell = 0.0;
+
+  always @(negedge host_rdy) rdy_fell = $realtime;
+  always @(posedge host_rdy) rdy_low_time += $realtime - rdy_fell;
+
+  function automatic realtime rdy_low_until_now();
+    return rdy_low_time + (host_rdy !== 1'b1 ? $realtime - rdy_fell : 0.0);
+  endfunction
 
   function automatic int halves_taken();
     int taken = sent_row.size() + int'(host.busy);
@@ -882,14 +892,12 @@ module fbc_tb;
                          host_rdy, taken, "rows received and being written", sent_row, write_row[0],
                          write_row[1], host.busy ? "transfer under way" : "host idle"));
       end
-      if (host_rdy !== 1'b1)
-        rdy_low_time += 100.0;
-      #100;
+      #500;
     end
   endtask
 
-  // Peak window: the first band that the host sends at full port rate once the scanout shows row 2,
-  // while both lanes fetch raw rows and the encoder writes the raw band before it. Raw refresh alone
+  // Peak window: the first raw band that the host sends at full port rate once the scanout shows row 2
+  // and the encoder writes the raw band sent before it, while both lanes fetch raw rows. Raw refresh alone
   // keeps CS# low for about 145 us of every 215 us, and the lanes' pace against the scanout moves that
   // share by a few percent over one band transfer, so below 50% a channel has gone idle.
   localparam real PEAK_CS_LOW_PERCENT = 50.0;
@@ -907,7 +915,9 @@ module fbc_tb;
     real share;
     while (!(panel.locked && panel.line >= 8 && panel.line < 600))
       #100;
-    @(negedge host_cs_n);
+    do
+      @(negedge host_cs_n);
+    while (!(jobs_row.size() > 0 && raw_tiles(jobs_id[0]) == 32 && previous_id >= 0 && raw_tiles(previous_id) == 32));
     peak_from = $realtime;
     first_line = panel.line;
     id = jobs_id[0];
@@ -916,7 +926,7 @@ module fbc_tb;
       low[channel] = cs_low_until_now(channel);
     written = '{hram0.bytes_written, hram1.bytes_written};
     read = '{hram0.bytes_read, hram1.bytes_read};
-    rdy_low = rdy_low_time;
+    rdy_low = rdy_low_until_now();
     @(posedge host_cs_n);
     peak_to = $realtime;
     $display("FIGURE peak_from_ns %0.0f", peak_from);
@@ -936,7 +946,8 @@ module fbc_tb;
       if (share < PEAK_CS_LOW_PERCENT)
         fail($sformatf("channel %0d is busy for only %0.1f%% of the peak window", channel, share));
     end
-    $display("peak window: host_rdy low in %0.1f%% of it", 100.0 * (rdy_low_time - rdy_low) / (peak_to - peak_from));
+    $display("peak window: host_rdy low in %0.1f%% of it",
+             100.0 * (rdy_low_until_now() - rdy_low) / (peak_to - peak_from));
     if (hram0.bytes_written + hram1.bytes_written - written[0] - written[1] < 384)
       fail("no raw tile written during the peak window");
   endtask
