@@ -986,10 +986,10 @@ module fbc_tb;
 
   task automatic check_aim();
     if (aim_tile_end - last_blanking != AIM_TILE_END_NS || aim_fetch - last_blanking != AIM_FETCH_NS)
-      fail($sformatf("row %0d tile 4 ended %0.0f ns and row 0 was first fetched %0.0f ns %s, not %0.0f and %0.0f ns",
+      fail($sformatf("row %0d tile 4 ended %0.0f ns and row 0 was first fetched %0.0f ns %s %0.0f and %0.0f ns",
                      AIM_ROW, aim_tile_end - last_blanking, aim_fetch - last_blanking,
-                     "after the start of blanking, so the length write misses the lane read", AIM_TILE_END_NS,
-                     AIM_FETCH_NS));
+                     "after the start of blanking, so the length write misses the lane read, which needs",
+                     AIM_TILE_END_NS, AIM_FETCH_NS));
     aiming = 1'b0;
   endtask
 
