@@ -16,7 +16,7 @@ endif
 SDC := $(foreach mode,$(MODES),constraints/$(mode).sdc)
 FLOW_COMMON := flow/settings.tcl $(SDC)
 
-.PHONY: all ci synth floorplan place cts route ci-flow equivalence early model picture timing check-place tools-check clean FORCE
+.PHONY: all ci synth floorplan place cts route signoff ci-flow equivalence early model picture timing check-place tools-check clean FORCE
 all: place
 
 # a stamp holds the sum of its inputs' contents and changes only when they do
@@ -148,6 +148,14 @@ equivalence: $(LAYOUT)/5_scan_stitch.odb
 EARLY_STAGE ?= 6_place_detail
 early: $(LAYOUT)/$(EARLY_STAGE).odb
 	$(SIGNOFF_RUN) signoff/fbc_chip.toml --early $(LAYOUT)/$(EARLY_STAGE).def --out $(BUILD)/signoff/fbc_chip.early
+
+# full sign-off of the routed, filled chip, then the project's own scripts; --record renews
+# runs/signoff.csv
+SIGNOFF_OUT ?= $(BUILD)/signoff/fbc_chip.full
+SIGNOFF_ARGS ?=
+signoff: $(LAYOUT)/final.def $(LAYOUT)/fbc_chip.gds
+	$(SIGNOFF_RUN) signoff/fbc_chip.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) own-checks netlist-sims || status=1; exit $$status
 
 # continuous integration
 CI_CHECKS ?= lock,design,bench,mutants

@@ -7,6 +7,30 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLO
 remove_fillers
 repair_routed_timing -rounds $ECO_ROUNDS -setup_margin $SETUP_SLACK_MARGIN -hold_margin $ECO_HOLD_MARGIN \
   -extract_args "-ext_model_file $PLATFORM_DIR/rcx_patterns.rules"
+# hold ends that the repair leaves, such as a scan input behind a flop on a HyperBus leaf whose
+# net also drives the dont_touch CK delay cells, get a delay cell of their own before the pin
+set ends {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set setup_paths [find_timing_paths -to $name -path_delay max]
+  set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
+  if {$name ni $ends && $setup > $ECO_HOLD_SETUP_MIN} {
+    lappend ends $name
+  }
+}
+set index 0
+foreach name $ends {
+  insert_buffer -buffer_cell $ECO_HOLD_CELL -load_pins [get_pins $name] \
+    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  puts "hold delay cell before $name"
+  incr index
+}
+detailed_placement
+
 filler_placement $FILL_CELLS
 global_connect
 check_placement -verbose

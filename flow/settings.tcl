@@ -101,6 +101,8 @@ set DROUTE_TIME_LIMIT 5400
 # repair on the routed database
 set ECO_ROUNDS 3
 set ECO_HOLD_MARGIN 0.05
+set ECO_HOLD_CELL sg13g2_dlygate4sd3_1
+set ECO_HOLD_SETUP_MIN 1.0
 
 # a stage starts from the last one's database, timed in the functional and the shift mode at the
 # slow corner, and from the clock tree on at the fast corner too; bist has the functional

@@ -7,6 +7,20 @@ synth = "build/synth/fbc_chip.v"
 def = "build/layout/final.def"
 gds = "build/layout/fbc_chip.gds"
 
+# the layout's physical views, with the pads and bond pads
+[platform]
+lef = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
+
+# power at the peak workload: incompressible host bands at the full port rate during refresh
+[power]
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
+
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
@@ -52,3 +66,57 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# clock-domain crossings, by the scheme of the specification's clocks and resets
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n"]
+reason = "in test mode the pad reset bypasses every reset synchroniser, and the tester holds it high while the chains shift"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_cfg.snap_status"]
+reason = "the status snapshot samples the core-in-reset bit, which asserts with the pad reset; the bit stays asserted for the whole reset and the next snapshot takes it again"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the pad reset asserts every domain at once and is released through each domain's two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_cfg.control"]
+reason = "the soft-reset bits of the control register assert the core and host resets, which are released through their reset synchronisers"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_reset.host_n", "u_core.u_reset.framing_n"]
+reason = "the host-path resets are released from clk_core only while host_cs_n is high, when host_sclk does not run"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["host_cs_n"]
+to = ["u_core.u_reset.u_cs_sync.stage1"]
+reason = "host_cs_n is sampled in clk_core to time the host-path reset release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_cfg.ack_toggle", "u_core.u_cfg.snap_toggle", "u_core.u_cfg.update_toggle", "u_core.u_host_fifo.read_gray", "u_core.u_host_fifo.write_gray", "u_core.u_host_fifo.write_overflow"]
+reason = "toggle handshakes of the configuration ring, the host FIFO's Gray pointers and its sticky overflow flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_fifo.memory"]
+reason = "FIFO words are read only behind the synchronised Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_cfg.mask", "u_core.u_cfg.control", "u_core.u_cfg.burst", "u_core.u_cfg.start_toggle"]
+reason = "the held ring registers are copied into clk_core when the synchronised update toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_cfg.snap_underflows", "u_core.u_cfg.snap_tiles", "u_core.u_cfg.snap_status", "u_core.u_cfg.snap_lane0", "u_core.u_cfg.snap_lane1", "u_core.u_cfg.snap_frames", "u_core.u_cfg.snap_bist_status"]
+reason = "the status snapshot is copied into clk_ring when the synchronised snapshot toggle changes, and is held until it is acknowledged"
