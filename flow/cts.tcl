@@ -91,7 +91,12 @@ foreach channel {0 1} {
   set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
   set leaf [$block findNet $leaf_name]
 
-  set toggle [$block findInst "$phy.ck_toggle\$_DFF_NP0_"]
+  set toggle "NULL"
+  foreach inst [$block getInsts] {
+    if {[string match "$phy.ck_toggle\$*" [$inst getName]]} {
+      set toggle $inst
+    }
+  }
   set toggle_clock [$toggle findITerm CLK]
   set old_nets [list [$toggle_clock getNet]]
   set inverter [odb::dbInst_create $block $inverter_master hb${channel}_toggle_inverter]

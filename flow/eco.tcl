@@ -43,7 +43,7 @@ check_antennas -report_file $::env(OUT)_antenna.rpt
 
 # extraction drops the router's patches, so the database is written first
 save_stage $::env(OUT)
-write_verilog $::env(OUT).v
+write_verilog -remove_cells $FILL_CELLS $::env(OUT).v
 
 extract_parasitics -for_timing -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
 foreach scene {func shift func_fast shift_fast} {
