@@ -7,6 +7,7 @@
     "rtl/sync2.v",
     "rtl/reset_sync.v",
     "rtl/test_clock_mux.v",
+    "rtl/test_reset_mux.v",
     "rtl/rx_clock_delay.v",
     "rtl/hb_ck_delay.v",
     "rtl/fbc_reset.v",

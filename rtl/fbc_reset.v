@@ -102,7 +102,18 @@ module fbc_reset (
   end
 
   // the release registers are scanned, so test mode takes the pad instead
-  assign hrst_n        = test_mode ? rst_n_pad : host_n;
-  assign framing_rst_n = test_mode ? rst_n_pad : framing_n;
+  test_reset_mux u_host_mux (
+    .func_rst_n (host_n),
+    .test_rst_n (rst_n_pad),
+    .test_mode  (test_mode),
+    .rst_n      (hrst_n)
+  );
+
+  test_reset_mux u_framing_mux (
+    .func_rst_n (framing_n),
+    .test_rst_n (rst_n_pad),
+    .test_mode  (test_mode),
+    .rst_n      (framing_rst_n)
+  );
 
 endmodule

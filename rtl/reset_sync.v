@@ -20,6 +20,11 @@ module reset_sync (
   end
 
   // scan shift must never fire a reset, so test mode takes the pad directly
-  assign rst_n = test_mode ? test_rst_n : stage2;
+  test_reset_mux u_test_mux (
+    .func_rst_n (stage2),
+    .test_rst_n (test_rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (rst_n)
+  );
 
 endmodule

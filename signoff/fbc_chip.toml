@@ -86,11 +86,6 @@ from = ["rst_n"]
 reason = "the pad reset asserts every domain at once and is released through each domain's two-stage reset synchroniser"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core.u_cfg.control"]
-reason = "the soft-reset bits of the control register assert the core and host resets, which are released through their reset synchronisers"
-
-[[crossing]]
 scheme = "other"
 from = ["u_core.u_reset.host_n", "u_core.u_reset.framing_n"]
 reason = "the host-path resets are released from clk_core only while host_cs_n is high, when host_sclk does not run"
@@ -114,9 +109,15 @@ reason = "FIFO words are read only behind the synchronised Gray write pointer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_cfg.mask", "u_core.u_cfg.control", "u_core.u_cfg.burst", "u_core.u_cfg.start_toggle"]
+to = ["u_core.u_cfg.mask_core", "u_core.u_cfg.display_core", "u_core.u_cfg.burst_core", "u_core.u_cfg.start_pulse", "u_core.u_cfg.start_seen"]
 reason = "the held ring registers are copied into clk_core when the synchronised update toggle changes"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_cfg.snap_underflows", "u_core.u_cfg.snap_tiles", "u_core.u_cfg.snap_status", "u_core.u_cfg.snap_lane0", "u_core.u_cfg.snap_lane1", "u_core.u_cfg.snap_frames", "u_core.u_cfg.snap_bist_status"]
 reason = "the status snapshot is copied into clk_ring when the synchronised snapshot toggle changes, and is held until it is acknowledged"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_cfg.control"]
+reason = "the soft-reset bits of the control register assert the core and host resets, which are released through their reset synchronisers"
