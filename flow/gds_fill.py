@@ -1,3 +1,4 @@
+import collections
 import sys
 import time
 
@@ -7,22 +8,29 @@ FILL = 22
 EDGE_SEAL = (39, 0)
 SEAL_MARGIN = 10.0
 ROW_HEIGHT = 10.0
+ROW_PITCH = 3.78
 TILE = 200.0
 
 # keep-outs, in um
 BLOCK_MARGIN = {"feol": 3.0, "metal": 2.0, "top": 5.0}
 CELL_MARGIN = 1.2
 
-# fill shapes as (width, height, x pitch, y pitch), largest first
-ACTIV = (3.0, 4.0)
-POLY = (2.0, 4.0)
-FEOL_PITCH = (6.2, 4.9)
+# fill passes as (width, height, x pitch, y pitch), largest first; a pitch of ROW sets the
+# lattice to the rows, with the shape centred between two rails
+ROW = None
+ACTIV = (3.4, 4.4)
+POLY = (1.6, 4.0)
+FEOL_PITCH = (6.2, 4.85)
+ACTIV_SMALL = (1.6, 1.6, 2.1, 2.1)
+FEOL_SPACING = 0.6
+LOWER = [(3.0, 3.0, 4.2, 4.2), (1.2, 1.2, 2.0, 2.0)]
+DENSE = [(4.0, 4.0, 4.6, 4.6), (1.6, 1.6, 2.1, 2.1), (1.0, 1.0, 1.5, 1.5)]
 METALS = {
-    "Metal1": (8, 0.42, [(3.0, 3.0, 4.2, 4.2), (1.2, 1.2, 2.0, 2.0)]),
-    "Metal2": (10, 0.42, [(3.0, 3.0, 4.2, 4.2), (1.2, 1.2, 2.0, 2.0)]),
-    "Metal3": (30, 0.42, [(3.0, 3.0, 4.2, 4.2), (1.2, 1.2, 2.0, 2.0)]),
-    "Metal4": (50, 0.42, [(3.0, 3.0, 4.2, 4.2), (1.2, 1.2, 2.0, 2.0)]),
-    "Metal5": (67, 0.42, [(3.0, 3.0, 4.2, 4.2), (1.2, 1.2, 2.0, 2.0)]),
+    "Metal1": (8, 0.42, [(2.0, 2.0, 2.6, ROW)] + DENSE),
+    "Metal2": (10, 0.42, DENSE),
+    "Metal3": (30, 0.42, LOWER),
+    "Metal4": (50, 0.42, LOWER),
+    "Metal5": (67, 0.42, LOWER),
     "TopMetal1": (126, 3.0, [(8.0, 8.0, 11.0, 11.0), (5.0, 5.0, 8.0, 8.0)]),
     "TopMetal2": (134, 3.0, [(8.0, 8.0, 11.0, 11.0), (5.0, 5.0, 8.0, 8.0)]),
 }
@@ -58,12 +66,12 @@ def tiled_fill(layout, top, name, allowed, passes, spacing):
     for y in range(frame.bottom, frame.top, step):
         for x in range(frame.left, frame.right, step):
             region = allowed & db.Region(db.Box(x, y, x + step, y + step))
-            for cell, footprint, column, row in passes:
+            for cell, footprint, column, row, origin in passes:
                 if region.is_empty():
                     break
                 left = db.Region()
                 holder.fill_region(region, cell.cell_index(), footprint, db.Vector(column, 0), db.Vector(0, row),
-                                   db.Point(0, 0), left, db.Vector(spacing, spacing), None)
+                                   origin, left, db.Vector(spacing, spacing), None)
                 region = left
     placed = {cell.cell_index(): 0 for cell, *_ in passes}
     for instance in holder.each_inst():
@@ -79,7 +87,7 @@ def main(source, target):
     die = top.bbox().area()
 
     # placed cells: rows of standard cells, and blocks (macros, pads)
-    rows, blocks, block_cells = db.Region(), db.Region(), set()
+    rows, blocks, block_cells, phases = db.Region(), db.Region(), set(), collections.Counter()
     for instance in top.each_inst():
         name = instance.cell.name
         if name.startswith("VIA_") or not instance.cell.bbox(layout.layer(*EDGE_SEAL)).empty():
@@ -90,7 +98,9 @@ def main(source, target):
             block_cells.add(instance.cell_index)
         else:
             rows.insert(box)
+            phases[instance.trans.disp.y % um(layout, ROW_PITCH)] += 1
     blocks.merge()
+    phase = phases.most_common(1)[0][0] if phases else 0
 
     seal = db.Region(top.begin_shapes_rec(layout.layer(*EDGE_SEAL))).merged()
     if seal.is_empty():
@@ -98,17 +108,30 @@ def main(source, target):
     inside = seal.holes().sized(-um(layout, SEAL_MARGIN))
     print(f"{len(block_cells)} block masters, {blocks.count()} block outlines, {rows.count()} row cells")
 
+    def fill_pass(name, shapes, width, height, column, row):
+        cell = fill_cell(layout, name, shapes)
+        origin = db.Point(0, 0)
+        if row is ROW:
+            row = ROW_PITCH
+            origin = db.Point(0, phase + um(layout, (ROW_PITCH - height) / 2))
+        return cell, db.Box(0, 0, um(layout, width), um(layout, height)), um(layout, column), um(layout, row), origin
+
+    def percent(area):
+        return f"{100 * area / (die * layout.dbu ** 2):.2f}%"
+
     # activ and gate poly, outside every cell
     feol = inside - blocks.sized(um(layout, BLOCK_MARGIN["feol"])) - rows.sized(um(layout, CELL_MARGIN))
     activ_width, activ_height = ACTIV
     poly_width, poly_height = POLY
     gap = (FEOL_PITCH[0] - activ_width - poly_width) / 2
-    unit = fill_cell(layout, "fill_activ_poly", [((1, FILL), (0, 0, activ_width, activ_height)),
-                                                 ((5, FILL), (activ_width + gap, 0, activ_width + gap + poly_width, poly_height))])
-    footprint = db.Box(0, 0, um(layout, activ_width + gap + poly_width), um(layout, max(activ_height, poly_height)))
-    (count,) = tiled_fill(layout, top, "fill_feol", feol, [(unit, footprint, um(layout, FEOL_PITCH[0]), um(layout, FEOL_PITCH[1]))], 0)
-    print(f"Activ fill {100 * count * activ_width * activ_height / (die * layout.dbu ** 2):.2f}% of the die, "
-          f"GatPoly fill {100 * count * poly_width * poly_height / (die * layout.dbu ** 2):.2f}%, {time.time() - start:.0f} s")
+    unit = [((1, FILL), (0, 0, activ_width, activ_height)),
+            ((5, FILL), (activ_width + gap, 0, activ_width + gap + poly_width, poly_height))]
+    width, height, column, row = ACTIV_SMALL
+    passes = [fill_pass("fill_activ_poly", unit, activ_width + gap + poly_width, max(activ_height, poly_height), *FEOL_PITCH),
+              fill_pass("fill_activ", [((1, FILL), (0, 0, width, height))], *ACTIV_SMALL)]
+    units, squares = tiled_fill(layout, top, "fill_feol", feol, passes, um(layout, FEOL_SPACING))
+    print(f"Activ fill {percent(units * activ_width * activ_height + squares * width * height)} of the die, "
+          f"GatPoly fill {percent(units * poly_width * poly_height)}, {time.time() - start:.0f} s")
 
     # metals, spaced from every wire and pin outside the blocks
     skipped = list(block_cells)
@@ -116,13 +139,11 @@ def main(source, target):
         margin = BLOCK_MARGIN["top" if name.startswith("Top") else "metal"]
         metal = shapes(layout, top, number, skipped)
         allowed = inside - blocks.sized(um(layout, margin)) - metal.sized(um(layout, spacing))
-        passes = []
-        for width, height, column, row in sizes:
-            cell = fill_cell(layout, f"fill_{name.lower()}_{width:g}", [((number, FILL), (0, 0, width, height))])
-            passes.append((cell, db.Box(0, 0, um(layout, width), um(layout, height)), um(layout, column), um(layout, row)))
+        passes = [fill_pass(f"fill_{name.lower()}_{at}", [((number, FILL), (0, 0, width, height))], width, height, column, row)
+                  for at, (width, height, column, row) in enumerate(sizes)]
         counts = tiled_fill(layout, top, f"fill_{name.lower()}", allowed, passes, um(layout, spacing))
         area = sum(count * width * height for count, (width, height, *_) in zip(counts, sizes))
-        print(f"{name} fill {100 * area / (die * layout.dbu ** 2):.2f}% of the die, {time.time() - start:.0f} s")
+        print(f"{name} fill {percent(area)} of the die, {time.time() - start:.0f} s")
 
     layout.write(target)
 
