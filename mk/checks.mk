@@ -35,8 +35,8 @@ signoff-ir:
 # supply electromigration and static IR at 1.25 times peak power
 em_supply:
 	@mkdir -p $(CHECKS)
-	@DATABASE=$(CHECK_DATABASE) OUT=$(CHECKS)/supply_shapes.tsv $(PNR_RUN) scripts/supply_shapes.tcl \
-	  > $(CHECKS)/supply_shapes.log 2>&1 || { echo "em_supply: FAIL, cannot read $(CHECK_DATABASE)"; exit 1; }
+	@DEF=$(IR_RUN)/layout/final.def OUT=$(CHECKS)/supply_shapes.tsv $(PNR_RUN) scripts/supply_shapes.tcl \
+	  > $(CHECKS)/supply_shapes.log 2>&1 || { echo "em_supply: FAIL, cannot read $(IR_RUN)/layout/final.def"; exit 1; }
 	@$(PYTHON) scripts/check_em_supply.py --run $(IR_RUN) --shapes $(CHECKS)/supply_shapes.tsv --lef $(TECH_LEF) \
 	  --report $(CHECKS)/em_supply.txt > $(CHECKS)/em_supply.log; status=$$?; tail -1 $(CHECKS)/em_supply.log; exit $$status
 
@@ -61,7 +61,7 @@ clock_trunk_width utilization:
 insertion_delay port_skew:
 	@mkdir -p $(CHECKS)
 	@status=0; for corner in $(CHECK_CORNERS); do \
-	  DATABASE=$(CHECK_DATABASE) CORNER=$$corner MODE=func SDC_DIR=$(SDC_DIR) SPEF_DIR=$(SPEF_DIR) \
+	  DATABASE=$(CHECK_DATABASE) CORNER=$$corner MODE=func SDC_DIR=$(SDC_DIR) SPEF_DIR=$(SPEF_DIR) EXTRACT_DIR=$(CHECKS)/parasitics \
 	    REPORT=$(CHECKS)/$@_$$corner.txt $(PNR_RUN) scripts/check_$@.tcl > $(CHECKS)/$@_$$corner.log 2>&1 || status=1; \
 	  grep "^$@ $$corner:" $(CHECKS)/$@_$$corner.log || { tail -3 $(CHECKS)/$@_$$corner.log; echo "$@ $$corner: FAIL, cannot run"; status=1; }; \
 	done; \
@@ -72,7 +72,7 @@ clock_slew:
 	@mkdir -p $(CHECKS)
 	@status=0; for corner in $(CHECK_CORNERS); do for mode in $(MODES); do \
 	  log=$(CHECKS)/clock_slew_$${corner}_$$mode.log; \
-	  MODES="$(MODES)" DATABASE=$(CHECK_DATABASE) CORNER=$$corner MODE=$$mode SDC_DIR=$(SDC_DIR) SPEF_DIR=$(SPEF_DIR) \
+	  MODES="$(MODES)" DATABASE=$(CHECK_DATABASE) CORNER=$$corner MODE=$$mode SDC_DIR=$(SDC_DIR) SPEF_DIR=$(SPEF_DIR) EXTRACT_DIR=$(CHECKS)/parasitics \
 	    REPORT=$(CHECKS)/clock_slew_$${corner}_$$mode.txt $(PNR_RUN) scripts/check_clock_slew.tcl > $$log 2>&1 || status=1; \
 	  grep "^clock_slew" $$log || { tail -3 $$log; echo "clock_slew $$corner $$mode: FAIL, cannot run"; status=1; }; \
 	  if grep -q "^clock_slew: N/A" $$log; then exit $$status; fi; \

@@ -1,6 +1,7 @@
 import argparse
 import csv
 import json
+import math
 import re
 import sys
 from collections import defaultdict
@@ -8,6 +9,8 @@ from pathlib import Path
 
 BIN_UM = 20.0
 TOLERANCE_UM = 0.002
+VIA_REACH_UM = 5.0
+SAMPLE_UM = 0.1
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 
@@ -43,14 +46,15 @@ def workload_power(run):
         raise CannotRun(f"{path} is missing")
     report = json.loads(path.read_text())
     power = report.get("checks", {}).get("power")
-    if not power or power.get("status") != "pass":
-        raise CannotRun(f"the power check of {run} did not pass, so the currents are not at the workload's power")
+    if not power:
+        raise CannotRun(f"{path} holds no power check")
+    # the check may also fail on its pending row alone, so only the measured total must pass
     for item in power.get("items", []):
-        if item.get("name") == "total":
+        if item.get("name") == "total" and item.get("status") == "pass":
             match = re.match(r"([0-9.eE+-]+) mW on the run (.*), mode (\S+), corner (\S+)", item.get("text", ""))
             if match:
                 return float(match[1]), match[3], match[4]
-    raise CannotRun(f"{path} gives no total power")
+    raise CannotRun(f"{path} gives no measured total power")
 
 
 class Shapes:
@@ -77,7 +81,8 @@ class Shapes:
                     elif fields[0] == "via":
                         _, net, bottom, top, cut, cuts, *box = fields
                         box = tuple(map(float, box))
-                        self.add(self.vias, (net, bottom, top), box, (box, cut, int(cuts)))
+                        reach = (box[0] - VIA_REACH_UM, box[1] - VIA_REACH_UM, box[2] + VIA_REACH_UM, box[3] + VIA_REACH_UM)
+                        self.add(self.vias, (net, bottom, top), reach, (box, cut, int(cuts)))
                     else:
                         raise ValueError(fields[0])
                 except ValueError:
@@ -100,29 +105,50 @@ class Shapes:
         return table.get((key, int(x // BIN_UM), int(y // BIN_UM)), [])
 
     def wire(self, net, layer, start, end):
-        # a segment may run through several shapes in a row (a bond pad into a pad pin, a strap
-        # into a ring), so its width is the narrowest of the widest shapes along it
+        candidates = set()
+        for ix in range(int(min(start[0], end[0]) // BIN_UM), int(max(start[0], end[0]) // BIN_UM) + 1):
+            for iy in range(int(min(start[1], end[1]) // BIN_UM), int(max(start[1], end[1]) // BIN_UM) + 1):
+                candidates.update(self.bins.get(((net, layer), ix, iy), []))
+
+        # the solver also meshes nodes across touching shapes (cell pins over a rail, the abutted
+        # pad ring), which gives slanted segments; these are sampled along their length and held
+        # to the narrowest extent across their main direction
         along = 0 if abs(end[0] - start[0]) >= abs(end[1] - start[1]) else 1
         across = 1 - along
+        if min(abs(end[0] - start[0]), abs(end[1] - start[1])) > TOLERANCE_UM:
+            steps = max(1, math.ceil(math.dist(start, end) / SAMPLE_UM))
+            points = [tuple(start[i] + (end[i] - start[i]) * step / steps for i in (0, 1)) for step in range(steps + 1)]
+            narrowest = None
+            kinds = set()
+            for point in points:
+                here = [(box[across + 2] - box[across], kind) for box, kind in candidates if inside(point, box)]
+                if not here:
+                    return None
+                widest = max(here)
+                kinds |= {kind for _, kind in here if kind == "PAD"} | {widest[1]}
+                narrowest = widest[0] if narrowest is None else min(narrowest, widest[0])
+            return narrowest, "PAD" if "PAD" in kinds else "CELL" if kinds == {"CELL"} else "wire"
+
+        # a straight segment may run through several shapes in a row (a bond pad into a pad pin,
+        # a strap into a ring), so its width is the narrowest of the widest shapes along it
         low, high = sorted((start[along], end[along]))
         level = start[across]
         cover = []
-        for box, kind in set(self.near(self.bins, (net, layer), *start) + self.near(self.bins, (net, layer), *end)):
+        for box, kind in candidates:
             if box[across] - TOLERANCE_UM <= level <= box[across + 2] + TOLERANCE_UM and \
                     box[along] - TOLERANCE_UM <= high and low <= box[along + 2] + TOLERANCE_UM:
                 width = box[across + 2] - box[across]
-                if low == high:
+                if high - low < TOLERANCE_UM:
                     width = min(width, box[along + 2] - box[along])
                 cover.append((max(low, box[along]), min(high, box[along + 2]), width, kind))
         if not cover:
             return None
-        if low == high:
-            width, kind = max((entry[2], entry[3]) for entry in cover)
-            return width, kind
+        if high - low < TOLERANCE_UM:
+            return max((entry[2], entry[3]) for entry in cover)
         points = sorted({low, high} | {entry[0] for entry in cover} | {entry[1] for entry in cover})
         points = [point for point in points if low <= point <= high]
         narrowest = None
-        pad = False
+        kinds = set()
         for left, right in zip(points, points[1:]):
             if right - left < TOLERANCE_UM:
                 continue
@@ -130,19 +156,26 @@ class Shapes:
             here = [entry for entry in cover if entry[0] - TOLERANCE_UM <= middle <= entry[1] + TOLERANCE_UM]
             if not here:
                 return None
-            widest = max(entry[2] for entry in here)
-            pad = pad or any(entry[3] == "PAD" for entry in here)
-            narrowest = widest if narrowest is None else min(narrowest, widest)
+            widest = max(here, key=lambda entry: (entry[2], entry[3] != "CELL"))
+            kinds |= {entry[3] for entry in here if entry[3] == "PAD"} | {widest[3]}
+            narrowest = widest[2] if narrowest is None else min(narrowest, widest[2])
         if narrowest is None:
-            return None
-        return narrowest, "PAD" if pad else "wire"
+            return max((entry[2], entry[3]) for entry in cover)
+        return narrowest, "PAD" if "PAD" in kinds else "CELL" if kinds == {"CELL"} else "wire"
 
     def via(self, net, bottom, top, start, end):
+        # the solver ties a via array to nodes of its two layers near it, not always inside it,
+        # so a segment belongs to the nearest via between its layers
         found = None
-        for box, cut, cuts in self.near(self.vias, (net, bottom, top), *start):
-            if inside(start, box) and inside(end, box) and (found is None or cuts > found[2]):
-                found = (box, cut, cuts)
-        return found
+        for box, cut, cuts in set(self.near(self.vias, (net, bottom, top), *start) + self.near(self.vias, (net, bottom, top), *end)):
+            score = (distance(start, box) + distance(end, box), -cuts)
+            if score[0] <= VIA_REACH_UM and (found is None or score < found[0]):
+                found = (score, (box, cut, cuts))
+        return found and found[1]
+
+
+def distance(point, box):
+    return math.hypot(max(box[0] - point[0], 0, point[0] - box[2]), max(box[1] - point[1], 0, point[1] - box[3]))
 
 
 def inside(point, box):
@@ -180,7 +213,7 @@ def judge(net, path, shapes, densities, levels, derate, margin):
                 if layers[0] not in densities:
                     raise CannotRun(f"the technology LEF gives no current limit for {layers[0]}")
                 limit = derate * densities[layers[0]] * width
-                what = "pad" if kind == "PAD" else "wire"
+                what = {"PAD": "pad", "CELL": "cell"}.get(kind, "wire")
                 items.append((current / limit, what, layers[0], start, end, current, limit, f"{width:g} um wide"))
             else:
                 bottom, top = sorted(layers, key=lambda name: levels.get(name, 0))
@@ -232,12 +265,12 @@ def main():
     over = [item for item in items if item[1] > 1.0]
     lines.append(f"workload power {power_mw:g} mW (mode {mode}, corner {corner}), currents scaled by {options.margin:g}")
     lines.append(f"limits: technology LEF DCCURRENTDENSITY times {options.derate:g}")
-    for kind in ("wire", "via", "pad"):
+    for kind in ("wire", "via", "pad", "cell"):
         some = [item for item in items if item[2] == kind]
         worst = some[0][1] if some else 0.0
         lines.append(f"{kind}: {len(some)} items, worst ratio {worst:.3f}, {sum(item[1] > 1.0 for item in some)} over")
     shown = items[:options.worst]
-    for kind in ("via", "pad"):
+    for kind in ("via", "pad", "cell"):
         shown += [item for item in items if item[2] == kind and item not in shown][:5]
     lines.append("")
     lines.append(f"{'net':4} {'kind':5} {'layer':10} {'from (um)':>22} {'to (um)':>22} {'mA':>8} {'limit mA':>9} {'ratio':>6}  size")

@@ -18,16 +18,17 @@ def power_corner(run):
         raise CannotRun(f"{path} is missing")
     checks = json.loads(path.read_text()).get("checks", {})
     power = checks.get("power")
-    if not power or power.get("status") != "pass":
-        raise CannotRun(f"the power check of {run} did not pass, so the drop is not at the workload's power")
+    if not power:
+        raise CannotRun(f"{path} holds no power check")
+    # the check may also fail on its pending row alone, so only the measured total must pass
     for item in power.get("items", []):
-        if item.get("name") == "total":
+        if item.get("name") == "total" and item.get("status") == "pass":
             match = re.match(r"([0-9.eE+-]+) mW on the run (.*), mode (\S+), corner (\S+)", item.get("text", ""))
             if match:
                 reported = {item["name"].split("/")[-1]: item.get("text", "")
                             for item in checks.get("ir", {}).get("items", []) if item.get("name", "").startswith("drop/")}
                 return float(match[1]), match[4], reported
-    raise CannotRun(f"{path} gives no total power")
+    raise CannotRun(f"{path} gives no measured total power")
 
 
 def supply_volts(liberty):

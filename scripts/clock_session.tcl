@@ -30,16 +30,41 @@ foreach lib $libs {
 
 read_db $::env(DATABASE)
 
-# parasitics: sign-off's for the corner, else extracted here at nominal RC
+# parasitics: sign-off's for the corner, else an extraction of our own, kept while it is newer
+# than the layout. The kit's rules are nominal, so the capacitance is scaled by the spread that
+# sign-off takes for the slow and fast corners.
 set spef $::env(SPEF_DIR)/$corner.spef
-if {[file exists $spef]} {
-  set parasitics "$spef"
-  read_spef $spef
-} else {
-  set parasitics "extracted here at nominal RC, since $spef is missing"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $PLATFORM_DIR/IHP_rcx_patterns.rules
+set parasitics "sign-off's, $spef"
+if {![file exists $spef]} {
+  set spef $::env(EXTRACT_DIR)/$corner.spef
+  set parasitics "extracted here, $spef"
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(DATABASE)]} {
+    file mkdir $::env(EXTRACT_DIR)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $PLATFORM_DIR/IHP_rcx_patterns.rules
+    set nominal $spef.[pid]
+    write_spef $nominal
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $role]
+    set input [open $nominal]
+    set output [open $spef.[pid].scaled w]
+    set header 1
+    while {[gets $input line] >= 0} {
+      if {$header && $line eq "*C_UNIT 1 PF"} {
+        set line "*C_UNIT $scale PF"
+        set header 0
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    if {$header} {
+      error "$nominal has no *C_UNIT 1 PF line to scale"
+    }
+    file delete $nominal
+    file rename -force $spef.[pid].scaled $spef
+  }
 }
+read_spef $spef
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_DIR)/$mode.sdc

@@ -1,4 +1,9 @@
-read_db $::env(DATABASE)
+# the layout exactly as sign-off exported it for the currents, since the flow may have moved on
+source flow/settings.tcl
+foreach lef [list $TECH_LEF $SC_LEF {*}$ADDITIONAL_LEFS] {
+  read_lef $lef
+}
+read_def $::env(DEF)
 set block [ord::get_db_block]
 proc um {value} { return [format %.4f [ord::dbu_to_microns $value]] }
 proc corners {box} { return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] }
@@ -44,12 +49,16 @@ foreach name {VDD VSS} {
     }
   }
 
-  # supply pins of macros, pads and bond pads
+  # supply pins of macros, pads, bond pads and standard cells
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE"} {
-      continue
+    if {[$master isBlock]} {
+      set kind MACRO
+    } elseif {[$master isPad] || [$master getType] eq "COVER"} {
+      set kind PAD
+    } else {
+      set kind CELL
     }
     set transform [$inst getTransform]
     foreach pin [[$iterm getMTerm] getMPins] {
@@ -61,8 +70,7 @@ foreach name {VDD VSS} {
         set box [odb::Rect]
         $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
         $transform apply $box
-        set kind [expr {[$master isBlock] ? "MACRO" : "PAD"}]
-        puts $out [join [list pin $name [$layer getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $kind [$inst getName]] \t]
+        puts $out [join [list pin $name [$layer getName] {*}[corners $box] $kind [$inst getName]] \t]
       }
     }
   }
