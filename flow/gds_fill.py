@@ -26,7 +26,7 @@ FEOL_SPACING = 0.6
 LOWER = [(3.0, 3.0, 4.2, 4.2), (1.2, 1.2, 2.0, 2.0)]
 DENSE = [(4.0, 4.0, 4.6, 4.6), (1.6, 1.6, 2.1, 2.1), (1.0, 1.0, 1.5, 1.5)]
 METALS = {
-    "Metal1": (8, 0.42, [(2.0, 2.0, 2.6, ROW)] + DENSE),
+    "Metal1": (8, 0.42, DENSE[:1] + [(2.0, 2.0, 2.6, ROW)] + DENSE[1:]),
     "Metal2": (10, 0.42, DENSE),
     "Metal3": (30, 0.42, LOWER),
     "Metal4": (50, 0.42, LOWER),
@@ -69,14 +69,19 @@ def tiled_fill(layout, top, name, allowed, passes, spacing):
             for cell, footprint, column, row, origin in passes:
                 if region.is_empty():
                     break
-                left = db.Region()
+                # polygons that take no fill at all come back apart from the rest
+                left, untouched = db.Region(), db.Region()
                 holder.fill_region(region, cell.cell_index(), footprint, db.Vector(column, 0), db.Vector(0, row),
-                                   origin, left, db.Vector(spacing, spacing), None)
-                region = left
+                                   origin, left, db.Vector(spacing, spacing), untouched)
+                region = left + untouched
     placed = {cell.cell_index(): 0 for cell, *_ in passes}
     for instance in holder.each_inst():
         placed[instance.cell_index] += instance.size()
-    return [placed[cell.cell_index()] for cell, *_ in passes]
+    counts = [placed[cell.cell_index()] for cell, *_ in passes]
+    for cell, *_ in passes:
+        if not placed[cell.cell_index()]:
+            layout.delete_cell(cell.cell_index())
+    return counts
 
 
 def main(source, target):
