@@ -65,7 +65,7 @@ insertion_delay port_skew:
 	    REPORT=$(CHECKS)/$@_$$corner.txt $(PNR_RUN) scripts/check_$@.tcl > $(CHECKS)/$@_$$corner.log 2>&1 || status=1; \
 	  grep "^$@ $$corner:" $(CHECKS)/$@_$$corner.log || { tail -3 $(CHECKS)/$@_$$corner.log; echo "$@ $$corner: FAIL, cannot run"; status=1; }; \
 	done; \
-	echo "$@: $$([ $$status -eq 0 ] && echo pass || echo FAIL) at $(words $(CHECK_CORNERS)) corners"; exit $$status
+	echo "$@: $$([ $$status -eq 0 ] && echo "pass at every one of" || echo "FAIL at one or more of") $(words $(CHECK_CORNERS)) corners"; exit $$status
 
 # clock-tree slew, at each corner and mode if the constraints limit it
 clock_slew:
@@ -77,4 +77,4 @@ clock_slew:
 	  grep "^clock_slew" $$log || { tail -3 $$log; echo "clock_slew $$corner $$mode: FAIL, cannot run"; status=1; }; \
 	  if grep -q "^clock_slew: N/A" $$log; then exit $$status; fi; \
 	done; done; \
-	echo "clock_slew: $$([ $$status -eq 0 ] && echo pass || echo FAIL) at $(words $(CHECK_CORNERS)) corners and $(words $(MODES)) modes"; exit $$status
+	echo "clock_slew: $$([ $$status -eq 0 ] && echo "pass at every one of" || echo "FAIL at one or more of") $(words $(CHECK_CORNERS)) corners and $(words $(MODES)) modes"; exit $$status

@@ -90,8 +90,9 @@ foreach net $trunk {
     dict lappend layers $name $width
     if {$ratio < $factor} {
       incr narrow
-      puts $report [format "  narrow: %s %s %.3f um (%.2f times %.3f) at %.2f %.2f %.2f %.2f" [$net getName] $name \
-        [um $width] $ratio [um [$layer getWidth]] [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
+      set length [expr {max([$shape getDX], [$shape getDY]) - $width}]
+      puts $report [format "  narrow: %s %s %.3f um (%.2f times %.3f), %.2f um long, at %.2f %.2f %.2f %.2f" [$net getName] $name \
+        [um $width] $ratio [um [$layer getWidth]] [um $length] [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
     }
     if {$worst eq "" || $ratio < [lindex $worst 0]} {
       set worst [list $ratio $width "[$net getName] on $name"]

@@ -42,7 +42,7 @@ puts $report [format "%d clock pins, latency %.3f to %.3f ns, limit %.2f ns, %d 
 puts $report [format "worst at rising-edge registers %.3f ns, at the %d falling-edge registers %.3f ns" $worst_rising [dict size $falling] $worst_falling]
 puts $report [format "worst without the derates %.3f ns" $plain]
 puts $report ""
-foreach {pin value} [lrange $order 0 39] {
+foreach {pin value} [lrange $order 0 [expr {2 * max($over, 40) - 1}]] {
   puts $report [format "%8.3f  %s" $value $pin]
 }
 close $report
