@@ -162,7 +162,6 @@ module fbc_tb;
   realtime bist_quiet_until = 0.0;
   int bands_sent = 0;
   int frame_starts = 0;
-  int bands_released = 0;
   int previous_id = -1;
 
   // band being written, per channel
@@ -366,7 +365,6 @@ module fbc_tb;
       return;
     rewrite(channel, row, write_id[channel], owner[row] ^ 1);
     bands_done++;
-    bands_released++;
     pending[row] = 1'b1;
     waiting[row] = write_id[channel];
     done_time[row] = at;
@@ -882,7 +880,7 @@ module fbc_tb;
     int misses = 0;
     forever begin
       taken = halves_taken();
-      state = '{taken, bands_released, host.transfers};
+      state = '{taken, bands_done, host.transfers};
       if (state != last_state) begin
         last_state = state;
         since = $realtime;
@@ -917,7 +915,8 @@ module fbc_tb;
       #100;
     do
       @(negedge host_cs_n);
-    while (!(jobs_row.size() > 0 && raw_tiles(jobs_id[0]) == 32 && previous_id >= 0 && raw_tiles(previous_id) == 32));
+    while (!(jobs_row.size() > 0 && raw_tiles(jobs_id[0]) == 32 && previous_id >= 0 &&
+             raw_tiles(previous_id) == 32));
     peak_from = $realtime;
     first_line = panel.line;
     id = jobs_id[0];
