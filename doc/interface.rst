@@ -261,6 +261,8 @@ Requests that meet
      - Arbitration takes place at burst boundaries only, and a burst is not cut. A read request wins. No write burst starts while the lane has a released column not yet fetched, so a read waits for at most one write burst.
    * - host band for a row that is pending swap
      - The encoder holds the band at the row gate until the next start of vertical blanking, and host_rdy falls once both halves are full. The earlier band is shown for one frame, then the new one.
+   * - lane read and length write on one length-table macro in one cycle
+     - The lane read is served in that cycle and the write is taken in the next one. Neither is lost, and the lane reads the entry as it stood before the write.
    * - band completion at the start of blanking
      - A band whose last write completes in the cycle of the swap is shown one frame later. None is lost.
    * - tile slot that holds no valid code

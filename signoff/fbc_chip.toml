@@ -75,12 +75,6 @@ from = ["rst_n"]
 reason = "in test mode the pad reset bypasses every reset synchroniser, and the tester holds it high while the chains shift"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_core.u_cfg.snap_status"]
-reason = "the status snapshot samples the core-in-reset bit, which asserts with the pad reset; the bit stays asserted for the whole reset and the next snapshot takes it again"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 reason = "the pad reset asserts every domain at once and is released through each domain's two-stage reset synchroniser"
