@@ -59,13 +59,14 @@ def fill_cell(layout, name, boxes):
 
 
 def tiled_fill(layout, top, name, allowed, passes, spacing):
-    # each pass keeps to one lattice from the die origin, so tiles need no seam handling
+    # each pass keeps to one lattice from the die origin
     holder = layout.create_cell(name)
     top.insert(db.CellInstArray(holder.cell_index(), db.Trans()))
-    step, frame = um(layout, TILE), allowed.bbox()
+    # tiles give up half the spacing at their edges, so that the passes of two tiles keep apart
+    step, frame, half = um(layout, TILE), allowed.bbox(), (spacing + 1) // 2
     for y in range(frame.bottom, frame.top, step):
         for x in range(frame.left, frame.right, step):
-            region = allowed & db.Region(db.Box(x, y, x + step, y + step))
+            region = allowed & db.Region(db.Box(x + half, y + half, x + step - half, y + step - half))
             for cell, footprint, column, row, origin in passes:
                 if region.is_empty():
                     break
