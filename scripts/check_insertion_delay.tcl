@@ -2,7 +2,7 @@ source scripts/clock_session.tcl
 set limit 3.5
 set clock clk_core
 
-set latencies [clock_latencies $clock]
+set latencies [clock_latencies $clock max]
 set pins [dict size $latencies]
 set registers [llength [all_registers -clock $clock -clock_pins]]
 if {$pins == 0} {
@@ -31,7 +31,7 @@ dict for {pin value} $latencies {
 
 # the same without the constraints' 5% derates, for reference only
 unset_timing_derate
-set plain [tcl::mathfunc::max {*}[dict values [clock_latencies $clock]]]
+set plain [tcl::mathfunc::max {*}[dict values [clock_latencies $clock max]]]
 
 set report [open $::env(REPORT) w]
 puts $report "clock $clock from port clk, mode $mode, corner $corner"

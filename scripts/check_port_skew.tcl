@@ -15,7 +15,7 @@ foreach pin [all_registers -clock_pins] {
 # latencies of the clocks that reach registers
 set latencies {}
 foreach clock [all_clocks] {
-  set found [clock_latencies [get_name $clock]]
+  set found [clock_latencies [get_name $clock] mid 0]
   if {[dict size $found]} {
     dict set latencies [get_name $clock] $found
   }
@@ -118,6 +118,7 @@ foreach {group patterns} $groups {
 set report [open $::env(REPORT) w]
 puts $report "port registers against the mean arrival of their clock, mode $mode, corner $corner"
 puts $report "parasitics: $parasitics"
+puts $report "latency midway between early and late at the triggering edge; the mean leaves the macros out"
 puts $report "limit: 3% of the period or 0.5 ns, whichever is larger (sign-off's clocks rule for a design with macros)"
 puts $report ""
 puts $report [format "%-6s %-10s %9s %7s %9s %9s %9s %9s  %-7s %s" group clock registers offset "mean ns" "spread" "off mean" "limit" verdict "worst pin"]

@@ -71,35 +71,46 @@ read_sdc $::env(SDC_DIR)/$mode.sdc
 set_cmd_units -time ns
 
 # latency of a register clock pin: from the source edge of the clock that triggers it, through
-# the tree, at the pin; empty where that clock does not arrive in this mode
-proc latency {pin sources source_edge} {
-  set worst ""
+# the tree, at the pin; late, or midway between early and late as sign-off takes it for skew;
+# empty where that clock does not arrive in this mode
+proc latency {pin sources source_edge side} {
+  set found {}
   foreach vertex [$pin vertices] {
     foreach transition {rise fall} {
-      set path [sta::vertex_worst_arrival_path_rf $vertex $transition max]
-      if {$path eq "NULL" || $path eq ""} {
-        continue
-      }
-      set start [$path start_path]
-      if {[$start edge] ne $source_edge || [get_full_name [$start pin]] ni $sources} {
-        continue
-      }
-      set value [expr {1e9 * ([$path arrival] - [$start arrival])}]
-      if {$worst eq "" || $value > $worst} {
-        set worst $value
+      foreach bound {min max} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $transition $bound]
+        if {$path eq "NULL" || $path eq ""} {
+          continue
+        }
+        set start [$path start_path]
+        if {[$start edge] ne $source_edge || [get_full_name [$start pin]] ni $sources} {
+          continue
+        }
+        dict lappend found $bound [expr {1e9 * ([$path arrival] - [$start arrival])}]
       }
     }
   }
-  return $worst
+  if {![dict exists $found max]} {
+    return ""
+  }
+  set late [tcl::mathfunc::max {*}[dict get $found max]]
+  if {$side eq "max"} {
+    return $late
+  }
+  return [expr {([tcl::mathfunc::min {*}[dict get $found min]] + $late) / 2}]
 }
 
-# latency of every register and macro clock pin that the clock reaches, by pin name
-proc clock_latencies {clock} {
+# latency of every register clock pin that the clock reaches, by pin name, with or without the
+# macros' clock pins
+proc clock_latencies {clock side {macros 1}} {
   set sources [lmap source [get_property [get_clocks $clock] sources] { get_full_name $source }]
   set found {}
   foreach {option edge} {-rise_clock ^ -fall_clock v} {
     foreach pin [all_registers $option $clock -clock_pins] {
-      set value [latency $pin $sources $edge]
+      if {!$macros && [get_property [$pin instance] is_macro]} {
+        continue
+      }
+      set value [latency $pin $sources $edge $side]
       set name [get_full_name $pin]
       if {$value ne "" && (![dict exists $found $name] || $value > [dict get $found $name])} {
         dict set found $name $value
