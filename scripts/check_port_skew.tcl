@@ -21,6 +21,7 @@ foreach clock [all_clocks] {
   }
 }
 
+# port groups
 set groups {
   hb0 {hb0_dq[*] hb0_rwds hb0_cs_n}
   hb1 {hb1_dq[*] hb1_rwds hb1_cs_n}
