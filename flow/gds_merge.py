@@ -6,7 +6,7 @@ from pathlib import Path
 
 import klayout.db as db
 
-PIN, LABEL = 2, 25
+LABEL = 25
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
 BOUNDARY = (189, 0)
 
@@ -27,12 +27,13 @@ def kit_views(macros):
     return views
 
 
-def via_references(def_text, names):
+def via_references(def_text):
+    # any word after a point that is no keyword names a via, whether or not a LEF defines it
     counts = {}
     for section in ("NETS", "SPECIALNETS"):
         body = re.search(rf"^{section} \d+ ;(.*?)^END {section}", def_text, re.S | re.M)
-        words = re.findall(r"\)\s+(\w+)", body[1]) if body else []
-        counts[section] = sum(1 for word in words if word in names)
+        words = re.findall(r"\)\s+([A-Za-z_][^\s;()]*)", body[1]) if body else []
+        counts[section] = sum(1 for word in words if word not in ("NEW", "RECT", "MASK", "VIRTUAL"))
     return counts
 
 
@@ -84,25 +85,23 @@ def main(def_path, gds_path):
     # signal and supply vias must all arrive
     text = Path(def_path).read_text()
     via_cells = {cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("VIA_")}
-    names = {cell.name[4:] for cell in layout.each_cell() if cell.name.startswith("VIA_")}
-    names |= set(re.findall(r"^\s*VIA (\S+)", Path(tech_lef).read_text(), re.M))
-    names |= set(re.findall(r"^\s*- (\S+)", re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)[1], re.M)) if "\nVIAS " in text else set()
-    wanted = via_references(text, names)
+    wanted = via_references(text)
     placed = sum(instance.size() for instance in top.each_inst() if instance.cell_index in via_cells)
     print(f"vias: {wanted['NETS']} on signal nets and {wanted['SPECIALNETS']} on supply nets in the DEF, {placed} in the GDS")
     if placed < sum(wanted.values()):
         sys.exit("vias were lost in the stream")
 
-    # every port's pin shape and label on the datatypes that DRC and LVS read
-    labels = 0
-    for name, number in METALS.items():
-        pins = layout.find_layer(number, PIN)
-        texts = layout.find_layer(number, LABEL)
-        labels += 0 if texts is None else top.shapes(texts).size()
-    ports = len(re.findall(r"^\s*- \S+ \+ NET", re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)[1], re.M))
-    print(f"ports: {ports} in the DEF, {labels} labels in the GDS")
-    if labels < ports:
-        sys.exit("ports without labels in the GDS")
+    # every port labelled where DRC and LVS read the labels
+    pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)[1]
+    ports = {name.replace("\\", "") for name in re.findall(r"^\s*- (\S+) \+ NET", pins, re.M)}
+    labelled = set()
+    for number in METALS.values():
+        index = layout.find_layer(number, LABEL)
+        if index is not None:
+            labelled |= {text.string for text in db.Texts(top.shapes(index)).each()}
+    print(f"ports: {len(ports)} in the DEF, {len(ports & labelled)} labelled in the GDS")
+    if ports - labelled:
+        sys.exit(f"ports without a label: {' '.join(sorted(ports - labelled)[:10])}")
 
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     scale = layout.dbu * float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
