@@ -16,7 +16,7 @@ endif
 SDC := $(foreach mode,$(MODES),constraints/$(mode).sdc)
 FLOW_COMMON := flow/settings.tcl $(SDC)
 
-.PHONY: all ci synth floorplan place cts route signoff ci-flow equivalence early model picture timing check-place tools-check clean FORCE
+.PHONY: all ci synth floorplan place cts route signoff duty_cycle ci-flow equivalence early model picture timing check-place tools-check clean FORCE
 all: place
 
 # a stamp holds the sum of its inputs' contents and changes only when they do
@@ -155,7 +155,19 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/fbc_chip.full
 SIGNOFF_ARGS ?=
 signoff: $(LAYOUT)/final.def $(LAYOUT)/fbc_chip.gds
 	$(SIGNOFF_RUN) signoff/fbc_chip.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) own-checks netlist-sims || status=1; exit $$status
+	  $(MAKE) -k own-checks duty_cycle netlist-sims || status=1; exit $$status
+
+# the HyperBus windows and every half-cycle path at 45% and 55% clk high time, at the slow and
+# fast corners, on the sign-off run's parasitics
+DUTY_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+duty_cycle:
+	@mkdir -p $(BUILD)/checks
+	@status=0; for corner in $(DUTY_CORNERS); do \
+	  DATABASE=$(LAYOUT)/final.odb CORNER=$$corner SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef HIGH_NS="4.5 5.5" \
+	    REPORT=$(BUILD)/checks/duty_cycle_$$corner.txt $(PNR_RUN) scripts/check_duty_cycle.tcl \
+	    > $(BUILD)/checks/duty_cycle_$$corner.log 2>&1 || status=1; \
+	  grep "^duty_cycle" $(BUILD)/checks/duty_cycle_$$corner.log || { echo "duty_cycle $$corner: FAIL, cannot run"; status=1; }; \
+	done; exit $$status
 
 # continuous integration
 CI_CHECKS ?= lock,design,bench,mutants
