@@ -9,7 +9,7 @@ SDC_DIR ?= constraints
 
 # the full sign-off run if it has the supply currents, else a power and IR run of its own
 SIGNOFF_FULL ?= $(BUILD)/signoff/fbc_chip.full
-IR_RUN ?= $(firstword $(foreach run,$(SIGNOFF_FULL) $(CHECKS)/signoff_ir,$(if $(wildcard $(run)/ir/VDD.current.csv),$(run))) $(SIGNOFF_FULL))
+IR_RUN ?= $(firstword $(foreach run,$(SIGNOFF_FULL) $(CHECKS)/signoff_ir,$(if $(wildcard $(run)/ir/VDD.current.csv),$(if $(wildcard $(run)/report.json),$(run)))) $(SIGNOFF_FULL))
 SPEF_DIR ?= $(SIGNOFF_FULL)/parasitics
 
 OWN_CHECKS := em_supply ir_peak tm2_spacing clock_trunk_width insertion_delay port_skew utilization clock_slew
