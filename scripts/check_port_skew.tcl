@@ -108,7 +108,7 @@ foreach {group patterns} $groups {
       }
     }
     set spread [expr {[llength $group_values] ? [tcl::mathfunc::max {*}$group_values] - [tcl::mathfunc::min {*}$group_values] : 0.0}]
-    set verdict [expr {$worst > $limit ? "FAIL" : "pass"}]
+    set verdict [expr {![llength $arrivals] ? "offset" : $worst > $limit ? "FAIL" : "pass"}]
     if {$worst > $limit} {
       incr failures
     }
@@ -133,8 +133,13 @@ if {[llength $cannot]} {
   puts "port_skew $corner: FAIL, cannot run: no register found on the ports of [join $cannot {, }]"
   exit 1
 }
-set worst_row [lindex [lsort -real -decreasing -index 6 $rows] 0]
+set held [lmap row $rows { expr {[lindex $row 2] ? $row : [continue]} }]
+if {![llength $held]} {
+  puts "port_skew $corner: FAIL, cannot run: every port register is listed as clocked apart"
+  exit 1
+}
+set worst_row [lindex [lsort -real -decreasing -index 6 $held] 0]
 lassign $worst_row group clock count apart mean spread worst limit
 puts [format "port_skew %s: %s, worst %s on %s %.3f ns off its mean against %.3f ns, %d of %d group clocks over" \
-  $corner [expr {$failures ? "FAIL" : "pass"}] $group $clock $worst $limit $failures [llength $rows]]
+  $corner [expr {$failures ? "FAIL" : "pass"}] $group $clock $worst $limit $failures [llength $held]]
 exit [expr {$failures ? 1 : 0}]
