@@ -170,7 +170,7 @@ duty_cycle:
 	done; exit $$status
 
 # continuous integration
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	$(SIGNOFF_RUN) signoff/fbc_chip.toml --only $(CI_CHECKS)
 	$(MAKE) ci-flow
@@ -182,9 +182,11 @@ include mk/netlist_sims.mk mk/checks.mk mk/gds.mk
 model:
 	$(MAKE) -C murphi
 
-picture: $(LAYOUT)/6_place_detail.odb flow/picture.tcl
-	DEF=$(LAYOUT)/6_place_detail.def PNG=$(LAYOUT)/placed.png RESOLUTION=2 QT_QPA_PLATFORM=offscreen \
+picture: $(LAYOUT)/final.def flow/picture.tcl
+	DEF=$(LAYOUT)/final.def PNG=$(LAYOUT)/routed.png RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(LAYOUT)/picture.log 2>&1 || (tail -20 $(LAYOUT)/picture.log; exit 1)
+
+PICTURE_RESOLUTION ?= 5
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(STAMPS)

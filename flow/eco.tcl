@@ -6,7 +6,12 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLO
 # the last misses on extracted wires; fillers make room for the new cells and come back after
 remove_fillers
 repair_routed_timing -rounds $ECO_ROUNDS -setup_margin $SETUP_SLACK_MARGIN -hold_margin $ECO_HOLD_MARGIN \
-  -extract_args "-ext_model_file $PLATFORM_DIR/rcx_patterns.rules"
+  -extract_args "-ext_model_file $PLATFORM_DIR/rcx_patterns.rules" \
+  -design_args "-cap_margin $ECO_CAP_MARGIN -slew_margin $ECO_SLEW_MARGIN"
+
+# sign-off's extraction read 5% more load than the router's on two long SRAM output nets, so the
+# limits are kept with a margin
+repair_design -cap_margin $ECO_CAP_MARGIN -slew_margin $ECO_SLEW_MARGIN
 # hold ends that the repair leaves, such as a scan input behind a flop on a HyperBus leaf whose
 # net also drives the dont_touch CK delay cells, get a delay cell of their own before the pin
 set ends {}

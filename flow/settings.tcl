@@ -103,6 +103,8 @@ set ECO_ROUNDS 3
 set ECO_HOLD_MARGIN 0.05
 set ECO_HOLD_CELL sg13g2_dlygate4sd3_1
 set ECO_HOLD_SETUP_MIN 1.0
+set ECO_CAP_MARGIN 15
+set ECO_SLEW_MARGIN 10
 
 # a stage starts from the last one's database, timed in the functional and the shift mode at the
 # slow corner, and from the clock tree on at the fast corner too; bist has the functional

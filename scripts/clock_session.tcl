@@ -101,11 +101,13 @@ proc latency {pin sources source_edge side} {
 }
 
 # latency of every register clock pin that the clock reaches, by pin name, with or without the
-# macros' clock pins
-proc clock_latencies {clock side {macros 1}} {
+# macros' clock pins; from the edge that triggers the register, or from the rising edge at the
+# source for every register
+proc clock_latencies {clock side {macros 1} {from trigger}} {
   set sources [lmap source [get_property [get_clocks $clock] sources] { get_full_name $source }]
   set found {}
-  foreach {option edge} {-rise_clock ^ -fall_clock v} {
+  set edges [expr {$from eq "rise" ? {-rise_clock ^ -fall_clock ^} : {-rise_clock ^ -fall_clock v}}]
+  foreach {option edge} $edges {
     foreach pin [all_registers $option $clock -clock_pins] {
       if {!$macros && [get_property [$pin instance] is_macro]} {
         continue

@@ -124,17 +124,17 @@ reason = "the pad drives the board: 3 pF on the HyperBus lines and 5 pF elsewher
 
 # port registers clocked apart from the rest of their clock by design
 [[timing.offset]]
-name = ["u_core.u_hb0.u_phy.capture_dq", "u_core.u_hb0.u_phy.capture_rwds", "u_core.u_hb1.u_phy.capture_dq", "u_core.u_hb1.u_phy.capture_rwds"]
+name = ["u_core.u_hb0.u_phy.capture_dq*", "u_core.u_hb0.u_phy.capture_rwds*", "u_core.u_hb1.u_phy.capture_dq*", "u_core.u_hb1.u_phy.capture_rwds*"]
 reason = "the read capture flip-flops take a copy of clk_core delayed by the fixed chain that places their edge in the read window"
 
 [[timing.offset]]
-name = ["u_core.u_hb0.u_phy.ck_toggle", "u_core.u_hb1.u_phy.ck_toggle", "u_core.u_hb0.u_phy.rx_dq", "u_core.u_hb0.u_phy.rx_rwds", "u_core.u_hb1.u_phy.rx_dq", "u_core.u_hb1.u_phy.rx_rwds", "u_core.u_scanout.panel_r", "u_core.u_scanout.panel_g", "u_core.u_scanout.panel_b", "u_core.u_scanout.panel_de", "u_core.u_scanout.panel_hsync", "u_core.u_scanout.panel_vsync"]
+name = ["u_core.u_hb0.u_phy.ck_toggle*", "u_core.u_hb1.u_phy.ck_toggle*", "u_core.u_hb0.u_phy.rx_dq*", "u_core.u_hb0.u_phy.rx_rwds*", "u_core.u_hb1.u_phy.rx_dq*", "u_core.u_hb1.u_phy.rx_rwds*", "u_core.u_scanout.panel_r*", "u_core.u_scanout.panel_g*", "u_core.u_scanout.panel_b*", "u_core.u_scanout.panel_de*", "u_core.u_scanout.panel_hsync*", "u_core.u_scanout.panel_vsync*"]
 reason = "falling-edge registers of clk_core: the clock pad passes a falling edge about 1.1 ns after a rising one, and the HyperBus and panel windows are derived with that"
 
 [[timing.offset]]
-name = ["u_core.u_host_rx.high_nibble"]
+name = ["u_core.u_host_rx.high_nibble*"]
 reason = "the rising-edge half of the host port's DDR capture; the other half and the rest of the host domain load on the falling host_sclk edge, which the pad passes later"
 
 [[timing.offset]]
-name = ["u_core.u_host_fifo.memory", "u_core.u_host_fifo.write_gray", "u_core.u_host_fifo.write_binary", "u_core.u_host_fifo.write_overflow", "u_core.u_host_rx.pixel_count", "u_core.u_host_rx.row", "u_core.u_host_rx.red", "u_core.u_host_rx.green", "u_core.u_host_rx.state", "u_core.u_host_rx.color"]
+name = ["u_core.u_host_fifo.memory*", "u_core.u_host_fifo.write_gray*", "u_core.u_host_fifo.write_binary*", "u_core.u_host_fifo.write_overflow*", "u_core.u_host_rx.pixel_count*", "u_core.u_host_rx.row*", "u_core.u_host_rx.red*", "u_core.u_host_rx.green*", "u_core.u_host_rx.state*", "u_core.u_host_rx.color*"]
 reason = "falling-edge registers of the host domain, which in shift mode run on clk_core through the test clock mux and keep their falling edge"

@@ -1,0 +1,63 @@
+First full pass
+===============
+
+The first routed, filled layout was made by the flow at commit d58db30 (synthesis, floorplan,
+scan, grid, placement, clock tree, global and detailed routing, routed repair and the ECO stage,
+then the GDS merge, seal ring and fill) and judged by the sign-off command in func, shift and
+bist at the slow, typical and fast corners. The decks were run separately on the GDS, since the
+GDS was rebuilt while the other checks ran.
+
+Sign-off, every check but the decks
+-----------------------------------
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench, coverage, mutants, sdc, goals
+   OPEN  crossings    15 of 16 items passed
+           fail other/rst_n#2: rst_n, u_core.u_cfg.snap_status: matches no crossing that an earlier entry has not taken
+   OPEN  electrical   10 of 28 items passed
+           fail slew/func/slow_1p08V_125C: 58 pins over; worst pad_ring_out/pad 7.224 ns (at most 1.2)
+           fail capacitance/func/slow_1p08V_125C: 60 pins over; worst pad_host_rdy/pad 5000 fF (at most 661.2)
+   OPEN  clocks       12 of 27 items passed
+           fail port_skew/func/slow_1p08V_125C/clk_core: 3.8222 ns (at most 0.5), u_core.u_hb0.u_phy.capture_dq[7]$_DFF_NN0_/CLK at 5.94, mean 2.118; 45 of 69 port registers over
+           fail port_skew/func/slow_1p08V_125C/clk_host: 1.5717 ns (at most 0.6), u_core.u_host_rx.high_nibble[1]$_DFF_PN0_/CLK at 1.11, mean 2.681; 4 of 82 port registers over
+   OPEN  record       runs/signoff.csv has no row for fbc_chip
+   (gatesim, equiv, rtl, structure, placement, macros, grid, routing, antenna, power, ir, corners,
+    parasitics, slack, constrained and exceptions found nothing to fail; each failed only on its
+    stale pending row)
+
+.. table:: Figures of the run
+
+   =================================  ==================================================
+   Figure                             Value
+   =================================  ==================================================
+   setup slack, slow, func and bist   +0.352 ns (shift +1.504 ns)
+   hold slack, fast, every mode       +0.099 ns (slow +0.250 ns, typical +0.156 ns)
+   router violations                  0, with 4.80 m of signal wire and 580,831 vias
+   power at the peak window           113.7 mW (pads 55.8 mW, clock 14.9 mW)
+   static IR drop                     0.85% (10.2 mV) at 1x, limit 1.6%
+   cells                              55,079 synthesized, 73,716 placed with fill and tree
+   utilization                        54.4% of the core, macros included
+   =================================  ==================================================
+
+Causes and fixes
+----------------
+
+Crossings. The reset bypass muxes had been built from gates, through which test_mode held low
+did not block the pad reset in timing, so the pad reset reached 16,672 clk_core flip-flops
+directly. Before this run they became a kit mux (commit d58db30), and the one entry that listed
+the pad reset into the status snapshot then matched nothing. The entry was removed; the check
+then passed (run fix1).
+
+Electrical. The board loads of the integration notes (3 pF on the HyperBus lines, 5 pF
+elsewhere) lie above the output pads' own Liberty limits, whose delay tables reach 30 pF. The
+outside pins of the pads are listed as driving the board.
+
+Clocks. The port-skew items counted, against the other port registers of their clock, the read
+capture flip-flops behind the fixed delay chain (5.94 ns), the falling-edge registers of
+clk_core (panel, CK toggle, rx_dq), which the clock pad reaches 1.1 ns later, and the rising half
+of the host port's DDR capture. All are clocked apart on purpose, and each group is listed with
+its reason.
+
+What was not run in this pass: the decks on the GDS of this layout (run on their own, see the
+run table), and any timing with an annotated delay in the netlist simulations.
