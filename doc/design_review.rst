@@ -2,9 +2,8 @@
 Design review
 =============
 
-The plan was reviewed twice before design work by reviewers who had only the requirements and
-the plan. Each finding below was shown with a concrete failing case and has been fixed in the
-plan. The last column names the testbench run (``test=NAME``), the model check or the timing run
+The plan went through two reviews before design work, each from the requirements and the plan
+alone. Each finding below comes with a concrete failing case and has been fixed in the plan. The last column names the testbench run (``test=NAME``), the model check or the timing run
 that covers it.
 
 .. list-table:: Review findings

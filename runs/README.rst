@@ -3,8 +3,9 @@ Runs
 
 Each row is one run of the flow at the slow corner (1.08 V, 125 C) with 5% derates and 0.3 ns
 of setup uncertainty. Slacks are those of the functional mode unless the record says otherwise,
-with ideal clocks before the tree. Overflow is that of a global route of the placed design, and
-no run has reached detailed routing, so no DRC count exists yet. Area is the core's.
+with ideal clocks before the tree; hold is the worst of the slow and fast corners from the tree
+on. Overflow is that of the global route (gcell edges over their adjusted capacity), and DRC is
+the router checker's count on the routed design. Area is the core's.
 
 ==============================  ===============  ========  ========  =========  ========  =====  ===========
 Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Core (mm2)
@@ -16,6 +17,9 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 `full_rtl`_                     detailed place   -0.90     -15.9     -0.66      0         --     7.17
 `delay_cells`_ (before)         detailed place   -4.80     -145.8    -0.65      not run   --     7.19
 `delay_cells`_ (after)          detailed place   -0.50     -8.7      -0.68      1         --     7.19
+`clock_tree`_ (first tree)      clock tree       -1.45     -20.4     -1.92      --        --     7.19
+`clock_tree`_ (final form)      clock tree       +0.04     0         -0.16      --        --     7.19
+`first_pass`_                   sign-off run     +0.35     0         +0.10      5         0      7.19
 ==============================  ===============  ========  ========  =========  ========  =====  ===========
 
 .. _io_registers: io_registers.rst
@@ -26,6 +30,8 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 .. _platform_views: platform_views.rst
 .. _full_rtl: full_rtl.rst
 .. _delay_cells: delay_cells.rst
+.. _clock_tree: clock_tree.rst
+.. _first_pass: first_pass.rst
 
 The cell count at each predictor setting, and the choice of two predictor lanes, are recorded in
 `first_synthesis`_.
