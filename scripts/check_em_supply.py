@@ -263,6 +263,7 @@ def main():
 
     items.sort(key=lambda item: item[1], reverse=True)
     over = [item for item in items if item[1] > 1.0]
+    lines.append(f"sign-off run {options.run}, on the layout it exported there")
     lines.append(f"workload power {power_mw:g} mW (mode {mode}, corner {corner}), currents scaled by {options.margin:g}")
     lines.append(f"limits: technology LEF DCCURRENTDENSITY times {options.derate:g}")
     for kind in ("wire", "via", "pad", "cell"):
@@ -279,7 +280,7 @@ def main():
                      f"{current:8.3f} {limit:9.3f} {ratio:6.3f}  {size}")
     options.report.parent.mkdir(parents=True, exist_ok=True)
     options.report.write_text("\n".join(lines) + "\n")
-    print("\n".join(lines[:5]))
+    print("\n".join(lines[:6]))
 
     worst = items[0]
     verdict = "FAIL" if over else "pass"

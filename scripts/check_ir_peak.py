@@ -84,7 +84,8 @@ def main():
         return 1
 
     limit_mv = 10 * options.limit_pct * volts
-    lines = [f"workload power {power_mw:g} mW at corner {corner}, supply {volts:g} V",
+    lines = [f"sign-off run {options.run}",
+             f"workload power {power_mw:g} mW at corner {corner}, supply {volts:g} V",
              f"limit {options.limit_pct:g}% of {volts:g} V = {limit_mv:.1f} mV at {options.margin:g} times the workload's power", "",
              f"{'rail':4} {'drop mV':>8} {'x1.25 mV':>9} {'% of supply':>12}  worst instance"]
     failed = []

@@ -30,12 +30,12 @@ foreach lib $libs {
 
 read_db $::env(DATABASE)
 
-# parasitics: sign-off's for the corner, else an extraction of our own, kept while it is newer
-# than the layout. The kit's rules are nominal, so the capacitance is scaled by the spread that
-# sign-off takes for the slow and fast corners.
+# parasitics: sign-off's for the corner, else an extraction of our own; either only while it is
+# newer than the layout, because the flow may have rebuilt it since. The kit's rules are nominal,
+# so the capacitance is scaled by the spread that sign-off takes for the slow and fast corners.
 set spef $::env(SPEF_DIR)/$corner.spef
 set parasitics "sign-off's, $spef"
-if {![file exists $spef]} {
+if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(DATABASE)]} {
   set spef $::env(EXTRACT_DIR)/$corner.spef
   set parasitics "extracted here, $spef"
   if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(DATABASE)]} {
