@@ -21,7 +21,8 @@ foreach clock [all_clocks] {
   }
 }
 
-# port groups
+# port groups and the clock that their budgets refer to; a register of another clock on such a
+# port is a synchroniser of a crossing, which no port budget times, and is counted apart
 set groups {
   hb0 {hb0_dq[*] hb0_rwds hb0_cs_n}
   hb1 {hb1_dq[*] hb1_rwds hb1_cs_n}
@@ -29,6 +30,7 @@ set groups {
   host {host_io[*] host_cs_n host_rdy}
   ring {ring_in ring_latch ring_out}
 }
+set group_clock {hb0 clk_core hb1 clk_core panel clk_core host clk_host ring clk_ring}
 
 set rows {}
 set failures 0
@@ -92,6 +94,10 @@ foreach {group patterns} $groups {
     if {![llength $arrivals] && ![llength $apart]} {
       continue
     }
+    if {$clock ne [dict get $group_clock $group]} {
+      set apart [concat $apart $arrivals]
+      set arrivals {}
+    }
     set values [dict values $found]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set period [get_property [get_clocks $clock] period]
@@ -108,7 +114,7 @@ foreach {group patterns} $groups {
       }
     }
     set spread [expr {[llength $group_values] ? [tcl::mathfunc::max {*}$group_values] - [tcl::mathfunc::min {*}$group_values] : 0.0}]
-    set verdict [expr {![llength $arrivals] ? "offset" : $worst > $limit ? "FAIL" : "pass"}]
+    set verdict [expr {![llength $arrivals] ? "apart" : $worst > $limit ? "FAIL" : "pass"}]
     if {$worst > $limit} {
       incr failures
     }
