@@ -61,3 +61,33 @@ its reason.
 
 What was not run in this pass: the decks on the GDS of this layout (run on their own, see the
 run table), and any timing with an annotated delay in the netlist simulations.
+
+Second run, after the fixes
+---------------------------
+
+The cap-margin ECO changed the layout (four load buffers on long SRAM outputs, one cell
+resized), which was rebuilt by make route and make gds and judged again with every check. Every
+check that finished passed, each of electrical and clocks failing only on its stale pending row:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, bench, equiv, crossings, placement, coverage, antenna,
+         rtl, grid, parasitics, corners, slack, gatesim, macros, routing, exceptions,
+         constrained, sdc, power, ir
+   FAIL  electrical   28 of 29 items passed
+           fail pending/*: nothing fails under the pending row fbc_chip:electrical: remove the row
+   FAIL  clocks       21 of 22 items passed
+           fail pending/*: nothing fails under the pending row fbc_chip:clocks: remove the row
+
+Its worst setup slack is +0.289 ns (func and bist, slow), +1.504 ns in shift, and its worst hold
+slack +0.099 ns (fast). The run was then stopped by the machine's memory limit while mutants,
+drc and lvs were still running beside the separate deck run on the earlier GDS, so it wrote no
+report and no record. Mutants had passed on the same RTL in the first run.
+
+Decks on the earlier GDS
+------------------------
+
+The separate run of the decks on the GDS of the first-run layout passed LVS (27 of 28 items,
+the 28th the stale pending row). Of the kit's DRC deck, the density table, the wells table and
+the first three tables of the extra rules finished with no marker; the main tables had not
+finished when the pass ended.
