@@ -32,8 +32,11 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 .. _delay_cells: delay_cells.rst
 .. _clock_tree: clock_tree.rst
 .. _first_pass: first_pass.rst
+.. _em_ir: em_ir.rst
 
 The cell count at each predictor setting, and the choice of two predictor lanes, are recorded in
 `first_synthesis`_.
 The HyperBus write at 45% and 55% clk duty cycle is timed in `duty_cycle`_.
 Excerpts of the sign-off checks that CI runs are in `signoff_ci`_.
+Supply EM and IR drop at the peak workload, with the power, corner and window they used, are in
+`em_ir`_.

@@ -55,8 +55,9 @@ Open:
   sign-off proof did not finish. Three counterexamples of the ownership models (a lane late at
   blanking, BIST between blanking start and the swap, a late frame start) each need another frame
   and do not fit the bench's 40 s; a damaged length-table entry cannot be made from the pins.
-- The netlist simulations run at zero delay; speed rests on static timing. Supply EM was judged at
-  the power of sign-off's typical corner.
+- The netlist simulations run at zero delay; speed rests on static timing. Supply EM and IR were
+  judged at the power of sign-off's typical corner, and the SRAMs' Liberty gives the 14 macros only
+  0.32 mW together at the peak window (see [EM and IR](runs/em_ir.rst)).
 - Routed utilization is 54.4% against the specification's 52%, inside the floorplan check's
   three points.
 
@@ -74,8 +75,8 @@ scripts), unless a row names another run.
 | host input delay 4 ns per half-cycle; ring 40 ns in, 45 ns out | met in the sign-off slack | [first pass](runs/first_pass.rst) |
 | core clock insertion delay at most 3.5 ns | 3.161 ns slow, 2.017 ns typical, 1.366 ns fast, rising edge at the pad | `make insertion_delay` |
 | core utilization 52% | 54.4% routed (53.4% at detailed placement), core 4629.6 x 1553.6 um, die 5370.0 x 2294.5 um; 52% routed would need a core of 4629.6 x 1624.9 um in a die of 5370.0 x 2365.7 um | `make utilization` |
-| static IR drop at most 2% at 1.25 times peak power | 1.06% (VDD 12.7 mV, VSS 9.6 mV) at 1.25 x 113.7 mW, typical corner | `make ir_peak` |
-| supply EM at 70% of the LEF's DC limits, 1.25 times peak power | worst 54% of the derated limit (a Metal1 rail), vias 4.5%, pad connections 14.6%, 0 of 1,127,393 items over | `make em_supply` |
+| static IR drop at most 2% at 1.25 times peak power | 1.06% (VDD 12.7 mV, VSS 9.6 mV) at 1.25 x 113.7 mW, typical corner | [EM and IR](runs/em_ir.rst) |
+| supply EM at 70% of the LEF's DC limits, 1.25 times peak power | worst 54% of the derated limit (a Metal1 rail), vias 4.5%, pad connections 14.6%, 0 of 1,127,393 items over | [EM and IR](runs/em_ir.rst) |
 | clock trunk at least twice minimum width | 2x on every routed segment but four pin-access stubs | `make clock_trunk_width` |
 | about 32,000 cells (NUM_PREDICTORS 2 to 6) | 55,079 cells with NUM_PREDICTORS = 2 | [first synthesis](runs/first_synthesis.rst) |
 | refresh never underflows | `FIGURE underflows 0`, raw band margin 6.55 us | bench, test=workload |
