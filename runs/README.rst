@@ -40,4 +40,4 @@ The HyperBus write at 45% and 55% clk duty cycle is timed in `duty_cycle`_.
 Excerpts of the sign-off checks that CI runs are in `signoff_ci`_.
 Supply EM and IR drop at the peak workload, with the power, corner and window they used, are in
 `em_ir`_.
-The picture `fbc_chip.png` is drawn from the filled GDS by `make gds-picture` (fill not shown).
+The picture ``fbc_chip.png`` is drawn from the filled GDS by ``make gds-picture`` (fill not shown).

@@ -2,12 +2,12 @@ Supply EM and IR drop at peak workload
 ======================================
 
 Power comes from the sign-off command's power check on the final netlist with extracted
-parasitics, over the workload run's peak window: `FIGURE peak_from_ns 19469125` to
-`FIGURE peak_to_ns 19714941` (245.8 us, one incompressible band taken at the full 50 MHz DDR host
+parasitics, over the workload run's peak window: ``FIGURE peak_from_ns 19469125`` to
+``FIGURE peak_to_ns 19714941`` (245.8 us, one incompressible band taken at the full 50 MHz DDR host
 rate while both channels refresh incompressible rows), in mode func at the typical corner
 (1.2 V, 25 C), the check's default. The IR drop is sign-off's static analysis at that power, fed
-at the supply pads. The project's scripts (`make em_supply`, `make ir_peak`) scale its currents and
-drops by 1.25. The layout is that of the flow at commit 131fb0e, the sign-off run a `power,ir`
+at the supply pads. The project's scripts (``make em_supply``, ``make ir_peak``) scale its currents and
+drops by 1.25. The layout is that of the flow at commit 131fb0e, the sign-off run a ``power,ir``
 run of its own on it (build/checks/signoff_ir).
 
 .. table:: Power at the peak window
