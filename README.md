@@ -50,9 +50,10 @@ Open:
   nothing, and LVS passed.
 - The clock trunk is routed at twice the minimum width but for four pin-access stubs of 0.24 to
   1.10 um at the clock pad's output and the first buffers, which the trunk-width script fails.
-- Mutant survivors: three (`dec_lane.v` `band_zero`, `enc_tile_reader.v` `pixel_count`,
-  `enc_burst.v` `take_byte`) are judged equivalent at the pins by reading the RTL, which the
-  sign-off proof did not finish. Three counterexamples of the ownership models (a lane late at
+- Mutant survivors: two (`dec_lane.v` `band_zero`, `enc_tile_reader.v` `pixel_count`) are
+  judged equivalent at the pins by reading the RTL, which the sign-off proof did not finish. The
+  bench's runs take 26 s together on an idle machine and up to 45 s under load, against the
+  bench check's 40 s. Three counterexamples of the ownership models (a lane late at
   blanking, BIST between blanking start and the swap, a late frame start) each need another frame
   and do not fit the bench's 40 s; a damaged length-table entry cannot be made from the pins.
 - The netlist simulations run at zero delay; speed rests on static timing. Supply EM and IR were
@@ -109,8 +110,8 @@ targets:
 | `make model` | the Murphi models of the frame-store ownership protocol (outside CI, about 7 minutes) |
 
 Everything is built under `build/`, which may be a link to a scratch disk. From a clean clone
-with an empty HOME, `.ci/run` passed in 13.9 minutes on 15 cores at commit 348b0c4, before
-coverage joined CI.
+with an empty HOME, `.ci/run` passed in 17.3 minutes on 15 cores at commit fcd23dd (see
+[sign-off checks in CI](runs/signoff_ci.rst)).
 
 ## Tools
 
