@@ -52,7 +52,7 @@ Open:
   1.10 um at the clock pad's output and the first buffers, which the trunk-width script fails.
 - Mutant survivors: two (`dec_lane.v` `band_zero`, `enc_tile_reader.v` `pixel_count`) are
   judged equivalent at the pins by reading the RTL, which the sign-off proof did not finish. The
-  bench's runs take 26 s together on an idle machine and up to 45 s under load, against the
+  bench's runs take 26 to 29 s together on a quiet machine and up to 45 s under load, against the
   bench check's 40 s. Three counterexamples of the ownership models (a lane late at
   blanking, BIST between blanking start and the swap, a late frame start) each need another frame
   and do not fit the bench's 40 s; a damaged length-table entry cannot be made from the pins.
