@@ -41,3 +41,4 @@ Excerpts of the sign-off checks that CI runs are in `signoff_ci`_.
 Supply EM and IR drop at the peak workload, with the power, corner and window they used, are in
 `em_ir`_.
 The picture ``fbc_chip.png`` is drawn from the filled GDS by ``make gds-picture`` (fill not shown).
+The file ``signoff.csv`` holds the main figures of the run that renewed them; the sign-off command writes it with ``--record``, and its record check holds later runs to it.
