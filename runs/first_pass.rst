@@ -88,6 +88,23 @@ Decks on the earlier GDS
 ------------------------
 
 The separate run of the decks on the GDS of the first-run layout passed LVS (27 of 28 items,
-the 28th the stale pending row). Of the kit's DRC deck, the density table, the wells table and
-the first three tables of the extra rules finished with no marker; the main tables had not
-finished when the pass ended.
+the 28th the stale pending row). Its DRC was cut by the run's own two-hour time-out while the
+main deck checked the seal-ring rules, so it wrote no verdict. The tables that had finished
+found these markers:
+
+.. table:: DRC markers on the GDS of the first-run layout
+
+   ================================  ===========================================================
+   Table                             Markers
+   ================================  ===========================================================
+   front end (Activ to Cont)         0
+   wells                             0
+   density                           0
+   extra rules 1 to 5                0
+   main back end, to the seal ring   1,084, all Pad.fR at the 91 bond pads (M2 605, TM2 115,
+                                     M3, M4, M5 and TM1 91 each)
+   extra rules 0                     not finished
+   ================================  ===========================================================
+
+Pad.fR between the kit's bond pad and its IO cell is the case that sign-off notes and does not
+count. No deck has run to its end on the final GDS.
