@@ -103,7 +103,7 @@ targets:
 | `make place` | floorplan, pad ring, power grid, scan swap, global placement, scan stitching, detailed placement, timing in every mode |
 | `make route` | clock tree, global and detailed routing, routed repair and the ECO stage, to `build/layout/final.def` |
 | `make gds` | the chip's GDS: merge, seal ring, Activ, poly and metal fill |
-| `make signoff` | everything from a clean checkout to the GDS, the full sign-off run, then the project's own scripts and netlist simulations |
+| `make signoff` | everything from a clean checkout to the GDS, the full sign-off run, then the project's own scripts and netlist simulations (its parts were run one by one in the first pass, not yet as one command) |
 | `make own-checks`, `make duty_cycle`, `make netlist-sims` | the project's own scripts alone |
 | `make equivalence` | the placed netlist against the RTL |
 | `make early` | the sign-off command's constraint checks on the placed design |
