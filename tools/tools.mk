@@ -2,7 +2,8 @@ THREADS ?= 8
 
 SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -threads $(THREADS) -no_splash -exit
-EQCHECK_RUN = tools/eqcheck.sh
+EQUIV_RUN = tools/eqcheck.sh
+EQCHECK_RUN = $(EQUIV_RUN)
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
 tools-check:
