@@ -141,7 +141,7 @@ check-place: $(LAYOUT)/6_place_detail.odb
 
 # the last netlist of ci-flow against the RTL
 equivalence: $(LAYOUT)/5_scan_stitch.odb
-	$(EQCHECK_RUN) $(LAYOUT)/5_scan_stitch.v $(FILE_LIST) $(SYNTH) $(BUILD)/equivalence $(THREADS)
+	$(EQUIV_RUN) $(LAYOUT)/5_scan_stitch.v $(FILE_LIST) $(SYNTH) $(BUILD)/equivalence $(THREADS)
 
 # sign-off's constraint and tap checks on the placed design, or in CI on the design through
 # global placement
