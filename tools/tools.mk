@@ -3,7 +3,6 @@ THREADS ?= 8
 SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -threads $(THREADS) -no_splash -exit
 EQUIV_RUN = tools/eqcheck.sh
-EQCHECK_RUN = $(EQUIV_RUN)
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
 tools-check:
