@@ -2,7 +2,8 @@ Sign-off checks in CI
 =====================
 
 The CI entry point ran from a clean clone with an empty HOME at commit fcd23dd, in 17.3 minutes
-on 15 cores shared with a sign-off run (8 threads a tool). The lock check is not applicable
+on 15 cores shared with a sign-off run (8 threads a tool), and again at commit 42b5bf4 in 14.2
+minutes with the same verdicts. The lock check is not applicable
 outside the project's own workspace, since a clone has no locked originals beside it. These are
 the verdict lines.
 

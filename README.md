@@ -111,7 +111,7 @@ targets:
 | `make model` | the Murphi models of the frame-store ownership protocol (outside CI, about 7 minutes) |
 
 Everything is built under `build/`, which may be a link to a scratch disk. From a clean clone
-with an empty HOME, `.ci/run` passed in 17.3 minutes on 15 cores at commit fcd23dd (see
+with an empty HOME, `.ci/run` passed in 14.2 minutes on 15 cores at commit 42b5bf4 (see
 [sign-off checks in CI](runs/signoff_ci.rst)).
 
 ## Tools
