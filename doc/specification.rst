@@ -451,13 +451,13 @@ flip-flop's leaf, and are then taken onto the next falling clk_core edge (``rx_d
 ``dlygate4sd3`` and four ``dlygate4sd1`` cells, about 2.5 ns at the slow corner and 1.1 ns at
 the fast one, and its delay scales with the pads' between corners.
 
-.. table:: Read capture after the clock tree (detailed placement, estimated wires)
+.. table:: Read capture on the routed chip (sign-off timing, extracted parasitics)
 
    ============  ===========================  ===========================
    Corner        Setup slack (hb0, hb1)       Hold slack (hb0, hb1)
    ============  ===========================  ===========================
-   Slow          0.49, 0.74 ns                1.23, 1.05 ns
-   Fast          2.28, 2.36 ns                0.23, 0.17 ns
+   Slow          0.73, 0.81 ns                1.11, 1.04 ns
+   Fast          2.40, 2.42 ns                0.17, 0.16 ns
    ============  ===========================  ===========================
 
 A chain of two ``dlygate4sd3`` and one ``dlygate4sd1`` cells, with one CK delay cell, missed the
