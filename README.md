@@ -72,7 +72,7 @@ scripts), unless a row names another run.
 |---|---|---|
 | core clock 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.289 ns (func, bist), +1.504 ns (shift), routed, extracted | [first pass](runs/first_pass.rst), second run |
 | hold, 50 ps uncertainty, slow and fast | +0.099 ns (fast), +0.250 ns (slow), every mode | [first pass](runs/first_pass.rst), second run |
-| HyperBus output delay 4.5 ns, input 5.5 ns per half-cycle | write and read capture met in the sign-off slack; at 45%/55% clk duty setup +0.15/+0.003 ns slow, +0.07/+1.07 ns fast | [clock tree](runs/clock_tree.rst), `make duty_cycle` |
+| HyperBus output delay 4.5 ns, input 5.5 ns per half-cycle | write setup +0.95 ns slow, +0.63 ns fast, hold +1.45 ns; read capture setup +0.73 ns slow, hold +0.16 ns fast (sign-off, 50% duty); at 45%/55% clk duty the worst setup of any path +0.15/+0.003 ns slow, +0.07/+1.07 ns fast | [clock tree](runs/clock_tree.rst), `make duty_cycle` |
 | panel output delay 9 ns against pclk | met in the sign-off slack | [first pass](runs/first_pass.rst) |
 | host input delay 4 ns per half-cycle; ring 40 ns in, 45 ns out | met in the sign-off slack | [first pass](runs/first_pass.rst) |
 | core clock insertion delay at most 3.5 ns | 3.161 ns slow, 2.017 ns typical, 1.366 ns fast, rising edge at the pad | `make insertion_delay` |
