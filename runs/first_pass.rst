@@ -107,4 +107,10 @@ found these markers:
    ================================  ===========================================================
 
 Pad.fR between the kit's bond pad and its IO cell is the case that sign-off notes and does not
-count. No deck has run to its end on the final GDS.
+count.
+
+Decks on the final GDS
+----------------------
+
+A deck run on the final GDS passed LVS (27 of 28 items, the 28th the stale pending row, 2,829 s).
+Its DRC had not finished when the pass ended.

@@ -45,9 +45,9 @@ Closed:
 
 Open:
 
-- DRC and LVS on the final GDS: not run to their end within the pass. On the GDS of the layout
-  one ECO earlier (four load buffers fewer) LVS passed, and the kit's DRC deck found no marker in
-  its front-end, well, density and five extra-rule tables and only the kit bond pads' Pad.fR
+- DRC on the final GDS: not run to its end within the pass; LVS of the final GDS passes. On the
+  GDS of the layout one ECO earlier (four load buffers fewer) the kit's DRC deck found no marker
+  in its front-end, well, density and five extra-rule tables and only the kit bond pads' Pad.fR
   markers in the main metal tables before its time-out (see [first pass](runs/first_pass.rst)).
 - The clock trunk is routed at twice the minimum width but for four pin-access stubs of 0.24 to
   1.10 um at the clock pad's output and the first buffers, which the trunk-width script fails.
