@@ -113,4 +113,6 @@ Decks on the final GDS
 ----------------------
 
 A deck run on the final GDS passed LVS (27 of 28 items, the 28th the stale pending row, 2,829 s).
-Its DRC had not finished when the pass ended.
+Its DRC had not finished when the pass ended: the front-end, well and first two extra-rule tables
+had finished with no marker, while density, the main metal tables and three extra-rule tables
+were still running.

@@ -45,10 +45,11 @@ Closed:
 
 Open:
 
-- DRC on the final GDS: not run to its end within the pass; LVS of the final GDS passes. On the
-  GDS of the layout one ECO earlier (four load buffers fewer) the kit's DRC deck found no marker
-  in its front-end, well, density and five extra-rule tables and only the kit bond pads' Pad.fR
-  markers in the main metal tables before its time-out (see [first pass](runs/first_pass.rst)).
+- DRC on the final GDS: not run to its end within the pass (front-end, well and two extra-rule
+  tables finished with no marker); LVS of the final GDS passes. On the GDS of the layout one ECO
+  earlier (four load buffers fewer) the kit's DRC deck found no marker in its front-end, well,
+  density and five extra-rule tables and only the kit bond pads' Pad.fR markers in the main metal
+  tables before its time-out (see [first pass](runs/first_pass.rst)).
 - The clock trunk is routed at twice the minimum width but for four pin-access stubs of 0.24 to
   1.10 um at the clock pad's output and the first buffers, which the trunk-width script fails.
 - Mutant survivors: two (`dec_lane.v` `band_zero`, `enc_tile_reader.v` `pixel_count`) are
