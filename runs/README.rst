@@ -20,6 +20,7 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 `clock_tree`_ (first tree)      clock tree       -1.45     -20.4     -1.92      --        --     7.19
 `clock_tree`_ (final form)      clock tree       +0.04     0         -0.16      --        --     7.19
 `first_pass`_                   sign-off run     +0.35     0         +0.10      5         0      7.19
+`first_pass`_ (second run)      sign-off run     +0.29     0         +0.10      5         0      7.19
 ==============================  ===============  ========  ========  =========  ========  =====  ===========
 
 .. _io_registers: io_registers.rst
