@@ -1,11 +1,16 @@
 include = "signoff/fbc_chip.limits.toml"
 design = "design.json"
-patience = 4
+patience = 6
 
 [files]
 synth = "build/synth/fbc_chip.v"
 def = "build/layout/final.def"
 gds = "build/layout/fbc_chip.gds"
+
+# the extra-rule tables are left out, as sign-off's release run leaves them out over 10,000
+# cells, because one of them did not end within 100 minutes on one thread on this die
+[decks]
+extra_rules = false
 
 # the layout's physical views, with the pads and bond pads
 [platform]
