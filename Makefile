@@ -104,11 +104,16 @@ $(STAMPS)/10_eco.sum: $(LAYOUT)/9_route_detail.odb flow/eco.tcl $(FLOW_COMMON) F
 $(LAYOUT)/10_eco.odb: $(STAMPS)/10_eco.sum
 	$(call run_stage,10_eco,$(LAYOUT)/9_route_detail.odb,eco)
 
+$(STAMPS)/11_trunk.sum: $(LAYOUT)/10_eco.odb flow/trunk_width.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(LAYOUT)/11_trunk.odb: $(STAMPS)/11_trunk.sum
+	$(call run_stage,11_trunk,$(LAYOUT)/10_eco.odb,trunk_width)
+
 # the final database, DEF and netlist are those of the last stage
-$(LAYOUT)/final.def: $(LAYOUT)/10_eco.odb
-	cp $(LAYOUT)/10_eco.odb $(LAYOUT)/final.odb
-	cp $(LAYOUT)/10_eco.v $(LAYOUT)/final.v
-	cp $(LAYOUT)/10_eco.def $@
+$(LAYOUT)/final.def: $(LAYOUT)/11_trunk.odb
+	cp $(LAYOUT)/11_trunk.odb $(LAYOUT)/final.odb
+	cp $(LAYOUT)/11_trunk.v $(LAYOUT)/final.v
+	cp $(LAYOUT)/11_trunk.def $@
 
 floorplan: $(LAYOUT)/3_pdn.odb
 place: $(LAYOUT)/6_place_detail.odb timing
