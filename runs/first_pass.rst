@@ -116,3 +116,27 @@ A deck run on the final GDS passed LVS (27 of 28 items, the 28th the stale pendi
 Its DRC had not finished when the pass ended: the front-end, well and first two extra-rule tables
 had finished with no marker, while density, the main metal tables and three extra-rule tables
 were still running.
+
+Complete run on the final layout
+--------------------------------
+
+The final layout of the flow at commit 131fb0e was judged again by one `make signoff` (with
+``--record``, the run's checks on 14 threads), now with the decks. The kit's extra-rule tables
+were left out, as the sign-off command's release run leaves them out over 10,000 cells: on the
+GDS of the previous run one of them had spent over 100 minutes on a single rule on one thread,
+and the run's time-out then cut the main table too. Every check passed:
+
+.. code-block:: text
+
+   PASS  lvs          27 of 27 items passed, 3158 s
+   PASS  drc          3 of 3 items passed, 5310 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: not counted: 1084 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   SIGNOFF PASS fbc_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The main table ran in 19 minutes, the front-end and well tables in 15 and 10, density in 59;
+front end, wells and density found no marker. The figures match the second run's: setup
++0.289 ns, hold +0.099 ns, 113.7 mW. The own scripts that follow in ``make signoff`` were stopped
+after this verdict, since they had run on the same layout before and the trunk stage was to
+change it next; the trunk-width script is the one that failed there (see `trunk width
+<trunk_width.rst>`_).

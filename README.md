@@ -40,16 +40,16 @@ Closed:
   duty-cycle timing, scan shift through the four chains on the final netlist, the four-state
   reset simulation and memory BIST of all 14 macros on the final netlist. No mode's constraints
   set a clock-path slew limit, so the clock-slew script reports N/A.
+- One complete `make signoff` run of the first pass's final layout, decks included, ended in
+  SIGNOFF PASS (29 checks passed): LVS, and DRC with the kit's main, front-end, well and density
+  tables (no marker but the 1,084 Pad.fR markers where the kit's bond pads meet their I/O cells,
+  which the command does not count). The kit's extra-rule tables were left out, as the command's
+  release run leaves them out over 10,000 cells (see [first pass](runs/first_pass.rst)).
 - The south-edge pad order of the previous part is recorded as the pad plan in the integration
   notes.
 
 Open:
 
-- DRC on the final GDS: not run to its end within the pass (front-end, well and two extra-rule
-  tables finished with no marker); LVS of the final GDS passes. On the GDS of the layout one ECO
-  earlier (four load buffers fewer) the kit's DRC deck found no marker in its front-end, well,
-  density and five extra-rule tables and only the kit bond pads' Pad.fR markers in the main metal
-  tables before its time-out (see [first pass](runs/first_pass.rst)).
 - The clock trunk is routed at twice the minimum width but for four pin-access stubs of 0.24 to
   1.10 um at the clock pad's output and the first buffers, which the trunk-width script fails.
 - Mutant survivors: two (`dec_lane.v` `band_zero`, `enc_tile_reader.v` `pixel_count`) are
