@@ -21,6 +21,8 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 `clock_tree`_ (final form)      clock tree       +0.04     0         -0.16      --        --     7.19
 `first_pass`_                   sign-off run     +0.35     0         +0.10      5         0      7.19
 `first_pass`_ (second run)      sign-off run     +0.29     0         +0.10      5         0      7.19
+`first_pass`_ (complete run)    sign-off, decks  +0.29     0         +0.10      5         0      7.19
+`trunk_width`_                  sign-off, decks  +0.29     0         +0.10      5         0      7.19
 ==============================  ===============  ========  ========  =========  ========  =====  ===========
 
 .. _io_registers: io_registers.rst
@@ -34,11 +36,13 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 .. _clock_tree: clock_tree.rst
 .. _first_pass: first_pass.rst
 .. _em_ir: em_ir.rst
+.. _trunk_width: trunk_width.rst
 
 The cell count at each predictor setting, and the choice of two predictor lanes, are recorded in
 `first_synthesis`_.
 The HyperBus write at 45% and 55% clk duty cycle is timed in `duty_cycle`_.
 Excerpts of the sign-off checks that CI runs are in `signoff_ci`_.
+The clock trunk's pin-access stubs are drawn under the trunk rule in `trunk_width`_.
 Supply EM and IR drop at the peak workload, with the power, corner and window they used, are in
 `em_ir`_.
 The picture ``fbc_chip.png`` is drawn from the filled GDS by ``make gds-picture`` (fill not shown).

@@ -8,7 +8,9 @@ rate while both channels refresh incompressible rows), in mode func at the typic
 (1.2 V, 25 C), the check's default. The IR drop is sign-off's static analysis at that power, fed
 at the supply pads. The project's scripts (``make em_supply``, ``make ir_peak``) scale its currents and
 drops by 1.25. The layout is that of the flow at commit 131fb0e, the sign-off run a ``power,ir``
-run of its own on it (build/checks/signoff_ir).
+run of its own on it (build/checks/signoff_ir). The ``make signoff`` run of the layout with the
+trunk stubs widened (flow at commit 0c581be) gave the same figures below: 113.7 mW, EM worst 54%
+of the derated limit with 0 of 1,127,393 items over, IR 12.7 mV on VDD and 9.6 mV on VSS at 1.25x.
 
 .. table:: Power at the peak window
 
