@@ -100,9 +100,11 @@ found these markers:
    front end (Activ to Cont)         0
    wells                             0
    density                           0
-   extra rules 1 to 5                0
+   extra rules 1, 2, 3 and 5         0
    main back end, to the seal ring   1,084, all Pad.fR at the 91 bond pads (M2 605, TM2 115,
                                      M3, M4, M5 and TM1 91 each)
+   extra rules 4                     not finished, stopped by the time-out after 101 minutes
+                                     in one rule, with an empty marker file
    extra rules 0                     not finished
    ================================  ===========================================================
 

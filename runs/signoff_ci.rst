@@ -4,8 +4,10 @@ Sign-off checks in CI
 The CI entry point ran from a clean clone with an empty HOME at commit fcd23dd, in 17.3 minutes
 on 15 cores shared with a sign-off run (8 threads a tool), and again at commit 42b5bf4 in 14.2
 minutes with the same verdicts. The lock check is not applicable
-outside the project's own workspace, since a clone has no locked originals beside it. These are
-the verdict lines.
+outside the project's own workspace, since a clone there has no locked originals beside it.
+At commit 83fb25b a clone made beside the locked originals passed in 17.2
+minutes, lock check included (2 of 2 items), beside a full sign-off run, with the same verdicts
+and the bench's runs at 44 s. These are the verdict lines of the earlier runs.
 
 The bench, coverage and mutants, on the frozen RTL::
 

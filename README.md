@@ -18,8 +18,11 @@ registers in the [interface](doc/interface.rst), the board-level notes and the p
 
 The first full pass is made: the flow runs from synthesis to a routed, filled GDS with seal ring,
 and the sign-off command has run in func, shift and bist at the slow, typical and fast corners.
-**The design is not signed off.** The open items, each with its figure or cause, stand in the
-sign-off [pending list](signoff/pending).
+Its full run on the final layout, decks included, ends in **SIGNOFF PASS**, and every script of
+the project's own passes on that layout. The kit's extra-rule DRC tables were left out, as the
+command's release run leaves them out over 10,000 cells. The release run (`signoff run
+--release`, which allows nothing open) has not been made, and the items under Open below stay
+open. The sign-off [pending list](signoff/pending) holds no row.
 
 RTL is frozen at commit d58db30. From there on an RTL change needs a reason from a report, a
 review or a failing test, and CI runs the coverage check.
@@ -40,22 +43,29 @@ Closed:
   duty-cycle timing, scan shift through the four chains on the final netlist, the four-state
   reset simulation and memory BIST of all 14 macros on the final netlist. No mode's constraints
   set a clock-path slew limit, so the clock-slew script reports N/A.
-- One complete `make signoff` run of the first pass's final layout, decks included, ended in
-  SIGNOFF PASS (29 checks passed): LVS, and DRC with the kit's main, front-end, well and density
-  tables (no marker but the 1,084 Pad.fR markers where the kit's bond pads meet their I/O cells,
-  which the command does not count). The kit's extra-rule tables were left out, as the command's
-  release run leaves them out over 10,000 cells (see [first pass](runs/first_pass.rst)).
+- `make signoff` ran as one command on the final layout (see [trunk width](runs/trunk_width.rst)):
+  SIGNOFF PASS with 29 checks passed, LVS and DRC among them. The kit's main, front-end, well and
+  density tables found no marker but the 1,084 Pad.fR markers where the kit's bond pads meet
+  their I/O cells, which the command does not count. The own scripts and netlist simulations
+  that follow in the target all passed. The layout before the trunk stage passed the same way
+  (see [first pass](runs/first_pass.rst)).
+- The clock trunk is routed at twice the minimum width on all 19 segments from the pad to the
+  first branch, the pin-access stubs included, which a stage after the ECO draws under the
+  trunk rule.
+- A clean clone, built with `make route gds`, gives the judged layout byte for byte (DEF and
+  netlist; the GDS up to its date fields).
 - The south-edge pad order of the previous part is recorded as the pad plan in the integration
   notes.
 
 Open:
 
-- The clock trunk is routed at twice the minimum width but for four pin-access stubs of 0.24 to
-  1.10 um at the clock pad's output and the first buffers, which the trunk-width script fails.
+- The kit's extra-rule DRC tables were not run on the final GDS. On an earlier GDS of the same
+  pass, tables 1, 2, 3 and 5 found no marker, while tables 0 and 4 were stopped by the run's
+  time-out (table 4 after 101 minutes in one rule).
 - Mutant survivors: two (`dec_lane.v` `band_zero`, `enc_tile_reader.v` `pixel_count`) are
   judged equivalent at the pins by reading the RTL, which the sign-off proof did not finish. The
-  bench's runs take 26 to 29 s together on a quiet machine and up to 45 s under load, against the
-  bench check's 40 s. Three counterexamples of the ownership models (a lane late at
+  bench's runs take 26 to 29 s together on a quiet machine and up to 45 s under load (44 s in the
+  CI run of commit 83fb25b), against the bench check's 40 s. Three counterexamples of the ownership models (a lane late at
   blanking, BIST between blanking start and the swap, a late frame start) each need another frame
   and do not fit the bench's 40 s; a damaged length-table entry cannot be made from the pins.
 - The netlist simulations run at zero delay; speed rests on static timing. Supply EM and IR were
@@ -64,8 +74,9 @@ Open:
 - Routed utilization is 54.4% against the specification's 52%, inside the floorplan check's
   three points.
 
-Figures below come from the flow at commit 131fb0e (layout, sign-off's second run, the project's
-scripts), unless a row names another run.
+Figures below come from the layout of the flow at commit 0c581be, its `make signoff` run (the
+[trunk width](runs/trunk_width.rst) run, sign-off and the project's scripts), unless a row names
+another run. The layout before the trunk stage (commit 131fb0e) gave the same figures.
 
 ## Targets
 
@@ -80,12 +91,12 @@ scripts), unless a row names another run.
 | core utilization 52% | 54.4% routed (53.4% at detailed placement), core 4629.6 x 1553.6 um, die 5370.0 x 2294.5 um; 52% routed would need a core of 4629.6 x 1624.9 um in a die of 5370.0 x 2365.7 um | `make utilization` |
 | static IR drop at most 2% at 1.25 times peak power | 1.06% (VDD 12.7 mV, VSS 9.6 mV) at 1.25 x 113.7 mW, typical corner | [EM and IR](runs/em_ir.rst) |
 | supply EM at 70% of the LEF's DC limits, 1.25 times peak power | worst 54% of the derated limit (a Metal1 rail), vias 4.5%, pad connections 14.6%, 0 of 1,127,393 items over | [EM and IR](runs/em_ir.rst) |
-| clock trunk at least twice minimum width | 2x on every routed segment but four pin-access stubs | `make clock_trunk_width` |
+| clock trunk at least twice minimum width | 2x on all 19 routed segments, pin-access stubs included | [trunk width](runs/trunk_width.rst), `make clock_trunk_width` |
 | about 32,000 cells (NUM_PREDICTORS 2 to 6) | 55,079 cells with NUM_PREDICTORS = 2 | [first synthesis](runs/first_synthesis.rst) |
 | refresh never underflows | `FIGURE underflows 0`, raw band margin 6.55 us | bench, test=workload |
 | lane decode rate at least 0.95 pixels per cycle | 0.98 on a band of tiles coded in 74 bytes at most | bench, test=workload |
 | four balanced scan chains | 4,170 / 4,170 / 4,169 / 4,169 flip-flops, shifted on the final netlist | `make scan_shift_sim` |
-| final GDS signed off, supply EM signed off | not reached | -- |
+| final GDS signed off, supply EM signed off | SIGNOFF PASS of the full run (29 checks, decks included, extra-rule tables left out as at release); supply EM script passes; release run not made | [trunk width](runs/trunk_width.rst) |
 
 ## Build and test
 
@@ -102,9 +113,9 @@ targets:
 |---|---|
 | `make synth` | synthesis of `fbc_chip` |
 | `make place` | floorplan, pad ring, power grid, scan swap, global placement, scan stitching, detailed placement, timing in every mode |
-| `make route` | clock tree, global and detailed routing, routed repair and the ECO stage, to `build/layout/final.def` |
+| `make route` | clock tree, global and detailed routing, routed repair, the ECO stage and the trunk stub stage, to `build/layout/final.def` |
 | `make gds` | the chip's GDS: merge, seal ring, Activ, poly and metal fill |
-| `make signoff` | everything from a clean checkout to the GDS, the full sign-off run, then the project's own scripts and netlist simulations (its parts were run one by one in the first pass, not yet as one command) |
+| `make signoff` | everything from a clean checkout to the GDS, the full sign-off run, then the project's own scripts and netlist simulations (about two hours on 14 threads once the GDS is built) |
 | `make own-checks`, `make duty_cycle`, `make netlist-sims` | the project's own scripts alone |
 | `make equivalence` | the placed netlist against the RTL |
 | `make early` | the sign-off command's constraint checks on the placed design |
@@ -112,8 +123,8 @@ targets:
 | `make model` | the Murphi models of the frame-store ownership protocol (outside CI, about 7 minutes) |
 
 Everything is built under `build/`, which may be a link to a scratch disk. From a clean clone
-with an empty HOME, `.ci/run` passed in 14.2 minutes on 15 cores at commit 42b5bf4 (see
-[sign-off checks in CI](runs/signoff_ci.rst)).
+with an empty HOME, `.ci/run` passed in 17.2 minutes on 15 cores at commit 83fb25b, beside a
+sign-off run (see [sign-off checks in CI](runs/signoff_ci.rst)).
 
 ## Tools
 
