@@ -21,8 +21,8 @@ carries the trunk rule, path by path in the router's order, and adds the rule to
 has length and none. It then runs the router's rule check over the whole design and stops if
 that finds anything. The stage changed exactly the four DEF lines of those segments (TAPER
 removed) and nothing else, and the netlist is the ECO's, byte for byte. The router's check found
-no violation. With a 6 um Metal3 patch added to the pad net on purpose, it found ten (shorts to
-five nets, minimum-cut at two vias), and the stage exited 1.
+no violation. With a 6 um Metal3 patch added to the pad net on purpose, it found ten (eight shorts with
+six other nets, minimum-cut at two vias), and the stage exited 1.
 
 .. table:: Trunk width before and after the stage
 
