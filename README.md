@@ -43,8 +43,8 @@ Closed:
   duty-cycle timing, scan shift through the four chains on the final netlist, the four-state
   reset simulation and memory BIST of all 14 macros on the final netlist. No mode's constraints
   set a clock-path slew limit, so the clock-slew script reports N/A.
-- `make signoff` ran as one command on the final layout (see [trunk width](runs/trunk_width.rst)):
-  SIGNOFF PASS with 29 checks passed, LVS and DRC among them. The kit's main, front-end, well and
+- `make signoff` ran as one command on the final layout, its GDS already built (see
+  [trunk width](runs/trunk_width.rst)): SIGNOFF PASS with 29 checks passed, LVS and DRC among them. The kit's main, front-end, well and
   density tables found no marker but the 1,084 Pad.fR markers where the kit's bond pads meet
   their I/O cells, which the command does not count. The own scripts and netlist simulations
   that follow in the target all passed. The layout before the trunk stage passed the same way
@@ -64,10 +64,11 @@ Open:
   time-out (table 4 after 101 minutes in one rule).
 - Mutant survivors: two (`dec_lane.v` `band_zero`, `enc_tile_reader.v` `pixel_count`) are
   judged equivalent at the pins by reading the RTL, which the sign-off proof did not finish. The
-  bench's runs take 26 to 29 s together on a quiet machine and up to 45 s under load (44 s in the
-  CI run of commit 83fb25b), against the bench check's 40 s. Three counterexamples of the ownership models (a lane late at
-  blanking, BIST between blanking start and the swap, a late frame start) each need another frame
-  and do not fit the bench's 40 s; a damaged length-table entry cannot be made from the pins.
+  bench's runs take 26 to 29 s together on a quiet machine and up to 45 s under load (44 s in
+  the CI run of commit 83fb25b), against the bench check's 40 s. Three counterexamples of the
+  ownership models (a lane late at blanking, BIST between blanking start and the swap, a late
+  frame start) each need another frame and do not fit the bench's 40 s; a damaged length-table
+  entry cannot be made from the pins.
 - The netlist simulations run at zero delay; speed rests on static timing. Supply EM and IR were
   judged at the power of sign-off's typical corner, and the SRAMs' Liberty gives the 14 macros only
   0.32 mW together at the peak window (see [EM and IR](runs/em_ir.rst)).
