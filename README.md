@@ -64,8 +64,8 @@ Open:
   time-out (table 4 after 101 minutes in one rule).
 - Mutant survivors: two (`dec_lane.v` `band_zero`, `enc_tile_reader.v` `pixel_count`) are
   judged equivalent at the pins by reading the RTL, which the sign-off proof did not finish. The
-  bench's runs take 26 to 29 s together on a quiet machine and up to 45 s under load (44 s in
-  the CI run of commit 83fb25b), against the bench check's 40 s. Three counterexamples of the
+  bench's runs take 26 to 29 s together on a quiet machine and up to 45 s under load (44 s and
+  43 s in the CI runs of commits 83fb25b and ce6b9cf), against the bench check's 40 s. Three counterexamples of the
   ownership models (a lane late at blanking, BIST between blanking start and the swap, a late
   frame start) each need another frame and do not fit the bench's 40 s; a damaged length-table
   entry cannot be made from the pins.
@@ -125,7 +125,7 @@ targets:
 
 Everything is built under `build/`, which may be a link to a scratch disk. From a clean clone
 with an empty HOME, `.ci/run` passed in 17.2 minutes on 15 cores at commit 83fb25b, beside a
-sign-off run (see [sign-off checks in CI](runs/signoff_ci.rst)).
+sign-off run, and again in 17.2 minutes at commit ce6b9cf (see [sign-off checks in CI](runs/signoff_ci.rst)).
 
 ## Tools
 
