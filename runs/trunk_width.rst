@@ -60,3 +60,18 @@ A clean clone at commit 83fb25b, built with ``make route gds`` in a folder of it
 same final DEF and netlist byte for byte, and the same GDS once the date fields of its library
 and structure headers were blanked. The layout that was judged is therefore the one that the
 committed files build.
+
+Release run
+-----------
+
+The same layout was then judged by ``signoff run --release`` (14 threads, no ``--record``), which
+allows nothing open. It passed with every check, the record check among them, which held the
+run's 27 figures to runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6221 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: not counted: 1084 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS fbc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
