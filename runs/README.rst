@@ -23,6 +23,7 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 `first_pass`_ (second run)      sign-off run     +0.29     0         +0.10      5         0      7.19
 `first_pass`_ (complete run)    sign-off, decks  +0.29     0         +0.10      5         0      7.19
 `trunk_width`_                  sign-off, decks  +0.29     0         +0.10      5         0      7.19
+`trunk_width`_ (release run)    release run      +0.29     0         +0.10      5         0      7.19
 ==============================  ===============  ========  ========  =========  ========  =====  ===========
 
 .. _io_registers: io_registers.rst
