@@ -126,7 +126,7 @@ targets:
 
 Everything is built under `build/`, which may be a link to a scratch disk. From a clean clone
 with an empty HOME, `.ci/run` passed in 17.2 minutes on 15 cores at commit 83fb25b, beside a
-sign-off run, and again in 17.2 minutes at commit ce6b9cf (see [sign-off checks in CI](runs/signoff_ci.rst)).
+sign-off run, in 17.2 minutes at commit ce6b9cf and in 16.4 minutes at commit fce8832 (see [sign-off checks in CI](runs/signoff_ci.rst)).
 
 ## Tools
 
