@@ -22,8 +22,8 @@ Its full run on the final layout, decks included, ends in **SIGNOFF PASS**, and 
 the project's own passes on that layout. The kit's extra-rule DRC tables were left out, as the
 command's release run leaves them out over 10,000 cells. The release run (`signoff run
 --release`, which allows nothing open) also ends in SIGNOFF PASS, with 30 checks (see
-[trunk width](runs/trunk_width.rst)). The items under Open below stay open. The sign-off
-[pending list](signoff/pending) holds no row.
+[trunk width](runs/trunk_width.rst)). The items under Open below stay open. No sign-off check
+or own script fails under them, so the sign-off [pending list](signoff/pending) holds no row.
 
 RTL is frozen at commit d58db30. From there on an RTL change needs a reason from a report, a
 review or a failing test, and CI runs the coverage check.
