@@ -95,7 +95,7 @@ set die_width [expr {$south_length + 2 * $ring_inset}]
 set core_left [expr {$ring_inset + $CORE_MARGIN}]
 set core_width [expr {$die_width - 2 * $core_left}]
 
-# core height from the cell area at the target utilization, scan flops included
+# cell and macro area, scan flops included, for the log
 set site_width 0.48
 set row_height 3.78
 set scan_master {}
@@ -117,7 +117,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_height [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0) / $core_width}]
 
 # macros of each buffer, in the order of their generate index
 proc macros_of {unit} {
@@ -140,8 +139,10 @@ set table_width [um [$table_master getWidth]]
 
 # four macro rows and two logic bands need at least this height
 set least_height [expr {4 * $buffer_height + $MACRO_STACK_GAP + $IO_ROW_STRIP + 4 * [lindex $MACRO_PLACE_HALO 1] + 200.0}]
-set core_height [expr {max($core_height, $least_height)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_height $CORE_HEIGHT
+if {$core_height < $least_height || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "core height $core_height um is below $least_height um or not a whole number of rows"
+}
 
 set core_left [expr {ceil($core_left / $site_width) * $site_width}]
 set core_bottom [expr {ceil(($ring_inset + $CORE_MARGIN) / $row_height) * $row_height}]
@@ -151,8 +152,9 @@ initialize_floorplan -site $PLACE_SITE \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom [expr {$core_left + $core_width}] [expr {$core_bottom + $core_height}]]
 
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, macros %.0f um2" \
-  $die_width $die_height $core_width $core_height $cell_area $macro_area]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, %.1f%% of the core" \
+  $die_width $die_height $core_width $core_height $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

@@ -32,6 +32,9 @@ set DONT_USE_CELLS {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_dfrbp_2 sg
 
 # floorplan
 set CORE_UTILIZATION 52
+# 430 rows: 52% of the routed cell and macro area of the first pass at the die width of the south
+# pad row, with the derivation in the specification's floorplan section
+set CORE_HEIGHT 1625.40
 set IO_LENGTH 180
 set IO_WIDTH 80
 set IO_BONDPAD_NAME bondpad_70x70
@@ -45,7 +48,7 @@ set MACRO_CHANNEL 100
 set MACRO_STACK_GAP 20
 set IO_ROW_STRIP 60
 set CHANNEL_DENSITY 30
-set BAND_SPLIT 0.65
+set BAND_SPLIT 0.66
 set SCAN_GROWTH_CELLS {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1}
 
 # power grid
@@ -87,6 +90,9 @@ set CTS_CLUSTER_SIZE 8
 set CTS_MAX_SKEW 0.3
 set TRUNK_WIDTH_FACTOR 2
 set HOLD_SLACK_MARGIN 0.1
+# repair times the paths between the two clk_core edges at the duty-cycle extremes of the
+# integration notes (45% and 55% high, 0.5 ns each way) and keeps 50 ps on top of that
+set HALF_CYCLE_UNCERTAINTY 0.85
 set HB_LEAF_CELL sg13g2_buf_8
 set HB_TOGGLE_INVERTER sg13g2_inv_2
 
@@ -122,6 +128,10 @@ proc load_stage {database {corners slow}} {
   read_db $database
   read_sdc -mode func constraints/func.sdc
   read_sdc -mode shift constraints/shift.sdc
+  global HALF_CYCLE_UNCERTAINTY
+  set clock [get_clocks clk_core]
+  set_clock_uncertainty -setup $HALF_CYCLE_UNCERTAINTY -rise_from $clock -fall_to $clock
+  set_clock_uncertainty -setup $HALF_CYCLE_UNCERTAINTY -fall_from $clock -rise_to $clock
   define_scene func -mode func -liberty $SLOW_LIB_FILES
   define_scene shift -mode shift -liberty $SLOW_LIB_FILES
   if {"fast" in $corners} {

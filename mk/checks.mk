@@ -12,7 +12,7 @@ SIGNOFF_FULL ?= $(BUILD)/signoff/fbc_chip.full
 IR_RUN ?= $(firstword $(foreach run,$(SIGNOFF_FULL) $(CHECKS)/signoff_ir,$(if $(wildcard $(run)/ir/VDD.current.csv),$(if $(wildcard $(run)/report.json),$(run)))) $(SIGNOFF_FULL))
 SPEF_DIR ?= $(SIGNOFF_FULL)/parasitics
 
-OWN_CHECKS := em_supply ir_peak tm2_spacing clock_trunk_width insertion_delay port_skew utilization clock_slew
+OWN_CHECKS := em_supply ir_peak tm2_spacing clock_trunk_width insertion_delay port_skew utilization floorplan_routed clock_slew
 
 .PHONY: own-checks signoff-ir $(OWN_CHECKS)
 
@@ -55,6 +55,13 @@ clock_trunk_width utilization:
 	@DATABASE=$(CHECK_DATABASE) REPORT=$(CHECKS)/$@.txt $(PNR_RUN) \
 	  scripts/check_$@.tcl > $(CHECKS)/$@.log 2>&1; status=$$?; \
 	  grep "^$@:" $(CHECKS)/$@.log || { tail -3 $(CHECKS)/$@.log; echo "$@: FAIL, cannot run"; status=1; }; \
+	  exit $$status
+
+# the floorplan targets on the routed database, where the utilization band is 0.5 points
+floorplan_routed:
+	@mkdir -p $(CHECKS)
+	@DATABASE=$(CHECK_DATABASE) $(PNR_RUN) scripts/check_floorplan.tcl > $(CHECKS)/$@.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|utilization|die|floorplan check)' $(CHECKS)/$@.log || { tail -3 $(CHECKS)/$@.log; echo "$@: FAIL, cannot run"; status=1; }; \
 	  exit $$status
 
 # clock timing at each corner, one session per corner

@@ -39,10 +39,31 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $used / $core_area}]
-puts [format "utilization %.1f%% of %.0f um2 (%d cells, %d macros)" $utilization $core_area [llength $cells] [llength $macros]]
-if {abs($utilization - 52.0) > 3.0} {
-  fail [format "utilization %.1f%% is more than 3 points from 52%%" $utilization]
+
+# the tree and the routed repairs add area after placement, so the band is narrow only once the
+# signal nets are routed
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
 }
+set tolerance [expr {$routed ? 0.5 : 3.0}]
+set stage [expr {$routed ? "routed" : "placed"}]
+puts [format "utilization %.2f%% of %.0f um2 (%d cells, %d macros), %s, target 52%% +/- %.1f points" \
+  $utilization $core_area [llength $cells] [llength $macros] $stage $tolerance]
+if {abs($utilization - 52.0) > $tolerance} {
+  fail [format "utilization %.2f%% is more than %.1f points from 52%% (%s)" $utilization $tolerance $stage]
+}
+
+# outline: the committed core height
+set die [$block getDieArea]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+if {abs([um [$core dy]] - $CORE_HEIGHT) > 0.01} {
+  fail [format "core height %.2f um is not the setting's %.2f um" [um [$core dy]] $CORE_HEIGHT]
+}
+puts [format "die %.2f x %.2f um, %.0f um2; core %.2f x %.2f um" [um [$die dx]] [um [$die dy]] $die_area [um [$core dx]] [um [$core dy]]]
 
 # macros: legal, in the planned orientation, pins towards a logic band
 set plan {

@@ -2,7 +2,7 @@ read_db $::env(DATABASE)
 set block [ord::get_db_block]
 proc um {value} { return [ord::dbu_to_microns $value] }
 set target 52.0
-set tolerance 3.0
+set tolerance 0.5
 
 # standard cells without fill, decap and taps, and macros, over the core
 set core [$block getCoreArea]
@@ -36,10 +36,10 @@ puts $report [format "core %.1f x %.1f um, %.0f um2" [um [$core dx]] [um [$core 
 foreach kind {cells macros filler} {
   puts $report [format "%-7s %6d instances %12.0f um2" $kind [dict get $counts $kind] [dict get $areas $kind]]
 }
-puts $report [format "utilization %.2f%% (cells and macros, filler left out), target %.0f%% within %.0f points" $utilization $target $tolerance]
+puts $report [format "utilization %.2f%% (cells and macros, filler left out), target %.0f%% within %.1f points" $utilization $target $tolerance]
 close $report
 
 set verdict [expr {abs($utilization - $target) > $tolerance ? "FAIL" : "pass"}]
-puts [format "utilization: %s, %.2f%% of the core (%d cells, %d macros, fill, decap and taps left out) against %.0f%% +/- %.0f points" \
+puts [format "utilization: %s, %.2f%% of the core (%d cells, %d macros, fill, decap and taps left out) against %.0f%% +/- %.1f points" \
   $verdict $utilization [dict get $counts cells] [dict get $counts macros] $target $tolerance]
 exit [expr {$verdict eq "FAIL"}]
