@@ -437,6 +437,13 @@ The table is a budget from the pad and cell tables. Static timing after the cloc
 check, at 50% duty as sign-off runs it, and at 45% and 55% for the write by a constraint set
 of its own.
 
+The duty cycle also moves every path between a rising and a falling clk_core edge inside the
+core by up to 0.5 ns, such as the HyperBus receive path from the falling-edge RWDS and DQ
+registers to the rising-edge byte counters. Repair in the layout flow therefore times those
+half-cycle paths with 0.85 ns of setup uncertainty, the 0.3 ns of the targets plus 0.5 ns of duty
+and 50 ps of margin, so that both duty extremes keep at least 50 ps. Sign-off times them at 50%
+with the targets' uncertainty, and the duty-cycle script at both extremes.
+
 HyperBus read capture
 ---------------------
 
@@ -503,13 +510,21 @@ supply pad, the edge is 4,730 um long. The bond pad (70 um), the seal-ring offse
 pad cell (180 um) add 320 um on each side, so the die is 5,370 um wide. With a 50 um margin inside
 the pad ring the core is 4,630 um wide.
 
-The core height follows from 52% utilization of standard cells and macros together. The
-fourteen macros cover 2.33 mm² (twelve RM_IHPSG13_1P_512x64 macros of 784.48 x 191.34 um and two
-RM_IHPSG13_1P_1024x64 macros of 784.48 x 336.46 um). The first placement with two predictor
-lanes, scan flip-flops counted, gave 1.40 mm² of standard cells, so the core is about 7.2 mm²,
-1.55 mm high, and the die about 2.29 mm high. Each predictor lane adds about 0.7 mm² of core.
-Four macro rows, the two logic bands and the south register strip need at least 1.13 mm, which
-the floorplan script also enforces.
+The core height is a fixed setting of 1,625.40 um (430 rows of 3.78 um). The fourteen macros
+cover 2.33 mm² (twelve RM_IHPSG13_1P_512x64 macros of 784.48 x 191.34 um and two
+RM_IHPSG13_1P_1024x64 macros of 784.48 x 336.46 um). The first routed layout held 1.58 mm² of
+standard cells besides them, fill, decap and taps left out, so cells and macros cover 3.91 mm².
+At 52% utilization that needs 7.52 mm² of core, or 1,625 um at the core width of 4,629.6 um, and
+the die is 5,370.0 x 2,366.28 um (12.71 mm²). The clock tree and the repairs add about 13% to
+the synthesized cell area, so a height computed from the synthesized netlist alone comes out
+about 70 um short. Four macro rows, the two logic bands and the south register strip need at
+least 1.13 mm, which the floorplan script also enforces.
+
+Between the macro rows, after the 20 um stack gap and the 60 um south strip, 780 um remain for
+the two logic bands. Band 1 takes 66% of it (514 um) and band 2 the rest (266 um). In the first
+routed layout band 1 held about twice the standard-cell area of band 2 on a band 1.9 times as
+high, and its global-route overflow lay at the top of band 1 beside the host FIFO, so the added
+height goes mostly to band 1.
 
 Every macro has its signal pins on one long edge. The macros stand in rows of three with their
 pins facing a logic band:
