@@ -16,7 +16,7 @@ endif
 SDC := $(foreach mode,$(MODES),constraints/$(mode).sdc)
 FLOW_COMMON := flow/settings.tcl $(SDC)
 
-.PHONY: all ci synth floorplan place cts route signoff duty_cycle ci-flow equivalence early model picture timing check-place tools-check clean FORCE
+.PHONY: all ci synth floorplan place cts route signoff drc-extra duty_cycle ci-flow equivalence early model picture timing check-place tools-check clean FORCE
 all: place
 
 # a stamp holds the sum of its inputs' contents and changes only when they do
@@ -161,6 +161,11 @@ SIGNOFF_ARGS ?=
 signoff: $(LAYOUT)/final.def $(LAYOUT)/fbc_chip.gds
 	$(SIGNOFF_RUN) signoff/fbc_chip.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) -k own-checks duty_cycle netlist-sims || status=1; exit $$status
+
+# the kit's extra-rule DRC tables on the final GDS, which the main run leaves out
+DRC_EXTRA_OUT ?= $(BUILD)/signoff/fbc_chip.drc_extra
+drc-extra: $(LAYOUT)/final.def $(LAYOUT)/fbc_chip.gds
+	$(SIGNOFF_RUN) signoff/fbc_chip_extra_rules.toml --only drc --out $(DRC_EXTRA_OUT)
 
 # the HyperBus windows and every half-cycle path at 45% and 55% clk high time, at the slow and
 # fast corners, on the sign-off run's parasitics

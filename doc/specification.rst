@@ -440,9 +440,10 @@ of its own.
 The duty cycle also moves every path between a rising and a falling clk_core edge inside the
 core by up to 0.5 ns, such as the HyperBus receive path from the falling-edge RWDS and DQ
 registers to the rising-edge byte counters. Repair in the layout flow therefore times those
-half-cycle paths with 0.85 ns of setup uncertainty, the 0.3 ns of the targets plus 0.5 ns of duty
-and 50 ps of margin, so that both duty extremes keep at least 50 ps. Sign-off times them at 50%
-with the targets' uncertainty, and the duty-cycle script at both extremes.
+half-cycle paths with 0.8 ns of setup uncertainty, the 0.3 ns of the targets plus 0.5 ns of duty,
+and keeps 0.1 ns of slack in hand on every path, so that both duty extremes keep at least 50 ps
+once the flow's parasitics are replaced by extracted ones. Sign-off times the paths at 50% with
+the targets' uncertainty, and the duty-cycle script at both extremes.
 
 HyperBus read capture
 ---------------------

@@ -83,7 +83,9 @@ set SCAN_LOCKUP_CELL sg13g2_dllrq_1
 set PLACE_DENSITY 0.62
 set MIN_ROUTING_LAYER Metal2
 set MAX_ROUTING_LAYER Metal5
-set SETUP_SLACK_MARGIN 0.0
+# repair keeps 0.1 ns in hand: the flow's parasitics read up to 60 ps apart from sign-off's, and
+# the duty-cycle extremes must keep 50 ps
+set SETUP_SLACK_MARGIN 0.1
 
 # clock tree
 set CTS_CLUSTER_SIZE 8
@@ -91,8 +93,8 @@ set CTS_MAX_SKEW 0.3
 set TRUNK_WIDTH_FACTOR 2
 set HOLD_SLACK_MARGIN 0.1
 # repair times the paths between the two clk_core edges at the duty-cycle extremes of the
-# integration notes (45% and 55% high, 0.5 ns each way) and keeps 50 ps on top of that
-set HALF_CYCLE_UNCERTAINTY 0.85
+# integration notes (45% and 55% high, 0.5 ns each way)
+set HALF_CYCLE_UNCERTAINTY 0.8
 set HB_LEAF_CELL sg13g2_buf_8
 set HB_TOGGLE_INVERTER sg13g2_inv_2
 

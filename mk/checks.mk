@@ -60,7 +60,7 @@ clock_trunk_width utilization:
 # the floorplan targets on the routed database, where the utilization band is 0.5 points
 floorplan_routed:
 	@mkdir -p $(CHECKS)
-	@DATABASE=$(CHECK_DATABASE) $(PNR_RUN) scripts/check_floorplan.tcl > $(CHECKS)/$@.log 2>&1; status=$$?; \
+	@DATABASE=$(CHECK_DATABASE) STAGE=routed $(PNR_RUN) scripts/check_floorplan.tcl > $(CHECKS)/$@.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|utilization|die|floorplan check)' $(CHECKS)/$@.log || { tail -3 $(CHECKS)/$@.log; echo "$@: FAIL, cannot run"; status=1; }; \
 	  exit $$status
 

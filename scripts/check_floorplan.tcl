@@ -136,7 +136,7 @@ foreach inst $macros {
 }
 
 # keep-outs: no row within the halo of a macro, and once the cells are legal, no cell either
-set legal [expr {$::env(STAGE) eq "detail"}]
+set legal [expr {$::env(STAGE) in {detail routed}}]
 foreach {name box} $boxes {
   set left [expr {[$box xMin] - [ord::microns_to_dbu $halo_x]}]
   set right [expr {[$box xMax] + [ord::microns_to_dbu $halo_x]}]
