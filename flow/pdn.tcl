@@ -75,5 +75,128 @@ add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
 
 pdngen
 
+# north and south supply pads: the ring's horizontal sides lie on TopMetal2, across which pdngen
+# draws no pad connection, so those pads would feed the core only through the pad ring's own
+# rails. VDD, on the outer ring, joins the pad's TopMetal2 rail directly; VSS, on the inner ring,
+# climbs on TopMetal1 straps across the VDD ring to the pad's TopMetal1 rail nearest the core.
+proc ring_side {net layer pad_box} {
+  set nearest ""
+  set pad_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getWireShapeType] eq "RING" && [[$box getTechLayer] getName] eq $layer
+          && [$box xMin] <= [$pad_box xMin] && [$box xMax] >= [$pad_box xMax]} {
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pad_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $box
+          set nearest_distance $distance
+        }
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    error "power grid: no $layer ring of [$net getName] passes [$pad_box xMin]"
+  }
+  return $nearest
+}
+
+proc ring_via {net strap_width ring_width} {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [$box getDX] == $strap_width && [$box getDY] == $ring_width
+          && [[[$box getBlockVia] getBottomLayer] getName] eq "TopMetal1"} {
+        return $box
+      }
+    }
+  }
+  error "power grid: no TopMetal1 to TopMetal2 ring via of [$net getName]"
+}
+
+proc other_shapes_near {block net layer x0 y0 x1 y1 gap} {
+  foreach other [$block getNets] {
+    if {$other eq $net || ![$other isSpecial]} {
+      continue
+    }
+    foreach swire [$other getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer
+            && [$box xMin] < $x1 + $gap && [$box xMax] > $x0 - $gap && [$box yMin] < $y1 + $gap && [$box yMax] > $y0 - $gap} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set core_box [$block getCoreArea]
+set strap_width [ord::microns_to_dbu $STRAP_TM1_WIDTH]
+set ring_width [ord::microns_to_dbu $RING_WIDTH]
+set strap_gap [ord::microns_to_dbu $PAD_STRAP_SPACING]
+set pad_straps 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} {
+    continue
+  }
+  set pad_box [$inst getBBox]
+  if {[$pad_box yMin] >= [$core_box yMax]} {
+    set north 1
+  } elseif {[$pad_box yMax] <= [$core_box yMin]} {
+    set north 0
+  } else {
+    continue
+  }
+  set net_name [expr {$master eq "sg13g2_IOPadVdd" ? "VDD" : "VSS"}]
+  set pin_layer [expr {$net_name eq "VDD" ? "TopMetal2" : "TopMetal1"}]
+  set net [$block findNet $net_name]
+  set pin_box ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne $net} {
+      continue
+    }
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getName] ne $pin_layer || [$rect dx] <= [$rect dy]} {
+        continue
+      }
+      # the rail nearest the core, not the bond pad's landing at the outer edge
+      if {$pin_box eq "" || ($north && [$rect yMin] < [$pin_box yMin]) || (!$north && [$rect yMax] > [$pin_box yMax])} {
+        set pin_box $rect
+      }
+    }
+  }
+  if {$pin_box eq ""} {
+    error "power grid: [$inst getName] has no $pin_layer rail of $net_name"
+  }
+  set ring [ring_side $net TopMetal2 $pad_box]
+  set from [expr {$north ? [$ring yMin] : [$pin_box yMin]}]
+  set to [expr {$north ? [$pin_box yMax] : [$ring yMax]}]
+  set swire [odb::dbSWire_create $net ROUTED]
+
+  if {$net_name eq "VDD"} {
+    if {[other_shapes_near $block $net TopMetal2 [$pin_box xMin] $from [$pin_box xMax] $to 0]} {
+      error "power grid: the VDD strap of [$inst getName] would cross another supply on TopMetal2"
+    }
+    odb::dbSBox_create $swire [$tech findLayer TopMetal2] [$pin_box xMin] $from [$pin_box xMax] $to STRIPE
+    incr pad_straps
+    continue
+  }
+
+  set via [ring_via $net $strap_width $ring_width]
+  lassign [$via getViaXY] via_x via_y
+  set via_dx [expr {$via_x - [$via xMin]}]
+  set via_dy [expr {$via_y - [$via yMin]}]
+  for {set x [expr {[$pin_box xMin] + $strap_gap}]} {$x + $strap_width + $strap_gap <= [$pin_box xMax]} {incr x [expr {$strap_width + $strap_gap}]} {
+    if {[other_shapes_near $block $net TopMetal1 $x $from [expr {$x + $strap_width}] $to $strap_gap]} {
+      continue
+    }
+    odb::dbSBox_create $swire [$tech findLayer TopMetal1] $x $from [expr {$x + $strap_width}] $to STRIPE
+    odb::dbSBox_create $swire [$via getBlockVia] [expr {$x + $via_dx}] [expr {[$ring yMin] + $via_dy}] STRIPE
+    incr pad_straps
+  }
+}
+puts "power grid: $pad_straps straps from the north and south supply pads to the core ring"
+
 write_db $::env(OUT).odb
 write_def $::env(OUT).def

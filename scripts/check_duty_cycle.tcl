@@ -16,6 +16,8 @@ read_spef $::env(SPEF)
 
 # a high time H at the clk pad moves every falling edge of clk_core, and of the clocks forwarded
 # from it, by H - 5 ns against the rising edges
+# both extremes keep 50 ps of setup slack
+set least_setup 0.05
 set status 0
 set report [open $::env(REPORT) w]
 foreach high $::env(HIGH_NS) {
@@ -33,10 +35,10 @@ foreach high $::env(HIGH_NS) {
       }
     }
   }
-  set verdict [expr {$setup >= 0 && $hold >= 0 ? "pass" : "FAIL"}]
+  set verdict [expr {$setup >= $least_setup && $hold >= 0 ? "pass" : "FAIL"}]
   if {$verdict ne "pass"} {
     set status 1
-    report_checks -path_delay [expr {$setup < 0 ? "max" : "min"}] -format full_clock_expanded > $::env(REPORT).$percent
+    report_checks -path_delay [expr {$setup < $least_setup ? "max" : "min"}] -format full_clock_expanded > $::env(REPORT).$percent
   }
   puts "duty_cycle $corner $percent%: $verdict, setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
 }
