@@ -12,9 +12,13 @@ SIGNOFF_FULL ?= $(BUILD)/signoff/fbc_chip.full
 IR_RUN ?= $(firstword $(foreach run,$(SIGNOFF_FULL) $(CHECKS)/signoff_ir,$(if $(wildcard $(run)/ir/VDD.current.csv),$(if $(wildcard $(run)/report.json),$(run)))) $(SIGNOFF_FULL))
 SPEF_DIR ?= $(SIGNOFF_FULL)/parasitics
 
-OWN_CHECKS := em_supply ir_peak tm2_spacing clock_trunk_width insertion_delay port_skew utilization floorplan_routed clock_slew
+# the same window at the fast corner, where the supply current is the higher
+FAST_POWER_RUN ?= $(CHECKS)/signoff_ir_fast
+FAST_POWER_VARS := -D power_corner=fast_1p32V_m40C -D sram_512x64_mw=0.537 -D sram_1024x64_mw=0.0072
 
-.PHONY: own-checks signoff-ir $(OWN_CHECKS)
+OWN_CHECKS := em_supply ir_peak em_supply_fast ir_peak_fast tm2_spacing clock_trunk_width insertion_delay port_skew utilization floorplan_routed clock_slew
+
+.PHONY: own-checks signoff-ir signoff-ir-fast $(OWN_CHECKS)
 
 # every check runs, and the list fails if one fails or cannot run
 own-checks:
@@ -29,16 +33,56 @@ own-checks:
 signoff-ir:
 	$(SIGNOFF_RUN) signoff/fbc_chip.toml --only power,ir --out $(CHECKS)/signoff_ir
 
+signoff-ir-fast:
+	$(SIGNOFF_RUN) signoff/fbc_chip.toml --only power,ir $(FAST_POWER_VARS) --out $(FAST_POWER_RUN)
+
+# EM and IR on the fast corner's run, reported apart
+em_supply_fast ir_peak_fast:
+	@$(MAKE) --no-print-directory -s $(subst _fast,,$@) IR_RUN=$(FAST_POWER_RUN) CHECKS=$(CHECKS)/fast
+
 # The checks read the layout as it stands and never name it as a prerequisite, so that they do
 # not start the flow. A missing input fails the check.
 
-# supply electromigration and static IR at 1.25 times peak power
+# supply electromigration and static IR at 1.25 times peak power, with a picture of the rings and straps
 em_supply:
 	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/em_segments.tsv $(CHECKS)/em_ratio.png
 	@DEF=$(IR_RUN)/layout/final.def OUT=$(CHECKS)/supply_shapes.tsv $(PNR_RUN) scripts/supply_shapes.tcl \
-	  > $(CHECKS)/supply_shapes.log 2>&1 || { echo "em_supply: FAIL, cannot read $(IR_RUN)/layout/final.def"; exit 1; }
+	  > $(CHECKS)/supply_shapes.log 2>&1 || { tail -1 $(CHECKS)/supply_shapes.log; \
+	  echo "em_supply: FAIL, cannot read the supply shapes of $(IR_RUN)/layout/final.def"; exit 1; }
 	@$(PYTHON) scripts/check_em_supply.py --run $(IR_RUN) --shapes $(CHECKS)/supply_shapes.tsv --lef $(TECH_LEF) \
-	  --report $(CHECKS)/em_supply.txt > $(CHECKS)/em_supply.log; status=$$?; tail -1 $(CHECKS)/em_supply.log; exit $$status
+	  --report $(CHECKS)/em_supply.txt --segments $(CHECKS)/em_segments.tsv > $(CHECKS)/em_supply.log; status=$$?; \
+	  if [ -f $(CHECKS)/em_segments.tsv ]; then \
+	    $(PYTHON) scripts/em_picture.py --segments $(CHECKS)/em_segments.tsv --png $(CHECKS)/em_ratio.png \
+	      > $(CHECKS)/em_picture.log 2>&1 || { tail -1 $(CHECKS)/em_picture.log; status=1; }; \
+	  fi; \
+	  tail -1 $(CHECKS)/em_supply.log; exit $$status
+
+# The EM check must fail on the same currents once the TopMetal1 sides of the rings are narrowed, and
+# must not run without the VSS currents.
+EM_BAD := $(CHECKS)/em_bad
+.PHONY: em_supply_bad
+em_supply_bad:
+	@rm -rf $(EM_BAD) && mkdir -p $(EM_BAD)/run/ir $(EM_BAD)/run/layout $(EM_BAD)/short/ir
+	@for file in report.json ir/VDD.current.csv ir/VSS.current.csv; do \
+	  ln -s $(abspath $(IR_RUN))/$$file $(EM_BAD)/run/$$file; done
+	@ln -s $(abspath $(IR_RUN))/report.json $(EM_BAD)/short/report.json
+	@ln -s $(abspath $(IR_RUN))/ir/VDD.current.csv $(EM_BAD)/short/ir/VDD.current.csv
+	@sed -f tests/cases/em_narrow_ring.sed $(IR_RUN)/layout/final.def > $(EM_BAD)/run/layout/final.def
+	@grep -q "TopMetal1 400 + SHAPE RING" $(EM_BAD)/run/layout/final.def || { echo "em_supply_bad: FAIL, no ring was narrowed"; exit 1; }
+	@DEF=$(EM_BAD)/run/layout/final.def OUT=$(EM_BAD)/supply_shapes.tsv $(PNR_RUN) scripts/supply_shapes.tcl \
+	  > $(EM_BAD)/supply_shapes.log 2>&1 || { echo "em_supply_bad: FAIL, cannot read the narrowed layout"; exit 1; }
+	@$(PYTHON) scripts/check_em_supply.py --run $(EM_BAD)/run --shapes $(EM_BAD)/supply_shapes.tsv --lef $(TECH_LEF) \
+	  --report $(EM_BAD)/narrow.txt > $(EM_BAD)/narrow.log; status=$$?; tail -1 $(EM_BAD)/narrow.log; \
+	  if [ $$status -eq 1 ] && grep -Eq "^em_supply: FAIL, worst .* [1-9][0-9]* of [0-9]+ items over$$" $(EM_BAD)/narrow.log \
+	    && grep -Eq "^(VDD|VSS)  TopMetal1 +0\.4 um .* [1-9][0-9]*\.[0-9]+$$" $(EM_BAD)/narrow.txt; then \
+	    echo "em_supply_bad: the narrowed ring is over its limit, as it must be"; \
+	  else echo "em_supply_bad: FAIL, the check passed a ring narrowed to 0.4 um"; exit 1; fi
+	@$(PYTHON) scripts/check_em_supply.py --run $(EM_BAD)/short --shapes $(EM_BAD)/supply_shapes.tsv --lef $(TECH_LEF) \
+	  --report $(EM_BAD)/short.txt > $(EM_BAD)/short.log; status=$$?; tail -1 $(EM_BAD)/short.log; \
+	  if [ $$status -eq 1 ] && grep -q "^em_supply: FAIL, cannot run: .*VSS.current.csv is missing" $(EM_BAD)/short.log; then \
+	    echo "em_supply_bad: pass, the check fails on a narrowed ring and cannot run without the VSS currents"; \
+	  else echo "em_supply_bad: FAIL, the check ran without the VSS currents"; exit 1; fi
 
 ir_peak:
 	@mkdir -p $(CHECKS)
