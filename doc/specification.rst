@@ -124,8 +124,8 @@ shorter pulse on the ``rst_n`` pad is not specified.
 hrst_n is released only while host_cs_n is high, because host_sclk runs only during a transfer.
 It needs no host_sclk edge to complete, and host_rdy rises one cycle after the release. A
 channel controller in reset holds ``hb*_rst_n`` low, keeps it low for 32 cycles (320 ns, the
-device needs 200 ns) after release, and starts no burst for another 32 cycles (the device needs
-200 ns from reset high to CS# low). No port accepts a transfer while the logic behind it is in
+device needs 200 ns) after release, and starts no burst for another 64 cycles (640 ns, the device
+needs 200 ns from reset high to CS# low). No port accepts a transfer while the logic behind it is in
 reset. In test mode each asynchronous reset is the ``rst_n`` pad itself and the soft resets and
 the BIST clear are gated off, so scan shift cannot reset a chain.
 
