@@ -87,6 +87,44 @@ dict for {name pins} $io_flops {
 }
 puts "io registers: [llength $held] placed beside their pads"
 
+# each HyperBus controller stays in the side column beside its pads and its decode lane, below
+# the host buffer rows, as the plan places it; left free, the placer drew both to the middle of
+# the core and stretched the receive path from the falling-edge registers over 2 mm
+set core [$block getCoreArea]
+set rows_left [$core xMax]
+set rows_right [$core xMin]
+set rows_bottom_host [$core yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[string match u_core.u_dbuf.* [$inst getName]]} {
+    set rows_left [expr {min($rows_left, [$box xMin])}]
+    set rows_right [expr {max($rows_right, [$box xMax])}]
+  } elseif {[string match u_core.u_hbuf.* [$inst getName]]} {
+    set rows_bottom_host [expr {min($rows_bottom_host, [$box yMin])}]
+  }
+}
+lassign $MACRO_PLACE_HALO halo_x halo_y
+set column_top [expr {$rows_bottom_host - [dbu $halo_y]}]
+foreach {unit left right} [list \
+    u_hb0 [$core xMin] [expr {$rows_left - [dbu $halo_x]}] \
+    u_hb1 [expr {$rows_right + [dbu $halo_x]}] [$core xMax]] {
+  set region [odb::dbRegion_create $block ${unit}_column]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $left [$core yMin] $right $column_top
+  set group [odb::dbGroup_create $region ${unit}_cells]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "u_core.${unit}.*" [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts [format "%s: %d cells in the column %.1f to %.1f um, up to %.1f um" $unit $members [um $left] [um $right] [um $column_top]]
+}
+
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 foreach inst $held {
   $inst setPlacementStatus PLACED
