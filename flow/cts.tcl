@@ -154,6 +154,38 @@ foreach channel {0 1} {
   }
 }
 
+# output enables
+# One register enables all DQ and RWDS pads of a channel, spread over 640 um of the pad row. The
+# pads' delay grows with the slew at that pin, and the HyperBus write window at 45% clk duty has
+# no room for it, so a strong buffer drives the enables from the middle of the pads, held against
+# repair.
+set core_bottom [[$block getCoreArea] yMin]
+set enables [dict create]
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm c2p_en]
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]] && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    dict lappend enables [[$iterm getNet] getName] $iterm
+  }
+}
+dict for {net_name iterms} $enables {
+  if {[llength $iterms] < 2} {
+    continue
+  }
+  set pins {}
+  set xs 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr xs $x
+    lappend pins [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/c2p_en"]]
+  }
+  set x [ord::dbu_to_microns [expr {$xs / [llength $iterms]}]]
+  set y [ord::dbu_to_microns [expr {$core_bottom + [ord::microns_to_dbu 5.0]}]]
+  set buffer [insert_buffer -buffer_cell $PAD_ENABLE_BUFFER -load_pins $pins -location [list $x $y] \
+    -buffer_name pad_enable_drive -net_name pad_enable]
+  [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+  puts "pad enable: [get_full_name $buffer] drives [llength $pins] pads of $net_name at $x um"
+}
+
 # repair after the tree, hold at both corners
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 3

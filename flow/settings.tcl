@@ -93,12 +93,12 @@ set CTS_CLUSTER_SIZE 8
 set CTS_MAX_SKEW 0.3
 set TRUNK_WIDTH_FACTOR 2
 set HOLD_SLACK_MARGIN 0.1
-# repair times the paths between the two clk_core edges, and from its rising edge to the HyperBus
-# CK that its falling edge makes, at the duty-cycle extremes of the integration notes (45% and 55%
-# high, 0.5 ns each way)
+# repair times the paths between the two clk_core edges at the duty-cycle extremes of the
+# integration notes (45% and 55% high, 0.5 ns each way)
 set HALF_CYCLE_UNCERTAINTY 0.8
 set HB_LEAF_CELL sg13g2_buf_8
 set HB_TOGGLE_INVERTER sg13g2_inv_2
+set PAD_ENABLE_BUFFER sg13g2_buf_16
 
 # routing
 set MIN_CLOCK_LAYER Metal3
@@ -136,9 +136,6 @@ proc load_stage {database {corners slow}} {
   set clock [get_clocks clk_core]
   set_clock_uncertainty -setup $HALF_CYCLE_UNCERTAINTY -rise_from $clock -fall_to $clock
   set_clock_uncertainty -setup $HALF_CYCLE_UNCERTAINTY -fall_from $clock -rise_to $clock
-  foreach forwarded {hb0_ck hb1_ck} {
-    set_clock_uncertainty -setup $HALF_CYCLE_UNCERTAINTY -rise_from $clock -to [get_clocks $forwarded]
-  }
   define_scene func -mode func -liberty $SLOW_LIB_FILES
   define_scene shift -mode shift -liberty $SLOW_LIB_FILES
   if {"fast" in $corners} {
