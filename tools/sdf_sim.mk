@@ -1,0 +1,1 @@
+SDF_SIM_RUN = tools/sdf_sim.sh
