@@ -187,7 +187,7 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) early EARLY_STAGE=5_scan_stitch
 
-include mk/netlist_sims.mk mk/checks.mk mk/gds.mk mk/handoff.mk mk/long_tests.mk
+include mk/netlist_sims.mk mk/checks.mk mk/gds.mk mk/handoff.mk mk/long_tests.mk mk/sdf_sims.mk
 
 model:
 	$(MAKE) -C murphi
