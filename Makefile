@@ -160,7 +160,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/fbc_chip.full
 SIGNOFF_ARGS ?=
 signoff: $(LAYOUT)/final.def $(LAYOUT)/fbc_chip.gds
 	$(SIGNOFF_RUN) signoff/fbc_chip.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) -k signoff-ir-fast own-checks duty_cycle netlist-sims || status=1; exit $$status
+	  $(MAKE) -k signoff-ir-fast own-checks duty_cycle netlist-sims sdf-sims || status=1; exit $$status
 
 # the kit's extra-rule DRC tables on the final GDS, which the main run leaves out
 DRC_EXTRA_OUT ?= $(BUILD)/signoff/fbc_chip.drc_extra
