@@ -186,6 +186,21 @@ dict for {net_name iterms} $enables {
   puts "pad enable: [get_full_name $buffer] drives [llength $pins] pads of $net_name at $x um"
 }
 
+# forwarded clocks
+# The enables reach their pads about 0.2 ns after the data, since the pads' enable arc is the
+# slower one, and at 45% clk duty the write window at the fast corner has no room for that. A
+# third delay cell, beside each CK pad, moves CK that much later; the read data then returns
+# later too, into the capture window's hold side, which has the room.
+foreach channel {hb0 hb1} {
+  set pin [get_pins pad_${channel}_ck/c2p]
+  lassign [[$block findITerm pad_${channel}_ck/c2p] getAvgXY] found x y
+  set buffer [insert_buffer -buffer_cell $HB_CK_EXTRA_DELAY -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$core_bottom + [ord::microns_to_dbu 5.0]}]]] \
+    -buffer_name ${channel}_ck_delay -net_name ${channel}_ck_delayed]
+  [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+  puts "forwarded clock: [get_full_name $buffer] before pad_${channel}_ck"
+}
+
 # repair after the tree, hold at both corners
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 3
