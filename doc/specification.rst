@@ -424,6 +424,13 @@ The CK output path therefore holds two ``sg13g2_dlygate4sd1_1`` cells (about 0.7
 0.34 ns fast) between the toggle flip-flop and the pad, kept with dont_touch and taken from the
 hold margin. With one cell the placed design missed by 34 ps at 45% duty.
 
+One register enables all eight DQ pads of a channel, and the pads' enable arc is slower than
+their data arc, so the enable reaches the pin about 0.2 ns after the data. The layout therefore
+drives the eight enables from one ``sg13g2_buf_16`` at the middle of the pads, and adds a third
+delay cell of the same kind beside each CK pad, which moves CK about 0.17 ns later at the fast
+corner and 0.36 ns at the slow one. The read data then returns later by as much, towards the hold
+side of the capture window, which has the room.
+
 .. table:: HyperBus write slack with two CK delay cells (ns)
 
    ============  ==================  ==================  ==================  ==================
@@ -526,6 +533,11 @@ the two logic bands. Band 1 takes 66% of it (514 um) and band 2 the rest (266 um
 routed layout band 1 held about twice the standard-cell area of band 2 on a band 1.9 times as
 high, and its global-route overflow lay at the top of band 1 beside the host FIFO, so the added
 height goes mostly to band 1.
+
+Each HyperBus controller is held in an inclusive placement region, the side column beside its
+pads and decode lane below the host buffer rows. Left free, the placer drew both controllers to
+the middle of the core, 2 mm from their pads, where the receive path from the falling-edge
+registers missed its half cycle.
 
 Every macro has its signal pins on one long edge. The macros stand in rows of three with their
 pins facing a logic band:
