@@ -137,6 +137,16 @@ proc load_stage {database {corners slow}} {
   set clock [get_clocks clk_core]
   set_clock_uncertainty -setup $HALF_CYCLE_UNCERTAINTY -rise_from $clock -fall_to $clock
   set_clock_uncertainty -setup $HALF_CYCLE_UNCERTAINTY -fall_from $clock -rise_to $clock
+
+  # With both corners loaded the forwarded clocks' latency mixes them, slow data against a fast
+  # strobe, and repair then chases read capture misses that no single corner has. Repair leaves
+  # the HyperBus pins to the hand-built leaves and delay cells of the clock tree stage; sign-off
+  # times them one corner at a time.
+  set forwarded [get_clocks -quiet {hb0_ck hb1_ck}]
+  if {[llength $forwarded]} {
+    set_false_path -from $forwarded
+    set_false_path -to $forwarded
+  }
   define_scene func -mode func -liberty $SLOW_LIB_FILES
   define_scene shift -mode shift -liberty $SLOW_LIB_FILES
   if {"fast" in $corners} {
