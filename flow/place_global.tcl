@@ -5,8 +5,7 @@ proc um {value} { return [ord::dbu_to_microns $value] }
 proc dbu {value} { return [ord::microns_to_dbu $value] }
 
 # io registers: every flip-flop that drives or samples a pad directly, or through the fixed
-# HyperBus CK delay cells, is put on the free site nearest its pad pins and held there through
-# global placement
+# HyperBus CK delay cells, is put on the free site nearest its pad pins and held there
 proc through_delay_cells {iterm} {
   set net [$iterm getNet]
   while {1} {
@@ -125,10 +124,9 @@ foreach {unit left right} [list \
   puts [format "%s: %d cells in the column %.1f to %.1f um, up to %.1f um" $unit $members [um $left] [um $right] [um $column_top]]
 }
 
+# the io registers stay fixed for the rest of the flow: released, repair moved one CK toggle
+# flip-flop 700 um from its pad, and the two channels' write and read windows came apart
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
 
 # buffer trees for scan enable, resets and other wide nets
 estimate_parasitics -placement
