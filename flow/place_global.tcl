@@ -5,7 +5,8 @@ proc um {value} { return [ord::dbu_to_microns $value] }
 proc dbu {value} { return [ord::microns_to_dbu $value] }
 
 # io registers: every flip-flop that drives or samples a pad directly, or through the fixed
-# HyperBus CK delay cells, is put on the free site nearest its pad pins and held there
+# HyperBus CK delay cells, is put on the free site nearest its pad pins and held there through
+# global placement
 proc through_delay_cells {iterm} {
   set net [$iterm getNet]
   while {1} {
@@ -106,6 +107,7 @@ foreach inst [$block getInsts] {
   }
 }
 lassign $MACRO_PLACE_HALO halo_x halo_y
+set hyperbus_groups {}
 set column_top [expr {$rows_bottom_host - [dbu $halo_y]}]
 foreach {unit left right} [list \
     u_hb0 [$core xMin] [expr {$rows_left - [dbu $halo_x]}] \
@@ -114,9 +116,11 @@ foreach {unit left right} [list \
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $left [$core yMin] $right $column_top
   set group [odb::dbGroup_create $region ${unit}_cells]
+  lappend hyperbus_groups $group
   set members 0
   foreach inst [$block getInsts] {
-    if {[string match "u_core.${unit}.*" [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+    if {([string match "u_core.${unit}.*" [$inst getName]] || [string match "u_core.${unit}_rx_delay.*" [$inst getName]])
+        && [$inst getPlacementStatus] ne "FIRM"} {
       $group addInst $inst
       incr members
     }
@@ -124,9 +128,19 @@ foreach {unit left right} [list \
   puts [format "%s: %d cells in the column %.1f to %.1f um, up to %.1f um" $unit $members [um $left] [um $right] [um $column_top]]
 }
 
-# the io registers stay fixed for the rest of the flow: released, repair moved one CK toggle
-# flip-flop 700 um from its pad, and the two channels' write and read windows came apart
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# The regions guide global placement only. The legalizer keeps every other cell out of a region,
+# so that it moved a CK toggle flip-flop and a read capture delay chain 700 um away from their
+# pads; later tree and repair buffers would fare the same.
+foreach group $hyperbus_groups {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 # buffer trees for scan enable, resets and other wide nets
 estimate_parasitics -placement
