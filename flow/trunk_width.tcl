@@ -74,6 +74,37 @@ foreach net [$block getNets] {
   $encoder end
 }
 
+# a widened stub can crowd a neighbouring wire, which is then drawn again around it
+drt::check_drc -output_file $::env(OUT)_crowded.rpt
+set crowded {}
+set handle [open $::env(OUT)_crowded.rpt]
+foreach line [split [read $handle] "\n"] {
+  foreach name [regexp -all -inline {net:(\S+)} $line] {
+    if {[string match net:* $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getNonDefaultRule] ne $ndr && [$net getSigType] eq "SIGNAL"} {
+      lappend crowded $net
+    }
+  }
+}
+close $handle
+if {[llength $crowded]} {
+  set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+  foreach {layer adjustment} $GRT_LAYER_ADJUSTMENTS {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  foreach net [lsort -unique $crowded] {
+    puts "trunk neighbour routed again: [$net getName]"
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+    -droute_time_limit $DROUTE_TIME_LIMIT
+}
+
 # the widened stubs must leave the layout clean
 drt::check_drc -output_file $::env(OUT)_drc.rpt
 if {[file size $::env(OUT)_drc.rpt] > 0} {
