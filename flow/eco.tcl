@@ -13,26 +13,30 @@ repair_routed_timing -rounds $ECO_ROUNDS -setup_margin $SETUP_SLACK_MARGIN -hold
 # limits are kept with a margin
 repair_design -cap_margin $ECO_CAP_MARGIN -slew_margin $ECO_SLEW_MARGIN
 # hold ends that the repair leaves, such as a scan input behind a flop on a HyperBus leaf whose
-# net also drives the dont_touch CK delay cells, get a delay cell of their own before the pin
-set ends {}
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  if {[get_property $pin is_port]} {
-    continue
-  }
-  set name [get_full_name $pin]
-  set setup_paths [find_timing_paths -to $name -path_delay max]
-  set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
-  if {$name ni $ends && $setup > $ECO_HOLD_SETUP_MIN} {
-    lappend ends $name
-  }
-}
+# net also drives the dont_touch CK delay cells, get delay cells of their own before the pin, one
+# more in each round while the end still misses: the CK toggle flip-flop feeds a falling-edge
+# register clocked 0.6 ns after it at the fast corner, which one cell does not cover
 set index 0
-foreach name $ends {
-  insert_buffer -buffer_cell $ECO_HOLD_CELL -load_pins [get_pins $name] \
-    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-  puts "hold delay cell before $name"
-  incr index
+for {set round 0} {$round < $ECO_HOLD_ROUNDS} {incr round} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max $ECO_HOLD_MARGIN -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set setup_paths [find_timing_paths -to $name -path_delay max]
+    set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
+    if {$name ni $ends && $setup > $ECO_HOLD_SETUP_MIN} {
+      lappend ends $name
+    }
+  }
+  foreach name $ends {
+    insert_buffer -buffer_cell $ECO_HOLD_CELL -load_pins [get_pins $name] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    puts "hold delay cell before $name"
+    incr index
+  }
 }
 detailed_placement
 
