@@ -170,10 +170,11 @@ drc-extra: $(LAYOUT)/final.def $(LAYOUT)/fbc_chip.gds
 # the HyperBus windows and every half-cycle path at 45% and 55% clk high time, at the slow and
 # fast corners, on the sign-off run's parasitics
 DUTY_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+DUTY_DATABASE ?= $(LAYOUT)/final.odb
 duty_cycle:
 	@mkdir -p $(BUILD)/checks
 	@status=0; for corner in $(DUTY_CORNERS); do \
-	  DATABASE=$(LAYOUT)/final.odb CORNER=$$corner SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef HIGH_NS="4.5 5.5" \
+	  DATABASE=$(DUTY_DATABASE) CORNER=$$corner SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef HIGH_NS="4.5 5.5" \
 	    REPORT=$(BUILD)/checks/duty_cycle_$$corner.txt $(PNR_RUN) scripts/check_duty_cycle.tcl \
 	    > $(BUILD)/checks/duty_cycle_$$corner.log 2>&1 || status=1; \
 	  grep "^duty_cycle" $(BUILD)/checks/duty_cycle_$$corner.log || { echo "duty_cycle $$corner: FAIL, cannot run"; status=1; }; \
