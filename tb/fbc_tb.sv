@@ -624,15 +624,24 @@ module fbc_tb;
     sent_end.push_back($realtime);
   endfunction
 
-  task automatic send(int row, int id);
+  task automatic send(int row, int id, int bytes = 12288);
     int start_epoch;
     host.wait_ready();
     start_epoch = epoch;
-    host.transfer(8'h5b, 8'(row), id, 12288);
+    host.transfer(8'h5b, 8'(row), id, bytes);
     bands_sent++;
     previous_id = id;
     if (epoch == start_epoch)
       note_sent(row, id);
+  endtask
+
+  // A band that a reset cuts reset_ns after host_cs_n falls. The host stops 20 us after that, once
+  // the reset has been released and waits for host_cs_n to rise, since the chip drops the rest anyway.
+  localparam realtime CUT_TAIL_NS = 20000.0;
+
+  task automatic send_cut(int row, int id, realtime reset_ns);
+    int bytes = int'((reset_ns + CUT_TAIL_NS) / (2.0 * host.half_period_ns));
+    send(row, id, bytes < 12288 ? bytes : 12288);
   endtask
 
   int jobs_row [$];
@@ -834,6 +843,7 @@ module fbc_tb;
   localparam int PEAK_ROWS = 24;
   bit measuring = 1'b0;
   bit pair_sent = 1'b0;
+  bit raw_stream = 1'b1;
 
   // CS# low time per channel, the burst under way included
   realtime cs_low [2] = '{0.0, 0.0};
@@ -1105,10 +1115,12 @@ module fbc_tb;
     // refresh load, so it meets the row gate in the cycles after the first band's row_done, and it
     // must wait there until the next blanking. That is after the peak rows.
     fork
-      forever begin
+      while (raw_stream) begin
         for (int row = 1; row < PEAK_ROWS; row++) begin
           while (jobs_row.size() > 1 || (row == 1 && !measuring))
             #1000;
+          if (!raw_stream)
+            break;
           if (row == 6 && measuring && !pair_sent) begin
             queue_band(30, create(NOISE, $urandom));
             queue_band(30, create(MIXED, $urandom));
@@ -1139,6 +1151,7 @@ module fbc_tb;
       if (!valid[row] || raw_tiles(shown[row]) != 32)
         fail($sformatf("row %0d is not shown raw in the measured frame", row));
     wait_line(4 * PEAK_ROWS);
+    raw_stream = 1'b0;
     if (peak_to == 0.0)
       fail("no band was sent at the full port rate while the raw rows were shown");
     $display("FIGURE peak_begin_ns %0.0f", begin_time);
@@ -1178,7 +1191,8 @@ module fbc_tb;
         id = k;
     if (!pending[30] || id < 0)
       fail("row 30 has no second band waiting when its first is written");
-    wait_line(4 * 51);
+    // rows 48 to 50 arrive after the swap and are shown from the next frame on
+    wait_line(4 * 48);
     check_counters(1'b0);
     finish();
   endtask
@@ -1189,6 +1203,7 @@ module fbc_tb;
   task automatic test_resets();
     bit [31:0] value;
     int id;
+    realtime reset_ns;
     watchdog(30.0);
     ring.period_ns = 100.07;
     host.half_period_ns = 10.013;
@@ -1203,12 +1218,13 @@ module fbc_tb;
 
     // host soft reset in mid-band
     for (int k = 0; k < 6; k++) begin
+      reset_ns = 20000.0 + real'($urandom_range(0, 200000));
       fork
-        send(1 + k, create(NOISE, $urandom));
+        send_cut(1 + k, create(NOISE, $urandom), reset_ns);
       join_none
       while (!host.busy)
         #100;
-      #(20000.0 + real'($urandom_range(0, 200000)));
+      #(reset_ns);
       soft_reset(1'b0, 1'b1);
       while (host.busy)
         #100;
@@ -1250,12 +1266,13 @@ module fbc_tb;
     send(8, create(SMOOTH, $urandom));
 
     // both soft resets together in mid-band
+    reset_ns = real'($urandom_range(10000, 200000));
     fork
-      send(9, create(NOISE, $urandom));
+      send_cut(9, create(NOISE, $urandom), reset_ns);
     join_none
     while (!host.busy)
       #100;
-    #(real'($urandom_range(10000, 200000)));
+    #(reset_ns);
     soft_reset(1'b1, 1'b1);
     while (host.busy)
       #100;
@@ -1281,12 +1298,13 @@ module fbc_tb;
 
     // rst_n at its minimum length in mid-traffic
     for (int k = 0; k < 2; k++) begin
+      reset_ns = real'($urandom_range(1000, 240000)) + real'(k) * 3.3;
       fork
-        send(13 + k, create(NOISE, $urandom));
+        send_cut(13 + k, create(NOISE, $urandom), reset_ns);
       join_none
       while (!host.busy)
         #100;
-      #(real'($urandom_range(1000, 240000)) + real'(k) * 3.3);
+      #(reset_ns);
       pin_reset(100.0 + real'($urandom_range(0, 99)) / 10.0);
       while (host.busy)
         #100;
