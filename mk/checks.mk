@@ -14,7 +14,7 @@ SPEF_DIR ?= $(SIGNOFF_FULL)/parasitics
 
 # the same window at the fast corner, where the supply current is the higher
 FAST_POWER_RUN ?= $(CHECKS)/signoff_ir_fast
-FAST_POWER_VARS := -D power_corner=fast_1p32V_m40C -D sram_512x64_mw=0.537 -D sram_1024x64_mw=0.0072
+
 
 OWN_CHECKS := em_supply ir_peak em_supply_fast ir_peak_fast tm2_spacing clock_trunk_width insertion_delay port_skew utilization floorplan_routed clock_slew
 
@@ -34,7 +34,7 @@ signoff-ir:
 	$(SIGNOFF_RUN) signoff/fbc_chip.toml --only power,ir --out $(CHECKS)/signoff_ir
 
 signoff-ir-fast:
-	$(SIGNOFF_RUN) signoff/fbc_chip.toml --only power,ir $(FAST_POWER_VARS) --out $(FAST_POWER_RUN)
+	$(SIGNOFF_RUN) signoff/fbc_chip_power_fast.toml --only power,ir --out $(FAST_POWER_RUN)
 
 # EM and IR on the fast corner's run, reported apart
 em_supply_fast ir_peak_fast:

@@ -21,23 +21,17 @@ lef = [
   "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
 ]
 
-# the power check runs at the typical corner, and at the fast one with
-# -D power_corner=fast_1p32V_m40C -D sram_512x64_mw=0.537 -D sram_1024x64_mw=0.0072
-[vars]
-power_corner = "typ_1p20V_25C"
-sram_512x64_mw = "0.453"
-sram_1024x64_mw = "0.0051"
-
-# power at the peak workload: incompressible host bands at the full port rate during refresh.
+# power at the peak workload: incompressible host bands at the full port rate during refresh,
+# at the typical corner; signoff/fbc_chip_power_fast.toml runs the same window at the fast one.
 # The SRAMs' Liberty gives almost no access energy, so each macro type adds the datasheet's
 # power per MHz of access at the access rate of its busiest instance in the window, and its
 # leakage; the derivation is in the run record of supply EM and IR.
 [power]
-corner = "$power_corner"
+corner = "typ_1p20V_25C"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
-macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = "$sram_512x64_mw"
-macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = "$sram_1024x64_mw"
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.453
+macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 0.0051
 
 [[corner]]
 name = "slow_1p08V_125C"
