@@ -39,6 +39,9 @@ foreach line [split $annotation \n] {
   }
   if {[string first / $name] < 0 || [string match */pad $name]} {
     incr port_wires
+  } elseif {[llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"]] == 0} {
+    # a driver whose net has no load carries no delay to annotate
+    puts "write_sdf $corner: $name drives nothing"
   } else {
     incr missing
   }
