@@ -3,49 +3,163 @@ Supply EM and IR drop at peak workload
 
 Power comes from the sign-off command's power check on the final netlist with extracted
 parasitics, over the workload run's peak window: ``FIGURE peak_from_ns 19469125`` to
-``FIGURE peak_to_ns 19714941`` (245.8 us, one incompressible band taken at the full 50 MHz DDR host
-rate while both channels refresh incompressible rows), in mode func at the typical corner
-(1.2 V, 25 C), the check's default. The IR drop is sign-off's static analysis at that power, fed
-at the supply pads. The project's scripts (``make em_supply``, ``make ir_peak``) scale its currents and
-drops by 1.25. The layout is that of the flow at commit 131fb0e, the sign-off run a ``power,ir``
-run of its own on it (build/checks/signoff_ir). The ``make signoff`` run of the layout with the
-trunk stubs widened (flow at commit 0c581be) gave the same figures below: 113.7 mW, EM worst 54%
-of the derated limit with 0 of 1,127,393 items over, IR 12.7 mV on VDD and 9.6 mV on VSS at 1.25x.
+``FIGURE peak_to_ns 19714941`` (245.8 us, 24,582 clk_core cycles, one incompressible band taken at
+the full 50 MHz DDR host rate while both channels refresh incompressible rows), in mode func. It
+was run twice on the layout of the flow at commit a79e26b (the 52% outline, see
+`Closure on the 52% outline <outline_52.rst>`_), with ``make signoff-ir`` at the typical corner
+(1.2 V, 25 C) and ``make signoff-ir-fast`` at the fast corner (1.32 V, -40 C), each a ``power,ir``
+run of its own. The static IR drop is sign-off's analysis at that power, fed at the supply pads.
+The project's scripts (``make em_supply``, ``make ir_peak`` and their ``_fast`` forms) scale the
+currents and drops by 1.25.
 
-.. table:: Power at the peak window
+SRAM access power
+-----------------
 
-   ==========================  ==========
-   Part                        mW
-   ==========================  ==========
-   total                       113.7
-   pads                        55.8
-   clock network               14.9
-   sequential                  38.9
-   combinational               3.8
-   macros                      0.32
-   ==========================  ==========
+The SRAMs' Liberty gives almost no access energy: 0.32 mW for all 14 macros at the peak window in
+the first pass. The kit's SRAM datasheets (Power Characteristics) give each macro's power per
+MHz of access and its leakage at each corner. The access count of each instance is the number of
+cycles with A_MEN high in the window, which the power check's activity of the final netlist gives
+as the pin's share of time high; a count of the RTL bench over the same window gave the same
+numbers.
+
+.. table:: Accesses in the peak window (24,582 cycles)
+
+   ===========================================  ========  ============
+   Instances                                    Accesses  Rate (MHz)
+   ===========================================  ========  ============
+   ``u_dbuf.u_ram_a0`` to ``a2``, each          1,217     4.951
+   ``u_dbuf.u_ram_b0`` to ``b2``, each          1,129     4.593
+   ``u_hbuf.macro[3]`` to ``[5]``, each (read)  770       3.132
+   ``u_hbuf.macro[0]`` to ``[2]``, each (write) 511       2.079
+   ``u_ltab.channel[1]``                        9         0.037
+   ``u_ltab.channel[0]``                        6         0.024
+   ===========================================  ========  ============
+
+The command takes one figure for each macro type (``power.macro_mw``), which is added to every
+instance on top of its Liberty power, so each type takes the figure of its busiest instance.
+
+.. table:: Power added to each macro instance (mW)
+
+   ===============================  ============  ===============  ==============  ======  ======
+   Macro                            Rate (MHz)    uW/MHz typ/fast  Leakage typ/    typ     fast
+                                                                   fast (uW)
+   ===============================  ============  ===============  ==============  ======  ======
+   RM_IHPSG13_1P_512x64_c2_bm_bist  4.951         91.42 / 108.3    0.40 / 0.94     0.453   0.537
+   RM_IHPSG13_1P_1024x64_c2_bm_bist 0.037         118.1 / 145.7    0.79 / 1.88     0.0051  0.0072
+   ===============================  ============  ===============  ==============  ======  ======
+
+The datasheet's best case is 1.32 V at -55 C, against -40 C for the fast corner. The added power
+counts each access at the full per-MHz figure, whether read or write, and the Liberty's own
+macro power stays in on top.
+
+Power by part
+-------------
+
+.. table:: Power at the peak window (mW)
+
+   ==========================  ==========  ==========
+   Part                        typical     fast
+   ==========================  ==========  ==========
+   total                       120.0       146.4
+   pads                        55.7        68.1
+   core (cells and macros)     64.3        78.3
+   clock network               15.7        19.6
+   sequential                  38.9        47.0
+   combinational               3.9         4.7
+   macros                      5.77        6.98
+   ==========================  ==========  ==========
+
+The macros take 4.8% of the total at the typical corner, against 0.3% with the Liberty alone.
+The fast corner draws the higher supply current, 59.3 mA a rail against 53.6 mA at the typical
+corner (74.1 and 67.0 mA at 1.25 times), so EM and IR are judged there; the typical corner's
+figures are given beside them.
+
+Supply EM
+---------
+
+At the fast corner, with the currents scaled by 1.25:
 
 .. code-block:: text
 
-   workload power 113.7 mW (mode func, corner typ_1p20V_25C), currents scaled by 1.25
-   limits: technology LEF DCCURRENTDENSITY times 0.7
-   wire: 736044 items, worst ratio 0.538, 0 over
-   via: 59820 items, worst ratio 0.045, 0 over
-   pad: 2631 items, worst ratio 0.146, 0 over
-   cell: 328898 items, worst ratio 0.264, 0 over
-   VDD  wire  Metal1  4987.200, 1236.060  4991.040, 1236.060  0.166 mA  limit 0.308 mA  0.538  0.44 um wide
-   VDD  via   TopVia2  340.080, 1954.020                        7.905 mA  limit 175.0 mA  0.045  25 cuts
-   VDD  pad   Metal4  5082.100, 1061.000  5082.100, 1102.000   3.224 mA  limit 22.12 mA  0.146  15.8 um wide
+   workload power 146.4 mW (mode func, corner fast_1p32V_m40C, 1.32 V); currents scaled by 1.25
+   class              items  worst ratio  over
+   wire              688077        0.379     0
+   via                63018        0.052     0
+   pad connection      3475        0.074     0
+   cell pin          422262        0.549     0
+   em_supply: pass, worst Metal1 cell pin of VDD at 2278.1,1295.87 um carries 0.10 mA at 1.25x peak against 0.18 mA (55% of the derated limit), 0 of 1176832 items over
 
+At the typical corner:
+
+.. code-block:: text
+
+   workload power 120 mW (mode func, corner typ_1p20V_25C, 1.2 V), of which the core takes 64.3 mW and the pads the rest; currents scaled by 1.25
+   solver segments: 661226 on VDD and 655327 on VSS, every one held by a layout shape
+   pads: 53.59 mA on VDD and 53.60 mA on VSS before scaling, against 53.58 mA from the power (within 2%)
+   class              items  worst ratio  over
+   wire              688077        0.342     0
+   via                63018        0.047     0
+   pad connection      3475        0.067     0
+   cell pin          422262        0.506     0
+
+The worst item is a Metal1 cell pin at 51% of its derated limit; the worst rail wire is at 34%,
+the worst via (a TopVia1 stack of 24 cuts) at 4.7%, and the worst pad connection (a TopMetal1
+strap from pad_vss_s to the inner ring) at 6.7%.
+
+.. table:: Current of each core supply pad at 1.25 times peak, typical corner (fast: each about 11% more, the same shares)
+
+   ==========  =====  =====  ======  ======  =============================================
+   Pad         Side   mA     Share   Straps  Worst ring segment, via, pad connection beside
+   ==========  =====  =====  ======  ======  =============================================
+   pad_vdd_n0  north  16.70  24.9%   1       TopMetal2 0.090, TopVia2 0.037, TopMetal2 0.021
+   pad_vdd_n1  north  14.82  22.1%   1       TopMetal2 0.077, TopVia2 0.026, TopMetal2 0.019
+   pad_vdd_w   west   7.92   11.8%   5       TopMetal1 0.007, TopVia2 0.013, Metal4 0.054
+   pad_vdd_e   east   8.34   12.4%   5       TopMetal1 0.007, TopVia2 0.013, Metal4 0.055
+   pad_vdd_s   south  19.21  28.7%   1       TopMetal2 0.085, TopVia2 0.035, TopMetal2 0.024
+   pad_vss_n0  north  12.71  19.0%   5       TopMetal2 0.071, TopVia2 0.024, TopMetal1 0.040
+   pad_vss_n1  north  10.12  15.1%   4       TopMetal2 0.052, TopVia1 0.023, TopMetal1 0.037
+   pad_vss_w   west   15.14  22.6%   7       TopMetal1 0.019, TopVia2 0.018, Metal3 0.052
+   pad_vss_e   east   12.36  18.5%   7       TopMetal1 0.015, TopVia2 0.014, Metal4 0.043
+   pad_vss_s   south  16.66  24.9%   4       TopMetal1 0.071, TopVia1 0.047, TopMetal1 0.067
+   ==========  =====  =====  ======  ======  =============================================
+
+In the first pass the north and south pads had no strap to the core ring, because the ring's
+horizontal sides lie on TopMetal2, across which the grid generator draws no pad connection. They
+fed the core only through the pad ring's own rails, and 80% of the current entered at the east
+and west pads (pad_vss_w 44.6%, pad_vdd_e 41.7%). With the straps the current spreads over all ten
+pads, the largest share is 28.7%, and the ring segments and via stacks beside the pads, which the
+specification names as the first to meet the limit, carry at most 9% of theirs.
+
+The grid was sized in ``flow/pdn.tcl`` for 1 uW a cell and 4 mW a macro, 151.8 mA at 1.25 times
+that and 1.08 V, with a third of it, 50.1 mA, at one pad. The measured current at 1.25 times peak is 67.0 mA a rail,
+44% of the estimate, and the worst pad carries 19.2 mA, 38% of its share of the estimate, so the
+grid is sized right with room: the 10 um ring would carry the worst pad's current at 1.83 um
+(2.02 um at the fast corner, where each rail carries 74.1 mA, 49% of the estimate).
+
+``em_ratio.png`` shows the ratio at the fast corner over the rings, straps, Metal5 macro grid and
+pad connections (the Metal1 rails are left out of the picture; the report names their worst
+item).
+
+IR drop
+-------
+
+.. code-block:: text
+
+   workload power 120 mW at corner typ_1p20V_25C, supply 1.2 V
    rail  drop mV  x1.25 mV  % of supply  worst instance
-   VDD     10.18     12.72        1.06%  _076950_ (2205.94, 1281.78)
-   VSS      7.68      9.61        0.80%  _045326_ (2866.82, 1625.66)
+   VDD      5.03      6.29        0.52%  FILLER_244_3818 (2203.2, 1296.54)
+   VSS      4.67      5.84        0.49%  FILLER_246_3981 (2281.44, 1300.32)
 
-The worst supply wire is a Metal1 rail at the east end of the core, at 54% of the derated limit;
-the ring and strap vias and the pad connections carry at most 15% of theirs. The static drop at
-1.25 times peak power is 1.06% on VDD against 2%.
+At the fast corner the drop is 6.9 mV on VDD and 6.5 mV on VSS at 1.25 times peak power, 0.53% of
+its 1.32 V supply against the limit of 2% (26.4 mV).
 
-Two points were not judged. The power check reads the SRAMs' own Liberty, which gives all 14
-macros 0.32 mW together at the peak window, far below the 4 mW a macro that the grid was sized
-for; the EM and IR figures carry that Liberty's view of the macros. And the power runs at the
-typical corner, so currents at the slow corner's supply were not taken.
+The static drop at 1.25 times peak power is about half of the first pass's (1.06% on VDD), since
+the core is now fed from the north and south pads too.
+
+Not judged
+----------
+
+The pads' own supplies (IOVDD, IOVSS) are not analysed, and the pads' own current is left out of
+the core rails. The activity comes from the zero-delay netlist run, so glitch power is not
+counted. The slow corner was not run for power, since its supply current is the lowest of the
+three.

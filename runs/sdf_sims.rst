@@ -143,6 +143,30 @@ slow_1p08V_125C: FAIL, no parasitics``), with a missing chain list, with runs st
 limit (``FAIL: no result``), and on the violation above. The SDF script, run alone, refused the
 parasitics of another layout.
 
+On the 52% layout
+-----------------
+
+The four runs were repeated on the layout of the flow at commit a79e26b, with SDF from the
+parasitics of a sign-off slack run on it. One inverter that repair left without a load
+(``rebuffer1``) has no parasitics there, and the SDF script now names such a driver and goes on,
+where it had counted it as parasitics that do not match the netlist. Three runs pass. The scan
+shift at the slow corner fails, and stays in as a listed miss:
+
+.. code-block:: text
+
+   sdf_sim bist_slow_1p08V_125C PASS: bist_netlist_sim PASS (no fault): BIST_STATUS 20003fff, done 3fff, fail 0000, 14 macros in 827 us at 100 MHz
+   sdf_sim bist_fast_1p32V_m40C PASS: bist_netlist_sim PASS (no fault): BIST_STATUS 20003fff, done 3fff, fail 0000, 14 macros in 827 us at 100 MHz
+   sdf_sim scan_fast_1p32V_m40C PASS: scan_shift_sim PASS: lengths 4170 4170 4169 4169, 25020 cycles at 25 MHz, patterns all-zero, all-one, alternating, random
+   sdf_sim scan_slow_1p08V_125C FAIL: scan_shift_sim FAIL: 5 faults, measured lengths 4169 4170 4169 4169
+     timing checks: 0 violations after 20 ns, 5 before
+   chain 0: marker left after 4169 cycles, netlist has 4170 flip-flops
+
+Chain 0 shifts one flip-flop short at the slow corner, with no timing check reporting a
+violation after the first 20 ns, while static timing in the shift mode passes at every corner
+and the zero-delay run measures all four chains whole. The cause was not found in this run: a
+flip-flop of the chain whose check is among the synchronizer checks that the SDF script leaves
+out, or the strobe of scan_out against the slow clock-to-output, are the first candidates.
+
 Not checked
 -----------
 
