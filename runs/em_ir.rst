@@ -159,6 +159,13 @@ the core is now fed from the north and south pads too.
 Not judged
 ----------
 
+``make em_supply_bad``, which expects the EM script to find an over-limit item on rings narrowed
+in a copy of the DEF, passed on the first pass's layout but fails on this one: the narrowed
+TopMetal1 ring no longer holds one of the solver's ring segments, so the script stops as not run
+(``no TopMetal1 shape of VDD holds the segment (340.08, 1175.58) to (340.92, 1183.14)``) instead
+of reporting the ring over its limit. The script fails either way, but the recipe must be fitted
+again.
+
 The pads' own supplies (IOVDD, IOVSS) are not analysed, and the pads' own current is left out of
 the core rails. The activity comes from the zero-delay netlist run, so glitch power is not
 counted. The slow corner was not run for power, since its supply current is the lowest of the
