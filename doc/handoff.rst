@@ -199,25 +199,29 @@ interface document (HyperBus) and the specification (Refresh budget).
 Power by rail and corner
 ------------------------
 
-The sign-off run measures power in func at one corner, the typical one by default, over the peak
-window of the workload run (incompressible host bands at the full port rate while both channels refresh). It
-reports power by cell group, not by supply net. The standard cells and the SRAM macros draw from
-VDD alone, while the pad cells draw from VDD and IOVDD in a share that no run gives. The table
-holds the figures of the full sign-off run on the layout of the trunk-width run record.
-``reports/power.txt`` gives those of the run that judged the handed-off layout.
+The sign-off command's power check measures power in func over the peak window of the workload
+run (incompressible host bands at the full port rate while both channels refresh), at the
+typical corner in the full run and at the fast corner in a run of its own (``make
+signoff-ir-fast``). It reports power by cell group, not by supply net. The standard cells and
+the SRAM macros draw from VDD alone, while the pad cells draw from VDD and IOVDD in a share that
+no run gives. The SRAM macros carry the datasheet's access power on top of their Liberty (see
+the supply EM sign-off note). The table holds the figures of the layout of the flow at commit
+a79e26b.
 
 .. table:: Power at the peak workload (mW)
 
    ===================================  ===============  ===============  ===============
    Cells and rail                       slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
    ===================================  ===============  ===============  ===============
-   standard cells and macros, VDD       not measured     57.9             not measured
-   pad cells, VDD and IOVDD             not measured     55.8             not measured
-   total                                not measured     113.7            not measured
+   standard cells and macros, VDD       not measured     64.3             78.3
+   of which SRAM macros                 not measured     5.8              7.0
+   pad cells, VDD and IOVDD             not measured     55.7             68.1
+   total                                not measured     120.0            146.4
    ===================================  ===============  ===============  ===============
 
-The supply EM and IR reports scale the typical-corner currents by 1.25. The IR check leaves out
-the pads' own current and does not analyse IOVDD and IOVSS.
+The supply EM and IR reports scale the currents of both corners by 1.25 and judge the fast one,
+whose supply current is the higher. The IR check leaves out the pads' own current and does not
+analyse IOVDD and IOVSS.
 
 Bring-up
 --------
@@ -251,8 +255,10 @@ These points are covered neither by the hand-off nor by the run that judged it:
   connection.
 * Only the south edge of the pad list is compared with a document. The other edges follow the
   floorplan script.
-* The kit's extra-rule DRC tables are not run, the markers where a bond pad meets its IO cell
-  are not counted, and macros, pad cells and bond pads are checked as black boxes. The antenna
+* The kit's extra-rule DRC tables run in a sign-off run of their own (``make drc-extra``), not in
+  the full run; the markers where a bond pad meets its IO cell are not counted, and macros, pad cells and bond pads are checked as black boxes. The antenna
   check skips the pad inputs, whose LEF gives no gate area.
-* Power and IR come from a single corner. In the run of the power table the SRAMs' Liberty gave
-  the 14 macros 0.32 mW together, far less than the grid was sized for.
+* Power and IR are not measured at the slow corner, whose supply current is the lowest.
+* The layout's clock insertion delay (3.751 ns at the slow corner against 3.5 ns) and hb0's
+  port-register skew (0.684 ns against 0.5 ns) are open, and the release run was not made on
+  this layout (see the README).
