@@ -24,6 +24,15 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 `first_pass`_ (complete run)    sign-off, decks  +0.29     0         +0.10      5         0      7.19
 `trunk_width`_                  sign-off, decks  +0.29     0         +0.10      5         0      7.19
 `trunk_width`_ (release run)    release run      +0.29     0         +0.10      5         0      7.19
+`outline_52`_ (run a)           sign-off slack   +0.06     0         +0.09      1         0      7.52
+`outline_52`_ (run c)           sign-off slack   +0.20     0         +0.07      --        0      7.52
+`outline_52`_ (run d)           sign-off slack   -0.15     -1.10     +0.08      --        0      7.52
+`outline_52`_ (run e)           sign-off slack   +0.05     0         +0.10      --        0      7.52
+`outline_52`_ (run f)           sign-off slack   -0.52     -3.96     +0.10      --        0      7.52
+`outline_52`_ (run g)           sign-off slack   -0.11     -0.35     +0.06      --        0      7.52
+`outline_52`_ (run k)           sign-off slack   +0.32     0         -0.02      --        0      7.52
+`outline_52`_ (run l)           sign-off slack   +0.32     0         +0.03      --        0      7.52
+`outline_52`_ (full run)        sign-off, cut    +0.32     0         +0.03      --        0      7.52
 ==============================  ===============  ========  ========  =========  ========  =====  ===========
 
 .. _io_registers: io_registers.rst
@@ -38,6 +47,10 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 .. _first_pass: first_pass.rst
 .. _em_ir: em_ir.rst
 .. _trunk_width: trunk_width.rst
+.. _outline_52: outline_52.rst
+.. _mutants: mutants.rst
+.. _long_tests: long_tests.rst
+.. _sdf_sims: sdf_sims.rst
 
 The cell count at each predictor setting, and the choice of two predictor lanes, are recorded in
 `first_synthesis`_.
@@ -46,5 +59,8 @@ Excerpts of the sign-off checks that CI runs are in `signoff_ci`_.
 The clock trunk's pin-access stubs are drawn under the trunk rule in `trunk_width`_.
 Supply EM and IR drop at the peak workload, with the power, corner and window they used, are in
 `em_ir`_.
+The layout on the specified 52% outline, and the runs that closed it, are in `outline_52`_.
+The mutant survivors and the bench's time are in `mutants`_, the directed chip runs outside the
+bench in `long_tests`_, and the timing-annotated netlist simulations in `sdf_sims`_.
 The picture ``fbc_chip.png`` is drawn from the filled GDS by ``make gds-picture`` (fill not shown).
 The file ``signoff.csv`` holds the main figures of the run that renewed them; the sign-off command writes it with ``--record``, and its record check holds later runs to it.

@@ -93,3 +93,28 @@ the same placement four ways: without timing, with the half-cycle uncertainty ta
 is built, with a skew limit of 0.36 ns, and with gate cloning allowed. The tree's latest register
 stayed between 3.777 and 3.829 ns in the flow's own estimate each time, so none went into the flow.
 Both items stand in the pending list with these figures.
+
+The full sign-off run
+---------------------
+
+A clean clone at commit 5810546 rebuilt the layout byte for byte (DEF and netlist) and ran the
+full sign-off with ``--record``. After 103 minutes the machine's out-of-memory killer stopped the
+command's main process (13.4 GB), which ran beside the extra-rule DRC run (four KLayout
+processes), two power runs and the timing-annotated simulations. It gave no verdict and did not
+renew ``signoff.csv``. What it had judged by then:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, bench, placement, antenna, grid, equiv, coverage,
+         crossings, parasitics, electrical, corners, macros, slack, rtl, gatesim, exceptions,
+         constrained, sdc, routing, mutants
+   FAIL  clocks       19 of 21 items passed
+           fail port_skew/func/slow_1p08V_125C/clk_core: 0.68352 ns (at most 0.5), u_core.u_hb0.u_phy.hb_dq_o[1]$_DFF_PN0_/CLK at 1.948, mean 2.632; 12 of 24 port registers over
+           fail port_skew/bist/slow_1p08V_125C/clk_core: the same
+
+Its DRC tables had ended, and their marker files give, besides the 1,084 Pad.fR markers where
+the kit's bond pads meet their IO cells, 72 markers of the fill rules: 12 of M1Fil.c and 20 each
+of M3Fil.c, M4Fil.c and M5Fil.c, all at x 174 to 200 um and y about 1094 um, beside the west
+supply pads, which moved with the taller die. The front-end, well and density tables found none.
+The LVS extraction had ended; the comparison, power, IR, goals and record had not run. The run
+is to be made again alone, after the fill is mended.

@@ -16,89 +16,87 @@ registers in the [interface](doc/interface.rst), the board-level notes and the p
 
 ## Status
 
-The first full pass is made: the flow runs from synthesis to a routed, filled GDS with seal ring,
-and the sign-off command has run in func, shift and bist at the slow, typical and fast corners.
-Its full run on the final layout, decks included, ends in **SIGNOFF PASS**, and every script of
-the project's own passes on that layout. The kit's extra-rule DRC tables were left out, as the
-command's release run leaves them out over 10,000 cells. The release run (`signoff run
---release`, which allows nothing open) also ends in SIGNOFF PASS, with 30 checks (see
-[trunk width](runs/trunk_width.rst)). The items under Open below stay open. No sign-off check
-or own script fails under them, so the sign-off [pending list](signoff/pending) holds no row.
+The chip is laid out on the specification's outline: a core of 4629.6 x 1625.4 um, whose height
+is now a fixed setting, in a die of 5370.0 x 2366.28 um (12.71 mm2), at 52.2% routed utilization
+(see [closure on the 52% outline](runs/outline_52.rst)). The layout of the flow at commit
+a79e26b, rebuilt byte for byte from a clean clone, is **not signed off**. Its full sign-off run
+was killed by the machine's out-of-memory killer after 103 minutes, beside the extra-rule DRC run
+and two power runs, so it gave no verdict and did not renew the recorded figures. Of its checks,
+23 had passed and one failed before that: clocks, on hb0's port-register skew at the slow corner.
+Its main DRC table had also ended, with 72 markers of the fill rules M1Fil.c, M3Fil.c, M4Fil.c and
+M5Fil.c beside the west supply pads besides the uncounted Pad.fR markers; its LVS extraction had
+ended, the comparison had not. Power and IR were judged in runs of their own at the typical and
+fast corners. The release run (`signoff run --release`), which compares with the recorded
+figures that a full run renews, was not made on this layout. The layout before this outline
+(first pass, routed utilization 54.4%) had SIGNOFF PASS in both runs.
 
 RTL is frozen at commit d58db30. From there on an RTL change needs a reason from a report, a
-review or a failing test, and CI runs the coverage check.
+review or a failing test, and CI runs the coverage check. No RTL changed since.
 
 `fbc_chip` is flat: it has no hardened partition, so there is no hierarchy to time flat, and the
 sign-off run's timing is the chip's.
 
-Closed:
+Closed on the 52% layout:
 
-- Every sign-off check of the function, logic, layout and timing groups passes on the routed
-  layout: bench, coverage, mutants, gate-level simulation, equivalence with the synthesized
-  netlist and the RTL, structure, crossings, placement, macros, grid, routing (no router
-  marker), antenna, power, IR drop, corners, parasitics, slack in every mode and corner, clocks,
-  electrical limits, SDC, constraints and exceptions (runs of the [first pass](runs/first_pass.rst)).
-- The project's own scripts pass on the routed layout: supply EM at 1.25 times peak power against
-  70% of the LEF's limits, static IR at 1.25 times peak power, TopMetal2 wide-line spacing, core
-  utilization, insertion delay and port-register skew at three corners, the 45% and 55%
-  duty-cycle timing, scan shift through the four chains on the final netlist, the four-state
-  reset simulation and memory BIST of all 14 macros on the final netlist. No mode's constraints
-  set a clock-path slew limit, so the clock-slew script reports N/A.
-- `make signoff` ran as one command on the final layout, its GDS already built (see
-  [trunk width](runs/trunk_width.rst)): SIGNOFF PASS with 29 checks passed, LVS and DRC among them. The kit's main, front-end, well and
-  density tables found no marker but the 1,084 Pad.fR markers where the kit's bond pads meet
-  their I/O cells, which the command does not count. The own scripts and netlist simulations
-  that follow in the target all passed. The layout before the trunk stage passed the same way
-  (see [first pass](runs/first_pass.rst)).
-- The clock trunk is routed at twice the minimum width on all 19 segments from the pad to the
-  first branch, the pin-access stubs included, which a stage after the ECO draws under the
-  trunk rule.
-- A clean clone, built with `make route gds`, gives the judged layout byte for byte (DEF and
-  netlist; the GDS up to its date fields).
-- The south-edge pad order of the previous part is recorded as the pad plan in the integration
-  notes.
+- Setup and hold in func, shift and bist at the slow, typical and fast corners with extracted
+  parasitics and 5% OCV, electrical limits, routing (no router marker), antennas, the power grid,
+  macros, equivalence, RTL and gate-level simulation, crossings, bench, coverage, mutants,
+  constraints and exceptions: each passed in the full run before it was cut short.
+- Both clk duty-cycle extremes keep at least 50 ps: the worst setup of any path is +0.059 ns at
+  45% and +0.126 ns at 55% (slow), +1.059 ns at 55% (fast); the path that kept +0.003 ns in the
+  first pass, hb1's read byte counter behind the falling-edge RWDS register, keeps +0.126 ns.
+- Supply EM and static IR at 1.25 times the peak power with the SRAMs' datasheet access power, at
+  the typical and the fast corner (see [EM and IR](runs/em_ir.rst) and the
+  [supply EM sign-off note](doc/em_signoff.rst)). The north and south supply pads now have straps
+  to the core ring, and the largest pad share fell from 44.6% to 28.7%.
+- Routed utilization 52.2% (0.5-point band), clock trunk at twice the minimum width on all 26
+  segments, TopMetal2 wide-line spacing, scan shift through the four chains, the four-state reset
+  simulation and memory BIST of all 14 macros on the final netlist, and the same BIST and scan
+  shift with SDF at the slow and fast corners (see [timing-annotated simulations](runs/sdf_sims.rst)).
+- The lane-1 `band_zero` mutant is proved equivalent at the lane's outputs
+  (see [mutants](runs/mutants.rst)); the four directed chip runs of `make long-tests` pass
+  (see [long tests](runs/long_tests.rst)).
 
-Open:
+Open (each stands in the [pending list](signoff/pending) where a check fails):
 
-- The kit's extra-rule DRC tables were not run on the final GDS. On an earlier GDS of the same
-  pass, tables 1, 2, 3 and 5 found no marker, while tables 0 and 4 were stopped by the run's
-  time-out (table 4 after 101 minutes in one rule).
-- Mutant survivors: two (`dec_lane.v` `band_zero`, `enc_tile_reader.v` `pixel_count`) are
-  judged equivalent at the pins by reading the RTL, which the sign-off proof did not finish. The
-  bench's runs take 26 to 29 s together on a quiet machine and up to 45 s under load (44 s and
-  43 s in the CI runs of commits 83fb25b and ce6b9cf), against the bench check's 40 s. Three counterexamples of the
-  ownership models (a lane late at blanking, BIST between blanking start and the swap, a late
-  frame start) each need another frame and do not fit the bench's 40 s; a damaged length-table
-  entry cannot be made from the pins.
-- The netlist simulations run at zero delay; speed rests on static timing. Supply EM and IR were
-  judged at the power of sign-off's typical corner, and the SRAMs' Liberty gives the 14 macros only
-  0.32 mW together at the peak window (see [EM and IR](runs/em_ir.rst)).
-- Routed utilization is 54.4% against the specification's 52%, inside the floorplan check's
-  three points.
+- Clock insertion delay 3.751 ns at the slow corner against 3.5 ns, and hb0's port-register skew
+  0.684 ns against 0.5 ns there (sign-off's clocks check and the own scripts). The tree on the new
+  placement is two buffer levels deeper than the first pass's, and four other ways of building it
+  on the same placement came out the same.
+- A full sign-off run to its end, and the release run, on this layout, as above; and the 72 fill
+  markers of the main DRC table beside the west supply pads, where the pads moved with the taller
+  die.
+- The kit's extra-rule DRC tables, run on the final GDS by `make drc-extra`: tables 1 and 2 find no marker; table 5 finds 3 Slt.c.TM2 markers, one at each VDD strap from a north or south pad to the core ring, which is drawn 65 um wide on TopMetal2 where 30 um is the widest without a slit; tables 0, 3 and 4 had not ended when this was written. The main tables of the full run do not hold this rule.
+- The tile reader's `pixel_count` mutant survives: neither the equivalence checker (no answer in
+  2,400 s) nor the unit proof (13 pairs open) settles it, and no output changes by it. The bench
+  check's runs took 22.8 s and 31.4 s after the bench's idle waits were cut, but can still pass
+  40 s on a heavily loaded machine.
+- The SDF runs model no timing of the pad cells, whose models have none, and exempt the
+  synchronizers' first stages from their checks.
 
-Figures below come from the layout of the flow at commit 0c581be, its `make signoff` run (the
-[trunk width](runs/trunk_width.rst) run, sign-off and the project's scripts), unless a row names
-another run. The layout before the trunk stage (commit 131fb0e) gave the same figures.
+Figures below come from the layout of the flow at commit a79e26b: the full sign-off run, the
+`power,ir` runs at the typical and fast corners and the project's scripts on it, unless a row
+names another run.
 
 ## Targets
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.289 ns (func, bist), +1.504 ns (shift), routed, extracted | [first pass](runs/first_pass.rst), second run |
-| hold, 50 ps uncertainty, slow and fast | +0.099 ns (fast), +0.250 ns (slow), every mode | [first pass](runs/first_pass.rst), second run |
-| HyperBus output delay 4.5 ns, input 5.5 ns per half-cycle | write setup +0.95 ns slow, +0.63 ns fast, hold +1.45 ns; read capture setup +0.73 ns slow, hold +0.16 ns fast (sign-off, 50% duty); at 45%/55% clk duty the worst setup of any path +0.15/+0.003 ns slow, +0.07/+1.07 ns fast | [clock tree](runs/clock_tree.rst), `make duty_cycle` |
-| panel output delay 9 ns against pclk | met in the sign-off slack | [first pass](runs/first_pass.rst) |
-| host input delay 4 ns per half-cycle; ring 40 ns in, 45 ns out | met in the sign-off slack | [first pass](runs/first_pass.rst) |
-| core clock insertion delay at most 3.5 ns | 3.161 ns slow, 2.017 ns typical, 1.366 ns fast, rising edge at the pad | `make insertion_delay` |
-| core utilization 52% | 54.4% routed (53.4% at detailed placement), core 4629.6 x 1553.6 um, die 5370.0 x 2294.5 um; 52% routed would need a core of 4629.6 x 1624.9 um in a die of 5370.0 x 2365.7 um | `make utilization` |
-| static IR drop at most 2% at 1.25 times peak power | 1.06% (VDD 12.7 mV, VSS 9.6 mV) at 1.25 x 113.7 mW, typical corner | [EM and IR](runs/em_ir.rst) |
-| supply EM at 70% of the LEF's DC limits, 1.25 times peak power | worst 54% of the derated limit (a Metal1 rail), vias 4.5%, pad connections 14.6%, 0 of 1,127,393 items over | [EM and IR](runs/em_ir.rst) |
-| clock trunk at least twice minimum width | 2x on all 19 routed segments, pin-access stubs included | [trunk width](runs/trunk_width.rst), `make clock_trunk_width` |
+| core clock 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.322 ns (func, bist, slow); routed, extracted | sign-off slack run of run l, and the full run's slack check |
+| hold, 50 ps uncertainty, slow and fast | +0.034 ns worst (fast), every mode | sign-off slack run of run l, and the full run's slack check |
+| HyperBus output delay 4.5 ns, input 5.5 ns per half-cycle | met in the sign-off slack at 50% duty; at 45%/55% clk duty the worst setup of any path +0.209/+0.126 ns slow, +0.059/+1.059 ns fast | `make duty_cycle`, [closure](runs/outline_52.rst) |
+| panel output delay 9 ns against pclk | met in the sign-off slack | full sign-off run |
+| host input delay 4 ns per half-cycle; ring 40 ns in, 45 ns out | met in the sign-off slack | full sign-off run |
+| core clock insertion delay at most 3.5 ns | **3.751 ns slow (over)**, 2.380 ns typical, 1.596 ns fast, rising edge at the pad | `make insertion_delay` |
+| core utilization 52% | 52.2% routed, core 4629.6 x 1625.4 um, die 5370.0 x 2366.28 um (12,706,924 um2, goal 12,640,000 to 12,780,000) | `make utilization`, sign-off goals |
+| static IR drop at most 2% at 1.25 times peak power | 0.53% at the fast corner (VDD 6.9 mV of 1.32 V), 0.52% typical (6.3 mV of 1.2 V), at 1.25 x 146.4 / 120.0 mW with the SRAMs' datasheet power | [EM and IR](runs/em_ir.rst) |
+| supply EM at 70% of the LEF's DC limits, 1.25 times peak power | worst 55% of the derated limit at 1.25 times the fast corner's peak power (a Metal1 cell pin), rail wires 38%, vias 5.2%, pad connections 7.4%, 0 of 1,176,832 items over; largest pad share 28.7% | [EM and IR](runs/em_ir.rst) |
+| clock trunk at least twice minimum width | 2x on all 26 routed segments, pin-access stubs included | `make clock_trunk_width` |
 | about 32,000 cells (NUM_PREDICTORS 2 to 6) | 55,079 cells with NUM_PREDICTORS = 2 | [first synthesis](runs/first_synthesis.rst) |
 | refresh never underflows | `FIGURE underflows 0`, raw band margin 6.55 us | bench, test=workload |
 | lane decode rate at least 0.95 pixels per cycle | 0.98 on a band of tiles coded in 74 bytes at most | bench, test=workload |
-| four balanced scan chains | 4,170 / 4,170 / 4,169 / 4,169 flip-flops, shifted on the final netlist | `make scan_shift_sim` |
-| final GDS signed off, supply EM signed off | SIGNOFF PASS of the full run (29 checks, decks included, extra-rule tables left out as at release); supply EM script passes; release run SIGNOFF PASS (30 checks) | [trunk width](runs/trunk_width.rst) |
+| four balanced scan chains | 4,170 / 4,170 / 4,169 / 4,169 flip-flops, shifted on the final netlist, with SDF at the slow and fast corners | `make scan_shift_sim`, `make sdf-sims` |
+| final GDS signed off, supply EM signed off | **not signed off** on the 52% layout: the full run was cut short (23 checks passed, clocks failed, main DRC with 72 fill markers), the release run not made; the supply EM script passes at the fast corner | full sign-off run |
 
 ## Build and test
 
@@ -117,8 +115,14 @@ targets:
 | `make place` | floorplan, pad ring, power grid, scan swap, global placement, scan stitching, detailed placement, timing in every mode |
 | `make route` | clock tree, global and detailed routing, routed repair, the ECO stage and the trunk stub stage, to `build/layout/final.def` |
 | `make gds` | the chip's GDS: merge, seal ring, Activ, poly and metal fill |
-| `make signoff` | everything from a clean checkout to the GDS, the full sign-off run, then the project's own scripts and netlist simulations (about two hours on 14 threads once the GDS is built) |
+| `make signoff` | everything from a clean checkout to the GDS, the full sign-off run, then power and IR at the fast corner, the project's own scripts and the netlist simulations (about three hours on 14 threads once the GDS is built); `SIGNOFF_ARGS=--record` renews the recorded figures and `SIGNOFF_ARGS=--release` makes it the release run |
 | `make own-checks`, `make duty_cycle`, `make netlist-sims` | the project's own scripts alone |
+| `make signoff-ir`, `make signoff-ir-fast` | sign-off's power and IR at the typical and the fast corner, for the EM and IR scripts |
+| `make sdf-sims` | memory BIST and scan shift on the final netlist with SDF at the slow and fast corners |
+| `make long-tests` | four directed chip runs outside the bench: a lane late at blanking, a late frame start, BIST between blanking and the swap, band completion across blanking |
+| `make mutant-proofs` | the equivalence proof of the lane-1 `band_zero` mutant; `mutant-proof-control` must fail |
+| `make drc-extra` | the kit's extra-rule DRC tables on the final GDS, in a sign-off run of their own |
+| `make handoff` | the hand-off views of the judged layout in `build/handoff`, and their manifest (see [hand-off](doc/handoff.rst)) |
 | `make equivalence` | the placed netlist against the RTL |
 | `make early` | the sign-off command's constraint checks on the placed design |
 | `make picture` | a picture of the routed layout; `make gds-picture` draws the GDS |
@@ -152,5 +156,5 @@ in `tools/`; the constraints and the layout's Tcl stages keep to OpenROAD's comm
 | `mk/` | make rules of the GDS, the own checks and the netlist simulations |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `tools/` | synthesis script, tool commands and versions |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, supply EM sign-off note, hand-off notes |
 | `runs/` | run table, run records, layout picture |
