@@ -248,6 +248,10 @@ Open
 
 These points are covered neither by the hand-off nor by the run that judged it:
 
+* ``make handoff`` was built and seen to pass on the first pass's layout. On the layout of the
+  52% outline no full sign-off run has ended, so the target stops there, as it must, and no
+  hand-off of that layout exists yet.
+
 * The SDF, the Liberty models, the LEF abstract and the netlist with supplies are not checked by
   sign-off. The target reads the abstract and the models back and compares their pins with the
   pad list, and nothing more.
