@@ -82,8 +82,8 @@ names another run.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.322 ns (func, bist, slow); routed, extracted | sign-off slack run of run l, and the full run's slack check |
-| hold, 50 ps uncertainty, slow and fast | +0.034 ns worst (fast), every mode | sign-off slack run of run l, and the full run's slack check |
+| core clock 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.322 ns (func, bist, slow), +1.463 ns (shift); routed, extracted | sign-off slack run of run l, and the full run's slack check |
+| hold, 50 ps uncertainty, slow and fast | +0.034 ns (fast), +0.188 ns (slow), every mode | sign-off slack run of run l, and the full run's slack check |
 | HyperBus output delay 4.5 ns, input 5.5 ns per half-cycle | met in the sign-off slack at 50% duty; at 45%/55% clk duty the worst setup of any path +0.209/+0.126 ns slow, +0.059/+1.059 ns fast | `make duty_cycle`, [closure](runs/outline_52.rst) |
 | panel output delay 9 ns against pclk | met in the sign-off slack | full sign-off run |
 | host input delay 4 ns per half-cycle; ring 40 ns in, 45 ns out | met in the sign-off slack | full sign-off run |
