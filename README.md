@@ -51,8 +51,9 @@ Closed on the 52% layout:
   to the core ring, and the largest pad share fell from 44.6% to 28.7%.
 - Routed utilization 52.2% (0.5-point band), clock trunk at twice the minimum width on all 26
   segments, TopMetal2 wide-line spacing, scan shift through the four chains, the four-state reset
-  simulation and memory BIST of all 14 macros on the final netlist, and the same BIST and scan
-  shift with SDF at the slow and fast corners (see [timing-annotated simulations](runs/sdf_sims.rst)).
+  simulation and memory BIST of all 14 macros on the final netlist, the same BIST with SDF at the
+  slow and fast corners, and scan shift with SDF at the fast corner (see
+  [timing-annotated simulations](runs/sdf_sims.rst)).
 - The lane-1 `band_zero` mutant is proved equivalent at the lane's outputs
   (see [mutants](runs/mutants.rst)); the four directed chip runs of `make long-tests` pass
   (see [long tests](runs/long_tests.rst)).
@@ -66,17 +67,22 @@ Open (each stands in the [pending list](signoff/pending) where a check fails):
 - A full sign-off run to its end, and the release run, on this layout, as above; and the 72 fill
   markers of the main DRC table beside the west supply pads, where the pads moved with the taller
   die.
-- The kit's extra-rule DRC tables, run on the final GDS by `make drc-extra`: tables 1 and 2 find no marker; table 5 finds 3 Slt.c.TM2 markers, one at each VDD strap from a north or south pad to the core ring, which is drawn 65 um wide on TopMetal2 where 30 um is the widest without a slit; tables 0, 3 and 4 had not ended when this was written. The main tables of the full run do not hold this rule.
+- The kit's extra-rule DRC tables, run on the final GDS by `make drc-extra`: tables 1, 2 and 3 find no marker; table 5 finds 3 Slt.c.TM2 markers, one at each VDD strap from a north or south pad to the core ring, which is drawn 65 um wide on TopMetal2 where 30 um is the widest without a slit; tables 0 and 4 had not ended after 125 minutes when this was written. The main tables of the full run do not hold this rule.
 - The tile reader's `pixel_count` mutant survives: neither the equivalence checker (no answer in
   2,400 s) nor the unit proof (13 pairs open) settles it, and no output changes by it. The bench
   check's runs took 22.8 s and 31.4 s after the bench's idle waits were cut, but can still pass
   40 s on a heavily loaded machine.
-- The SDF runs model no timing of the pad cells, whose models have none, and exempt the
-  synchronizers' first stages from their checks.
+- Scan shift with SDF at the slow corner measures chain 0 one flip-flop short (4,169 of 4,170)
+  with no timing-check violation after 20 ns; the cause was not found. The SDF runs model no
+  timing of the pad cells, whose models have none, and exempt the synchronizers' first stages
+  from their checks.
+- `make em_supply_bad`, which expects the EM script to find a ring narrowed in a copy of the DEF
+  over its limit, passed on the first pass's layout; on this one the script stops as not run
+  instead, so the recipe must be fitted again.
 
-Figures below come from the layout of the flow at commit a79e26b: the full sign-off run, the
-`power,ir` runs at the typical and fast corners and the project's scripts on it, unless a row
-names another run.
+Figures below come from the layout of the flow at commit a79e26b: a sign-off slack run on it
+(run l of the closure record), the checks that its full run finished, the `power,ir` runs at the
+typical and fast corners and the project's scripts on it, unless a row names another run.
 
 ## Targets
 
