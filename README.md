@@ -67,7 +67,7 @@ Open (each stands in the [pending list](signoff/pending) where a check fails):
 - A full sign-off run to its end, and the release run, on this layout, as above; and the 72 fill
   markers of the main DRC table beside the west supply pads, where the pads moved with the taller
   die.
-- The kit's extra-rule DRC tables, run on the final GDS by `make drc-extra`: tables 1, 2 and 3 find no marker; table 5 finds 3 Slt.c.TM2 markers, one at each VDD strap from a north or south pad to the core ring, which is drawn 65 um wide on TopMetal2 where 30 um is the widest without a slit; tables 0 and 4 had not ended after 125 minutes when this was written. The main tables of the full run do not hold this rule.
+- The kit's extra-rule DRC tables, run on the final GDS by `make drc-extra`: tables 1, 2 and 3 find no marker; table 5 finds 3 Slt.c.TM2 markers, one at each VDD strap from a north or south pad to the core ring, which is drawn 65 um wide on TopMetal2 where 30 um is the widest without a slit; tables 0 and 4 had not ended after 126 minutes and were stopped by hand. The main tables of the full run do not hold this rule.
 - The tile reader's `pixel_count` mutant survives: neither the equivalence checker (no answer in
   2,400 s) nor the unit proof (13 pairs open) settles it, and no output changes by it. The bench
   check's runs took 22.8 s and 31.4 s after the bench's idle waits were cut, but can still pass
