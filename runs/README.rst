@@ -62,5 +62,6 @@ Supply EM and IR drop at the peak workload, with the power, corner and window th
 The layout on the specified 52% outline, and the runs that closed it, are in `outline_52`_.
 The mutant survivors and the bench's time are in `mutants`_, the directed chip runs outside the
 bench in `long_tests`_, and the timing-annotated netlist simulations in `sdf_sims`_.
-The picture ``fbc_chip.png`` is drawn from the filled GDS by ``make gds-picture`` (fill not shown).
-The file ``signoff.csv`` holds the main figures of the run that renewed them; the sign-off command writes it with ``--record``, and its record check holds later runs to it.
+The picture ``fbc_chip.png`` is drawn from the filled GDS of the 52% layout (flow at commit a79e26b) by ``make gds-picture`` (fill not shown).
+The picture ``em_ratio.png`` is drawn by ``make em_supply_fast`` and shows the supply EM ratio of that layout at the fast corner.
+The file ``signoff.csv`` holds the main figures of the run that renewed them, still the first pass's full run, since the full run of the 52% layout was cut short; the sign-off command writes it with ``--record``, and its record check holds later runs to it.
