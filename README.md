@@ -135,7 +135,7 @@ targets:
 | `make model` | the Murphi models of the frame-store ownership protocol (outside CI, about 7 minutes) |
 
 Everything is built under `build/`, which may be a link to a scratch disk. From a clean clone
-with an empty HOME, `.ci/run` passed in 15.2 minutes on 15 cores at commit 4191ab3, and in 16.6
+with an empty HOME, `.ci/run` passed in 13.7 minutes on 15 cores at commit 3b7b439, in 15.2 minutes at 4191ab3, and in 16.6
 minutes at commit 4d49e52 beside a sign-off run (see [sign-off checks in CI](runs/signoff_ci.rst)
 for the earlier runs). `make
 handoff` needs a finished full sign-off run of the layout; it was built on the first pass's
