@@ -6,7 +6,7 @@ load_stage $::env(IN).odb {slow fast}
 
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE -max_skew $CTS_MAX_SKEW \
-  -apply_ndr none -no_insertion_delay
+  -apply_ndr none
 
 # trunk from the clock pad to the first branch
 create_ndr -name clock_trunk -width "$MIN_ROUTING_LAYER:$MAX_ROUTING_LAYER *$TRUNK_WIDTH_FACTOR" \

@@ -98,8 +98,10 @@ def main(source, target):
         name = instance.cell.name
         if name.startswith("VIA_") or not instance.cell.bbox(layout.layer(*EDGE_SEAL)).empty():
             continue
+        # by the cell's own height, since the pad ring's narrow fillers lie on their side on
+        # the short edges and would pass for row cells there
         box = instance.bbox()
-        if box.height() > um(layout, ROW_HEIGHT):
+        if instance.cell.bbox().height() > um(layout, ROW_HEIGHT):
             blocks.insert(box)
             block_cells.add(instance.cell_index)
         else:

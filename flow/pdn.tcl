@@ -133,6 +133,8 @@ set core_box [$block getCoreArea]
 set strap_width [ord::microns_to_dbu $STRAP_TM1_WIDTH]
 set ring_width [ord::microns_to_dbu $RING_WIDTH]
 set strap_gap [ord::microns_to_dbu $PAD_STRAP_SPACING]
+set pad_strap_most [ord::microns_to_dbu $PAD_STRAP_TM2_MOST]
+set grid [$tech getManufacturingGrid]
 set pad_straps 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -178,8 +180,16 @@ foreach inst [$block getInsts] {
     if {[other_shapes_near $block $net TopMetal2 [$pin_box xMin] $from [$pin_box xMax] $to 0]} {
       error "power grid: the VDD strap of [$inst getName] would cross another supply on TopMetal2"
     }
-    odb::dbSBox_create $swire [$tech findLayer TopMetal2] [$pin_box xMin] $from [$pin_box xMax] $to STRIPE
-    incr pad_straps
+    # the rail is wider than TopMetal2 may be drawn without a slit, so it is joined by several
+    # straps with the wide-metal spacing between them
+    set span [expr {[$pin_box xMax] - [$pin_box xMin]}]
+    set count [expr {int(ceil(double($span + $strap_gap) / ($pad_strap_most + $strap_gap)))}]
+    set width [expr {($span - ($count - 1) * $strap_gap) / $count / $grid * $grid}]
+    for {set index 0} {$index < $count} {incr index} {
+      set x [expr {[$pin_box xMin] + $index * ($width + $strap_gap)}]
+      odb::dbSBox_create $swire [$tech findLayer TopMetal2] $x $from [expr {$x + $width}] $to STRIPE
+      incr pad_straps
+    }
     continue
   }
 
