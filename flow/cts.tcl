@@ -171,6 +171,23 @@ dict for {net_name iterms} $enables {
   if {[llength $iterms] < 2} {
     continue
   }
+
+  # a buffer that placement put ahead of the pads would stay in series with the strong one
+  set driver "NULL"
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "NULL" && [string match sg13g2_buf* [[$driver getMaster] getName]] && ![$driver isDoNotTouch]} {
+    set cells [get_cells [$driver getName]]
+    if {[llength $cells] != 1} {
+      error "pad enable: [$driver getName] not found by name"
+    }
+    puts "pad enable: removed [$driver getName] ahead of the pads of $net_name"
+    remove_buffers $cells
+  }
+
   set pins {}
   set xs 0
   foreach iterm $iterms {
