@@ -619,5 +619,8 @@ Four scan chains on dedicated pads shift at 25 MHz with rst_n held high and are 
 within one flip-flop. Flip-flops are swapped for scan flip-flops after the floorplan and stitched
 by location after global placement. No chain ends on the first stage of a synchronizer, and the
 falling-edge and delayed-clock flip-flops sit at the head of a chain or behind a lockup latch.
-Clock gates are the kit's scan-enabled cell, with the test enable on scan_en. Memory BIST runs
-from the ring as described under Modes and is shown by simulation on the final netlist.
+Every chain of the current layout starts on a falling-edge flip-flop, which takes scan_in in
+the same clk cycle in which the tester drives it, so the chain's scan_out shows a bit one cycle
+less than its flip-flop count after it enters. Clock gates are the kit's scan-enabled cell, with
+the test enable on scan_en. Memory BIST runs from the ring as described under Modes and is
+shown by simulation on the final netlist.

@@ -40,17 +40,58 @@ foreach statement [split $text ";"] {
   if {[dict exists $pins SCD]} {
     incr scan_flops
     lappend scan_sink([dict get $pins SCD]) [list flop $instance [dict get $pins Q]]
+    lappend clock_sink([dict get $pins CLK]) [list flop $instance {}]
   } elseif {[regexp {^sg13g2_(buf|dlygate4sd[0-9])_} $cell]} {
     lappend scan_sink([dict get $pins A]) [list buffer $instance [dict get $pins X]]
+    lappend clock_sink([dict get $pins A]) [list buffer $instance [dict get $pins X]]
   } elseif {[regexp {^sg13g2_inv_} $cell]} {
     lappend scan_sink([dict get $pins A]) [list inverter $instance [dict get $pins Y]]
+    lappend clock_sink([dict get $pins A]) [list inverter $instance [dict get $pins Y]]
   } elseif {[regexp {^sg13g2_dllrq_} $cell]} {
     lappend scan_sink([dict get $pins D]) [list latch $instance [dict get $pins Q]]
+  } elseif {$cell eq "sg13g2_slgcp_1"} {
+    lappend clock_sink([dict get $pins CLK]) [list buffer $instance [dict get $pins GCLK]]
+  } elseif {[regexp {^sg13g2_mux2_} $cell]} {
+    lappend clock_sink([dict get $pins A0]) [list buffer $instance [dict get $pins X]]
+    lappend clock_sink([dict get $pins A1]) [list buffer $instance [dict get $pins X]]
+  } elseif {$instance eq "pad_clk"} {
+    set clock_start [dict get $pins p2c]
   } elseif {[regexp {^pad_scan_in\[([0-9])\]\.io$} $instance -> index]} {
     set chain_start($index) [dict get $pins p2c]
   } elseif {[regexp {^pad_scan_out\[([0-9])\]\.io$} $instance -> index]} {
     lappend scan_sink([dict get $pins c2p]) [list output $index {}]
   }
+}
+
+# Clock edge of every scan flip-flop in shift, from the clk pad through buffers, inverters,
+# delay cells, clock gates and the test clock muxes. A chain whose head takes the falling edge
+# shifts one cycle less than its length, because the head takes scan_in in the cycle that
+# drives it.
+set falling [dict create]
+if {![info exists clock_start]} {
+  puts "FAIL no clk pad"
+  exit 1
+}
+set frontier [list [list $clock_start 0]]
+set clock_seen [dict create]
+while {[llength $frontier] > 0} {
+  set next_frontier {}
+  foreach item $frontier {
+    lassign $item net parity
+    if {[dict exists $clock_seen $net] || ![info exists clock_sink($net)]} {
+      continue
+    }
+    dict set clock_seen $net 1
+    foreach sink $clock_sink($net) {
+      lassign $sink kind name output
+      if {$kind eq "flop"} {
+        dict set falling $name $parity
+      } else {
+        lappend next_frontier [list $output [expr {$kind eq "inverter" ? 1 - $parity : $parity}]]
+      }
+    }
+  }
+  set frontier $next_frontier
 }
 
 # Follow each chain from its scan_in pad to its scan_out pad. Buffers, inverters and lockup
@@ -129,14 +170,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set net $output
   }
 
+  set head_falling 0
+  if {$ending eq "ok" && ![dict exists $falling $first]} {
+    set ending "FAIL chain $chain: head $first is not clocked from the clk pad"
+  } elseif {$ending eq "ok"} {
+    set head_falling [dict get $falling $first]
+  }
   if {$ending ne "ok"} {
     puts $ending
     incr failures
   } else {
-    puts "chain $chain: $length flip-flops[expr {$inverted ? ", inverted" : ""}], first $first, last $last"
+    puts "chain $chain: $length flip-flops[expr {$inverted ? ", inverted" : ""}], first $first\
+      ([expr {$head_falling ? "falling" : "rising"}] edge), last $last"
   }
   lappend lengths $length
   lappend inversions $inverted
+  lappend head_edges $head_falling
 }
 
 set unchained [expr {$scan_flops - [dict size $visited]}]
@@ -150,6 +199,7 @@ if {$plusarg_file ne ""} {
   for {set chain 0} {$chain < $chains} {incr chain} {
     puts $channel "+chain${chain}_length=[lindex $lengths $chain]"
     puts $channel "+chain${chain}_inverted=[lindex $inversions $chain]"
+    puts $channel "+chain${chain}_head_falling=[lindex $head_edges $chain]"
   }
   close $channel
 }

@@ -4,10 +4,10 @@ module scan_shift_tb;
 
   localparam int CHAINS = 4;
   localparam realtime PERIOD_NS = 40.0;
-  // scan_in changes after the falling edge, so that a chain whose head flop is on the falling
-  // edge has the same latency as one that starts on the rising edge
-  localparam realtime INPUT_DELAY_NS = 25.0;
-  localparam realtime STROBE_NS = 35.0;
+  // tester timing: scan_in changes 10 ns after the rising clk edge and scan_out is strobed
+  // 10 ns before the next one
+  localparam realtime INPUT_DELAY_NS = 10.0;
+  localparam realtime STROBE_NS = 30.0;
 
   logic       clk = 1'b0;
   logic       rst_n = 1'b1;
@@ -68,6 +68,7 @@ module scan_shift_tb;
 
   int length [CHAINS];
   bit inverted [CHAINS];
+  bit head_falling [CHAINS];
   int longest = 0;
   int seed = 1;
   bit stream [CHAINS][$];
@@ -100,6 +101,10 @@ module scan_shift_tb;
       end
       inverted[chain] = 1'b0;
       void'($value$plusargs($sformatf("chain%0d_inverted=%%d", chain), inverted[chain]));
+      if (!$value$plusargs($sformatf("chain%0d_head_falling=%%d", chain), head_falling[chain])) begin
+        $display("scan_shift_sim FAIL: no head edge for chain %0d", chain);
+        $fatal(1);
+      end
       if (length[chain] > longest)
         longest = length[chain];
     end
@@ -123,20 +128,21 @@ module scan_shift_tb;
         observed[chain].push_back(scan_out[chain]);
     end
 
-    // Bit k of the stream must leave at cycle k + length. The marker block's one shows the
-    // latency that the simulation sees, whatever the other bits do.
+    // Bit k of the stream must leave at cycle k + length, or k + length - 1 where the head flop
+    // is on the falling edge and takes scan_in in the cycle that drives it. The marker block's
+    // one shows the latency that the simulation sees, whatever the other bits do.
     for (int chain = 0; chain < CHAINS; chain++) begin
       unknown[chain] = 0;
       measured[chain] = -1;
       for (int cycle = MARKER * longest; cycle < cycles && measured[chain] < 0; cycle++)
         if (observed[chain][cycle] === !inverted[chain])
-          measured[chain] = cycle - MARKER * longest;
+          measured[chain] = cycle - MARKER * longest + head_falling[chain];
 
       for (int block = 0; block < BLOCKS; block++)
         mismatches[chain][block] = 0;
-      for (int cycle = length[chain]; cycle < cycles; cycle++) begin
+      for (int cycle = length[chain] - head_falling[chain]; cycle < cycles; cycle++) begin
         int source;
-        source = cycle - length[chain];
+        source = cycle - length[chain] + head_falling[chain];
         if ($isunknown(observed[chain][cycle]))
           unknown[chain]++;
         if (observed[chain][cycle] !== (stream[chain][source] ^ inverted[chain])) begin
@@ -147,8 +153,7 @@ module scan_shift_tb;
       end
 
       if (measured[chain] != length[chain]) begin
-        $display("chain %0d: marker left after %0d cycles, netlist has %0d flip-flops", chain, measured[chain],
-                 length[chain]);
+        $display("chain %0d: marker shows %0d flip-flops, netlist has %0d", chain, measured[chain], length[chain]);
         errors++;
       end
       if (unknown[chain] > 0) begin
