@@ -4,9 +4,10 @@ set block [ord::get_db_block]
 proc um {value} { return [ord::dbu_to_microns $value] }
 proc dbu {value} { return [ord::microns_to_dbu $value] }
 
-# io registers: every flip-flop that drives or samples a pad directly, or through the fixed
-# HyperBus CK delay cells, is put on the free site nearest its pad pins and held there through
-# global placement
+# io registers: every flip-flop that drives or samples a pad directly, through the fixed
+# HyperBus CK delay cells, or through the inverter that synthesis puts behind a register that
+# resets to one (the chip selects and panel syncs), is put on the free site nearest its pad pins
+# and held there through global placement
 proc through_delay_cells {iterm} {
   set net [$iterm getNet]
   while {1} {
@@ -16,7 +17,8 @@ proc through_delay_cells {iterm} {
         set driver [$other getInst]
       }
     }
-    if {$driver eq "NULL" || ![string match sg13g2_dlygate* [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL" || ![string match sg13g2_dlygate* [[$driver getMaster] getName]]
+        && ![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
       return $net
     }
     set net [[$driver findITerm A] getNet]

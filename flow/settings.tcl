@@ -112,7 +112,9 @@ set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set DROUTE_TIME_LIMIT 5400
 
 # repair on the routed database
-set ECO_ROUNDS 2
+# one round: the router's repair stops with an internal error (a row index past the last row) in
+# its second round on this placement, and in its third on earlier ones
+set ECO_ROUNDS 1
 set ECO_HOLD_MARGIN 0.05
 set ECO_HOLD_CELL sg13g2_dlygate4sd3_1
 set ECO_HOLD_SETUP_MIN 1.0
