@@ -33,6 +33,9 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 `outline_52`_ (run k)           sign-off slack   +0.32     0         -0.02      --        0      7.52
 `outline_52`_ (run l)           sign-off slack   +0.32     0         +0.03      --        0      7.52
 `outline_52`_ (full run)        sign-off, cut    +0.32     0         +0.03      --        0      7.52
+`outline_52`_ (run m)           sign-off slack   +0.29     0         +0.09      --        0      7.52
+`outline_52`_ (run n)           sign-off slack   +0.41     0         +0.08      --        0      7.52
+`outline_52`_ (run p)           sign-off slack   +0.24     0         +0.05      5         0      7.52
 ==============================  ===============  ========  ========  =========  ========  =====  ===========
 
 .. _io_registers: io_registers.rst

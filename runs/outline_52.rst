@@ -73,10 +73,11 @@ core. Repair now times every half-cycle path of clk_core with the duty extremes,
 controllers sit beside their pads, so that path keeps +0.126 ns at 55% slow. The tightest item
 at either extreme is now hb1's DQ enable at 45% fast, +0.059 ns.
 
-Open: clock insertion and port skew
------------------------------------
+Clock insertion and port skew
+-----------------------------
 
-The own insertion-delay script and sign-off's clocks check both fail on run l at the slow corner:
+The own insertion-delay script and sign-off's clocks check both failed on run l at the slow
+corner:
 
 .. code-block:: text
 
@@ -84,18 +85,89 @@ The own insertion-delay script and sign-off's clocks check both fail on run l at
    port_skew slow_1p08V_125C: FAIL, worst hb0 on clk_core 0.685 ns off its mean against 0.500 ns, 1 of 3 group clocks over
    fail port_skew/func/slow_1p08V_125C/clk_core: 0.68352 ns (at most 0.5), u_core.u_hb0.u_phy.hb_dq_o[1]$_DFF_PN0_/CLK at 1.948, mean 2.632; 12 of 24 port registers over
 
-The first pass met both (3.161 ns, 0.459 ns). The tree of the new placement has two more buffer
-levels above its leaves than the first pass's (11 against 9, 208 buffers at its lowest branching
-level), and the registers behind predictor lane 1's row gate sit 1.17 ns below the gate. The
-clock's mean arrival moved from about 2.1 to 2.63 ns, while the HyperBus leaves, which the clock
-tree stage hangs on a tree leaf beside the pads, stayed near 1.95 ns. The tree was built again on
-the same placement four ways: without timing, with the half-cycle uncertainty taken off while it
-is built, with a skew limit of 0.36 ns, and with gate cloning allowed. The tree's latest register
-stayed between 3.777 and 3.829 ns in the flow's own estimate each time, so none went into the flow.
-Both items stand in the pending list with these figures.
+The first pass met both (3.161 ns, 0.459 ns). Four rebuilds of the tree on the same placement
+(without timing, without the half-cycle uncertainty, with a skew limit of 0.36 ns, with gate
+cloning) all kept the latest register between 3.777 and 3.829 ns, because none touched the
+cause. The clock path to the worst register, read from the slow corner with sign-off's
+parasitics, shows it:
 
-The full sign-off run
----------------------
+.. code-block:: text
+
+   2.215 ^ clkbuf_leaf_458__000962_/Y (sg13g2_inv_4)
+   2.392 ^ u_core.u_encoder.predictor[1].u_lane.u_rows_gate.gate_cell/GCLK (sg13g2_slgcp_1)
+   ...   seven tree levels below the gate
+   3.751 ^ u_core.u_encoder.predictor[1].u_lane.lower_rows[2827]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+
+The tree stage built the tree with the option that ignores the delay behind the design's own
+gates and buffers. It had been set on the first tree, when the builder balanced the read
+capture chain's delay away; the tree stage has hung the chain and the HyperBus registers on
+leaves of their own since then, so the option only cost the gated registers. The tree reached
+each clock gate together with the plain registers, and the 1.36 ns below the gate came on top.
+The tree's mean arrival rose with it, which left the HyperBus leaves 0.685 ns early. Built with
+the delay behind the gates counted (run m), the gates are reached earlier and the worst
+insertion is 2.537 ns, the worst port-register offset 0.178 ns, and the tree stage needs 2,049
+hold buffers against 3,402.
+
+Runs m to p
+-----------
+
+Runs m to p are the whole flow at 8 threads, judged as runs a to l were, and by the own
+insertion-delay and port-skew scripts on the slack run's parasitics.
+
+=====  ===========================================  ==========================================  ==============================================
+Run    Change                                       Violations found                            Cause
+=====  ===========================================  ==========================================  ==============================================
+m      tree balanced behind the clock gates, VDD    duty script: 45% fast +0.033 ns (1 item,    placement had buffered the enable register's
+       pad straps split in three, fill told pad     hb1's DQ enable)                            net; repair shrank that buffer to 1x in series
+       fillers from row cells by cell height                                                    with the 16x driver (0.12 ns at fast)
+n      that buffer removed ahead of the 16x driver  duty script: 45% slow +0.020 ns (1 item,    hb0's CS# register, which reaches its pad
+                                                    hb0_cs_n)                                   through an inverter, was placed 670 um above
+                                                                                                the pad row as no IO register
+o      registers behind one inverter held beside    flow stop: the router's repair stopped      the same tool fault as run i, now in the second
+       their pads as IO registers (81 against 77)   with an internal error in its second round  round, after it had undone its first
+p      routed repair limited to one round           none                                        --
+=====  ===========================================  ==========================================  ==============================================
+
+.. table:: Run l against runs m to p (slow corner unless named; duty figures are the worst
+   setup at 45% or 55% clk high)
+
+   =========================  ==========  ==========  ==========  ==========  ==========
+   Figure                     l           m           n           o           p
+   =========================  ==========  ==========  ==========  ==========  ==========
+   setup, func (ns)           +0.322      +0.290      +0.406      --          +0.239
+   hold, fast (ns)            +0.034      +0.090      +0.079      --          +0.045
+   insertion delay (ns)       3.751       2.537       2.508       --          2.442
+   hb port-register offset    0.685       0.178       0.179       --          0.079
+   worst duty case (ns)       +0.059      +0.033      +0.020      --          +0.067
+   =========================  ==========  ==========  ==========  ==========  ==========
+
+Run p, the flow at commit 7a3b951, went to the full sign-off run. Its own checks on the
+parasitics of its slack run:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        60 of 60 items passed
+   PASS  clocks       21 of 21 items passed
+   insertion_delay slow_1p08V_125C: pass, worst 2.442 ns at u_core.u_mbist.all_zeros[4]$_DFF_PN0_/CLK against 3.50 ns, 0 of 15926 pins over
+   port_skew slow_1p08V_125C: pass, worst hb0 on clk_core 0.079 ns off its mean against 0.500 ns, 0 of 3 group clocks over
+   duty_cycle slow_1p08V_125C 45%: pass, setup 0.187 ns, hold 0.139 ns
+   duty_cycle slow_1p08V_125C 55%: pass, setup 0.190 ns, hold 0.139 ns
+   duty_cycle fast_1p32V_m40C 45%: pass, setup 0.067 ns, hold 0.012 ns
+   duty_cycle fast_1p32V_m40C 55%: pass, setup 1.067 ns, hold 0.012 ns
+
+The fill markers of the cut-short run below came from the pad ring's narrow fillers
+(``sg13g2_Filler1000``, ``Filler400`` and ``Filler200``) on the west and east edges. These lie
+on their side there, so their outlines are less than a row tall, and the fill took them for row
+cells and left their metal out of its keep-out, while the same cells on the north and south
+edges count as blocks, which took their metal out of the keep-out everywhere. The fill now tells
+blocks by the cell's own height. On the run p GDS no fill shape outside the core lies within
+0.42 um of other metal on Metal1 to Metal5, by a scratch KLayout query (not committed). The
+three Slt.c.TM2 markers came from the VDD straps of the north and south pads, drawn 65 um wide;
+they are now three straps of 18.33 um with 5 um between them.
+
+The cut-short full sign-off run
+-------------------------------
 
 A clean clone at commit 5810546 rebuilt the layout byte for byte (DEF and netlist) and ran the
 full sign-off with ``--record``. After 103 minutes the machine's out-of-memory killer stopped the

@@ -161,11 +161,54 @@ shift at the slow corner fails, and stays in as a listed miss:
      timing checks: 0 violations after 20 ns, 5 before
    chain 0: marker left after 4169 cycles, netlist has 4170 flip-flops
 
-Chain 0 shifts one flip-flop short at the slow corner, with no timing check reporting a
-violation after the first 20 ns, while static timing in the shift mode passes at every corner
-and the zero-delay run measures all four chains whole. The cause was not found in this run: a
-flip-flop of the chain whose check is among the synchronizer checks that the SDF script leaves
-out, or the strobe of scan_out against the slow clock-to-output, are the first candidates.
+Chain 0 shifted one flip-flop short at the slow corner, with no timing check reporting a
+violation after the first 20 ns, while static timing in the shift mode passed at every corner
+and the zero-delay run measured all four chains whole.
+
+Scan input timing
+-----------------
+
+The testbench changed scan_in 25 ns after the rising clk edge, 5 ns after the falling one. That
+lies outside the tester window of the integration notes (inputs change at most 10 ns after a clk
+edge), inside which the shift constraints time scan_in. Chain 0 starts on hb0's falling-edge
+RWDS capture register, whose clock passes the HyperBus read delay cells. A probe run around the
+marker bit, with the slow SDF, gave:
+
+=================================================  ==============
+Event                                              Time (ns)
+=================================================  ==============
+clk pad falls                                      166,840.000
+scan_in[0] rises at the pad                        166,845.000
+scan_in reaches the head flip-flop's SCD           166,845.814
+the head flip-flop's CLK rises                     166,846.304
+=================================================  ==============
+
+The head therefore took the marker in the cycle that drove it. The rising input arrived 0.49 ns
+before the clock against a setup limit of 0.448 ns, and a falling one 0.63 ns after it against a
+hold limit of -0.33 ns, so no check fired. Chain 3 starts on hb1's capture register, whose scan
+input route is longer, and passed by 0.73 ns.
+
+The testbench now changes scan_in 10 ns after the rising edge and strobes scan_out 10 ns before
+the next one, as the window says. All four chains of both layouts start on a falling-edge
+flip-flop, which then takes scan_in in the cycle that drives it. The chain script traces the
+clock from the clk pad through buffers, inverters, delay cells, clock gates and the test clock
+muxes (16,678 flip-flops reached, 532 on the falling edge), names each head's edge, and passes it
+to the testbench, which expects those chains' bits one cycle early and still requires each
+chain's full flip-flop count. The specification's test section states the one-cycle-early
+output.
+
+=================  ==============================  ==============================
+Run                a79e26b, old testbench          a79e26b, new testbench
+=================  ==============================  ==============================
+Scan shift, slow   FAIL, chain 0 4169 of 4170      PASS, 0 after 20 ns, 1269 s
+Scan shift, fast   PASS, 0 (13)                    PASS, 0 after 20 ns, 1312 s
+=================  ==============================  ==============================
+
+A copy of the netlist with one flip-flop of chain 0 bypassed (``capture_dq[1]``'s SCD moved to
+``capture_rwds``), run with the good chain list, failed (``chain 0: marker shows 4169
+flip-flops, netlist has 4170``, 6 faults). The zero-delay scan run of the new testbench passes on
+the run p netlist (``scan_shift_sim PASS: lengths 4170 4170 4169 4169``, 205 s). The figures in
+this section come from scratch runs in the build folder, not committed.
 
 Not checked
 -----------
