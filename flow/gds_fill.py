@@ -13,6 +13,12 @@ TILE = 200.0
 
 # keep-outs, in um
 BLOCK_MARGIN = {"feol": 3.0, "metal": 2.0, "top": 5.0}
+
+# The SRAMs draw nothing on Metal5, where the grid's straps cross them, and over a window of
+# mostly macros those straps alone stay under the kit's 25% Metal5 density. Metal5 is filled over
+# them too, kept off their own shapes like any other wire.
+MACRO_PREFIX = "RM_IHPSG13_"
+FILLED_OVER_MACROS = ("Metal5",)
 CELL_MARGIN = 1.2
 
 # fill passes as (width, height, x pitch, y pitch), largest first; a pitch of ROW sets the
@@ -94,6 +100,7 @@ def main(source, target):
 
     # placed cells: rows of standard cells, and blocks (macros, pads)
     rows, blocks, block_cells, phases = db.Region(), db.Region(), set(), collections.Counter()
+    other_blocks, macro_cells = db.Region(), set()
     for instance in top.each_inst():
         name = instance.cell.name
         if name.startswith("VIA_") or not instance.cell.bbox(layout.layer(*EDGE_SEAL)).empty():
@@ -104,10 +111,15 @@ def main(source, target):
         if instance.cell.bbox().height() > um(layout, ROW_HEIGHT):
             blocks.insert(box)
             block_cells.add(instance.cell_index)
+            if name.startswith(MACRO_PREFIX):
+                macro_cells.add(instance.cell_index)
+            else:
+                other_blocks.insert(box)
         else:
             rows.insert(box)
             phases[instance.trans.disp.y % um(layout, ROW_PITCH)] += 1
     blocks.merge()
+    other_blocks.merge()
     phase = phases.most_common(1)[0][0] if phases else 0
 
     seal = db.Region(top.begin_shapes_rec(layout.layer(*EDGE_SEAL))).merged()
@@ -145,8 +157,13 @@ def main(source, target):
     skipped = list(block_cells)
     for name, (number, spacing, sizes) in METALS.items():
         margin = BLOCK_MARGIN["top" if name.startswith("Top") else "metal"]
-        metal = shapes(layout, top, number, skipped)
-        allowed = inside - blocks.sized(um(layout, margin)) - metal.sized(um(layout, spacing))
+        if name in FILLED_OVER_MACROS:
+            metal = shapes(layout, top, number, [cell for cell in skipped if cell not in macro_cells])
+            kept_out = other_blocks
+        else:
+            metal = shapes(layout, top, number, skipped)
+            kept_out = blocks
+        allowed = inside - kept_out.sized(um(layout, margin)) - metal.sized(um(layout, spacing))
         passes = [fill_pass(f"fill_{name.lower()}_{at}", [((number, FILL), (0, 0, width, height))], width, height, column, row)
                   for at, (width, height, column, row) in enumerate(sizes)]
         counts = tiled_fill(layout, top, f"fill_{name.lower()}", allowed, passes, um(layout, spacing))
