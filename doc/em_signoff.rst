@@ -71,9 +71,9 @@ the power check's supply current within 2%.
 Results
 =======
 
-The fast corner draws the higher supply current, 146.4 mW of power and 59.3 mA a rail before
-the factor (typical: 120.0 mW, 53.6 mA), so the verdict is taken there; both corners pass. At 1.25
-times peak, 1,176,832 items are judged, every one of the solver's 1,316,553 resistors is held by a
+The fast corner draws the higher supply current, 145.0 mW of power and 58.4 mA a rail before
+the factor (typical: 119.0 mW, 52.8 mA), so the verdict is taken there; both corners pass. At 1.25
+times peak, 1,158,405 items are judged, every one of the solver's 1,297,871 resistors is held by a
 layout shape, and the ten pads take in the power check's current within 2%.
 
 .. table:: Worst item of each class at 1.25 times peak (ratio to the derated limit)
@@ -81,13 +81,13 @@ layout shape, and the ten pads take in the power check's current within 2%.
    ===============  =========  =====================================================  ======  ======
    Class            Items      Worst item at the fast corner                          Fast    Typ
    ===============  =========  =====================================================  ======  ======
-   wire             688,077    Metal1 rail, 0.44 um, VSS at (3949, 1769)               0.379   0.342
-   via              63,018     TopVia1 stack of 24 cuts, VSS at (2660, 437)            0.052   0.047
-   pad connection   3,475      TopMetal1 strap, 6 um, from pad_vss_s to the VSS ring   0.074   0.067
-   cell pin         422,262    Metal1 pin, 0.26 um, VDD at (2278, 1296)                0.549   0.506
+   wire             680,547    Metal1 rail, 0.44 um, VDD at (4220, 1070)              0.339   0.307
+   via              63,018     TopVia1 stack of 24 cuts, VSS at (2660, 437)           0.050   0.046
+   pad connection   3,535      TopMetal1 strap, 6 um, from pad_vss_s to the VSS ring  0.072   0.066
+   cell pin         411,305    Metal1 pin, 0.25 um, VSS at (3999, 1520)               0.563   0.509
    ===============  =========  =====================================================  ======  ======
 
-Every item keeps at least 45% of its derated limit in hand. The current of each supply pad at
+Every item keeps at least 43% of its derated limit in hand. The current of each supply pad at
 1.25 times peak, at the fast corner:
 
 .. table:: Supply pad currents (fast corner, 1.25 times peak)
@@ -95,41 +95,42 @@ Every item keeps at least 45% of its derated limit in hand. The current of each 
    ==========  ======  =====  ======  ====================================================
    Pad         Side    mA     Share   Worst ring segment, via and pad connection beside it
    ==========  ======  =====  ======  ====================================================
-   pad_vdd_n0  north   18.48  24.9%   0.100, 0.041, 0.024
-   pad_vdd_n1  north   16.39  22.1%   0.085, 0.029, 0.021
-   pad_vdd_w   west     8.77  11.8%   0.008, 0.014, 0.060
-   pad_vdd_e   east     9.22  12.4%   0.008, 0.015, 0.061
-   pad_vdd_s   south   21.24  28.7%   0.094, 0.038, 0.027
-   pad_vss_n0  north   14.07  19.0%   0.079, 0.027, 0.044
-   pad_vss_n1  north   11.19  15.1%   0.058, 0.025, 0.041
-   pad_vss_w   west    16.76  22.6%   0.022, 0.020, 0.057
-   pad_vss_e   east    13.67  18.4%   0.017, 0.016, 0.048
-   pad_vss_s   south   18.42  24.9%   0.079, 0.052, 0.074
+   pad_vdd_n0  north   17.91  24.6%   0.096, 0.040, 0.034
+   pad_vdd_n1  north   16.00  21.9%   0.083, 0.029, 0.033
+   pad_vdd_w   west     8.95  12.3%   0.008, 0.015, 0.061
+   pad_vdd_e   east     9.35  12.8%   0.008, 0.015, 0.062
+   pad_vdd_s   south   20.72  28.4%   0.091, 0.037, 0.040
+   pad_vss_n0  north   13.66  18.7%   0.076, 0.026, 0.043
+   pad_vss_n1  north   11.01  15.1%   0.056, 0.025, 0.041
+   pad_vss_w   west    16.74  23.0%   0.022, 0.020, 0.057
+   pad_vss_e   east    13.54  18.6%   0.017, 0.016, 0.047
+   pad_vss_s   south   17.98  24.7%   0.077, 0.050, 0.072
    ==========  ======  =====  ======  ====================================================
 
 The ring segments and via stacks beside the pads, which the specification expects to meet the
-limit first, carry at most 10% of theirs. The grid was sized for a third of 151.8 mA at one pad;
-the worst pad carries 21.2 mA, and the 10 um ring would carry it at 2.02 um.
+limit first, carry at most 10% of theirs. The grid was sized for a third of 150.2 mA at one pad;
+the worst pad carries 20.7 mA, and the 10 um ring would carry it at 1.97 um. Each north and south
+VDD pad joins the ring through three TopMetal2 straps of 18.33 um, since TopMetal2 wider than
+30 um needs a slit.
 
-The static IR drop at 1.25 times peak is 6.9 mV on VDD and 6.5 mV on VSS at the fast corner, 0.53%
-of 1.32 V, and 6.3 mV (0.52% of 1.2 V) at the typical corner, against 2%.
+The static IR drop at 1.25 times peak is 6.5 mV on each rail at the fast corner, 0.49% of 1.32 V,
+and 5.9 mV (0.49% of 1.2 V) at the typical corner, against 2%.
 
 Clock trunk
 ===========
 
 The core clock trunk, from the clk pad to the first branch of the tree, is routed at twice the
-minimum width on every segment and every pin-access stub (26 segments on three nets), for the same
-mission profile. The clock trunk width script measures it on the final layout.
+minimum width on every segment and every pin-access stub (9 segments on three nets in run p),
+for the same mission profile. The clock trunk width script measures it on the final layout.
 
 Runs
 ====
 
-The layout is that of the flow at commit a79e26b, rebuilt byte for byte from a clean clone. The
-currents come from its ``make signoff-ir`` and ``make signoff-ir-fast`` runs, and ``make
-em_supply``, ``make em_supply_fast``, ``make ir_peak`` and ``make ir_peak_fast`` judge them; the
-run record of supply EM and IR holds their excerpts and the SRAM derivation. ``make
-em_supply_bad`` showed the EM script failing on the first pass's layout, with an over-limit ring
-in a copy of the DEF whose rings were narrowed, and on a missing current file. On this layout the
-narrowed copy stops the script as not run instead (a solver segment of the ring lies outside the
-narrowed shape), so the target, which expects an over-limit item, fails; its recipe has not yet
-been fitted to this layout.
+The layout is that of the flow at commit 7a3b951 (run p of the closure record). The typical
+currents come from its full sign-off run and the fast ones from ``make signoff-ir-fast``, and
+``make em_supply``, ``make em_supply_fast``, ``make ir_peak`` and ``make ir_peak_fast`` judge them;
+the run record of supply EM and IR holds their excerpts and the SRAM derivation. ``make
+em_supply_bad`` shows the EM script failing on this layout's currents once TopMetal1's DC limit
+is cut 25 times in a copy of the technology LEF (18 items over), refusing the currents against a
+copy of the DEF whose rings were narrowed after the solver ran, and stopping without the VSS
+currents.

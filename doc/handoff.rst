@@ -206,17 +206,17 @@ signoff-ir-fast``). It reports power by cell group, not by supply net. The stand
 the SRAM macros draw from VDD alone, while the pad cells draw from VDD and IOVDD in a share that
 no run gives. The SRAM macros carry the datasheet's access power on top of their Liberty (see
 the supply EM sign-off note). The table holds the figures of the layout of the flow at commit
-a79e26b.
+7a3b951.
 
 .. table:: Power at the peak workload (mW)
 
    ===================================  ===============  ===============  ===============
    Cells and rail                       slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
    ===================================  ===============  ===============  ===============
-   standard cells and macros, VDD       not measured     64.3             78.3
+   standard cells and macros, VDD       not measured     63.4             77.0
    of which SRAM macros                 not measured     5.8              7.0
-   pad cells, VDD and IOVDD             not measured     55.7             68.1
-   total                                not measured     120.0            146.4
+   pad cells, VDD and IOVDD             not measured     55.6             68.0
+   total                                not measured     119.0            145.0
    ===================================  ===============  ===============  ===============
 
 The supply EM and IR reports scale the currents of both corners by 1.25 and judge the fast one,

@@ -32,8 +32,8 @@ Clock
    ======================  ===================================
 
 The duty cycle is part of the HyperBus write budget, because the data leaves on the rising edge
-and CK on the falling edge. Within 45% to 55% the write setup slack is at least 0.15 ns at the
-fast corner and 0.52 ns at the slow one. The HyperBus CK and the panel pixel clock are derived in
+and CK on the falling edge. Within 45% to 55% the write setup slack is at least 0.067 ns at the
+fast corner and 0.187 ns at the slow one, on the layout of the flow at commit 7a3b951. The HyperBus CK and the panel pixel clock are derived in
 the chip and forwarded.
 
 host_sclk may run at up to 50 MHz and only while host_cs_n is low. ring_clk runs at 10 MHz. Both

@@ -18,17 +18,17 @@ pclk edge loads the registers. The floorplan holds every delay cell of the netli
 repair, since synthesis maps none of its own. The ideal-clock latencies follow the new chains
 (4.6 ns on the HyperBus clocks, 1.6 ns at the capture flops).
 
-=============================  ===========  ===========
-Item                           Before       After
-=============================  ===========  ===========
-Panel setup WNS                -4.80 ns     +3.72 ns
-Panel hold WNS                 --           +4.92 ns
-HyperBus write (OE to DQ)      -0.16 ns     +0.47 ns
-HyperBus read capture          -0.92 ns     -0.49 ns
-WNS / TNS, functional          -4.80 / -146 -0.495 / -8.68 ns
-Shift WNS                      +4.19 ns     +1.84 ns
-CK delay cells placed          0 of 2       2 of 2
-=============================  ===========  ===========
+=============================  ================  =================
+Item                           Before            After
+=============================  ================  =================
+Panel setup WNS                -4.80 ns          +3.72 ns
+Panel hold WNS                 --                +4.92 ns
+HyperBus write (OE to DQ)      -0.16 ns          +0.47 ns
+HyperBus read capture          -0.92 ns          -0.49 ns
+WNS / TNS, functional          -4.80 / -146      -0.495 / -8.68 ns
+Shift WNS                      +4.19 ns          +1.84 ns
+CK delay cells placed          0 of 2            2 of 2
+=============================  ================  =================
 
 The longest register path is now a length-table macro's read into the BIST compare: the macro
 gives A_DOUT 7.68 ns after its clock at the slow corner with the 5% derate, and a 64-bit AND

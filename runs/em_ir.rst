@@ -24,29 +24,29 @@ numbers.
 
 .. table:: Accesses in the peak window (24,582 cycles)
 
-   ===========================================  ========  ============
-   Instances                                    Accesses  Rate (MHz)
-   ===========================================  ========  ============
-   ``u_dbuf.u_ram_a0`` to ``a2``, each          1,217     4.951
-   ``u_dbuf.u_ram_b0`` to ``b2``, each          1,129     4.593
-   ``u_hbuf.macro[3]`` to ``[5]``, each (read)  770       3.132
-   ``u_hbuf.macro[0]`` to ``[2]``, each (write) 511       2.079
-   ``u_ltab.channel[1]``                        9         0.037
-   ``u_ltab.channel[0]``                        6         0.024
-   ===========================================  ========  ============
+   =============================================  ========  ============
+   Instances                                      Accesses  Rate (MHz)
+   =============================================  ========  ============
+   ``u_dbuf.u_ram_a0`` to ``a2``, each            1,217     4.951
+   ``u_dbuf.u_ram_b0`` to ``b2``, each            1,129     4.593
+   ``u_hbuf.macro[3]`` to ``[5]``, each (read)    770       3.132
+   ``u_hbuf.macro[0]`` to ``[2]``, each (write)   511       2.079
+   ``u_ltab.channel[1]``                          9         0.037
+   ``u_ltab.channel[0]``                          6         0.024
+   =============================================  ========  ============
 
 The command takes one figure for each macro type (``power.macro_mw``), which is added to every
 instance on top of its Liberty power, so each type takes the figure of its busiest instance.
 
 .. table:: Power added to each macro instance (mW)
 
-   ===============================  ============  ===============  ==============  ======  ======
-   Macro                            Rate (MHz)    uW/MHz typ/fast  Leakage typ/    typ     fast
-                                                                   fast (uW)
-   ===============================  ============  ===============  ==============  ======  ======
-   RM_IHPSG13_1P_512x64_c2_bm_bist  4.951         91.42 / 108.3    0.40 / 0.94     0.453   0.537
-   RM_IHPSG13_1P_1024x64_c2_bm_bist 0.037         118.1 / 145.7    0.79 / 1.88     0.0051  0.0072
-   ===============================  ============  ===============  ==============  ======  ======
+   ================================  ============  ===============  ==============  ======  ======
+   Macro                             Rate (MHz)    uW/MHz typ/fast  Leakage typ/    typ     fast
+                                                                    fast (uW)
+   ================================  ============  ===============  ==============  ======  ======
+   RM_IHPSG13_1P_512x64_c2_bm_bist   4.951         91.42 / 108.3    0.40 / 0.94     0.453   0.537
+   RM_IHPSG13_1P_1024x64_c2_bm_bist  0.037         118.1 / 145.7    0.79 / 1.88     0.0051  0.0072
+   ================================  ============  ===============  ==============  ======  ======
 
 The datasheet's best case is 1.32 V at -55 C, against -40 C for the fast corner. The added power
 counts each access at the full per-MHz figure, whether read or write, and the Liberty's own
@@ -156,15 +156,49 @@ its 1.32 V supply against the limit of 2% (26.4 mV).
 The static drop at 1.25 times peak power is about half of the first pass's (1.06% on VDD), since
 the core is now fed from the north and south pads too.
 
+Run p
+-----
+
+The layout of run p (the flow at commit 7a3b951, with the tree balanced behind the clock gates
+and the VDD pad straps split in three) was judged again by the full sign-off run (typical) and a
+``power,ir`` run at the fast corner, with the same window and SRAM power:
+
+.. code-block:: text
+
+   em_supply: pass, worst Metal1 cell pin of VSS at 3998.93,1519.98 um carries 0.09 mA at 1.25x peak against 0.17 mA (51% of the derated limit), 0 of 1158405 items over
+   ir_peak: pass, worst rail VSS drops 5.9 mV at 1.25x peak (0.49% of 1.2 V at typ_1p20V_25C) against 24.0 mV (2%); VDD 5.9 mV, VSS 5.9 mV
+   em_supply: pass, worst Metal1 cell pin of VSS at 3998.93,1519.98 um carries 0.10 mA at 1.25x peak against 0.17 mA (56% of the derated limit), 0 of 1158405 items over
+   ir_peak: pass, worst rail VSS drops 6.5 mV at 1.25x peak (0.49% of 1.32 V at fast_1p32V_m40C) against 26.4 mV (2%); VDD 6.5 mV, VSS 6.5 mV
+
+.. table:: Run l against run p (fast corner, 1.25 times peak power)
+
+   ============================  ==============  ==============
+   Figure                        Run l           Run p
+   ============================  ==============  ==============
+   power (typical / fast, mW)    120.0 / 146.4   119.0 / 145.0
+   worst item, cell pin          55%             56%
+   worst wire                    38%             34%
+   worst via                     5.2%            5.0%
+   worst pad connection          7.4%            7.2%
+   largest pad share             28.7%           28.4%
+   IR drop                       0.53%           0.49%
+   ============================  ==============  ==============
+
+The grid verdict is unchanged: every pad carries less than the share that the ring was sized for
+(worst pad_vdd_s, 20.7 mA against 49.6 mA).
+
 Not judged
 ----------
 
-``make em_supply_bad``, which expects the EM script to find an over-limit item on rings narrowed
-in a copy of the DEF, passed on the first pass's layout but fails on this one: the narrowed
-TopMetal1 ring no longer holds one of the solver's ring segments, so the script stops as not run
-(``no TopMetal1 shape of VDD holds the segment (340.08, 1175.58) to (340.92, 1183.14)``) instead
-of reporting the ring over its limit. The script fails either way, but the recipe must be fitted
-again.
+``make em_supply_bad`` expected the EM script to find an over-limit item on rings narrowed in a
+copy of the DEF. On the 52% layout the narrowed TopMetal1 ring no longer holds one of the
+solver's ring segments, so the script stops as not run (``no TopMetal1 shape of VDD holds the
+segment (340.08, 1175.58) to (340.92, 1183.14)``), which is the right answer for currents that do
+not fit the layout. The target now expects that refusal for the narrowed copy, and makes the
+over-limit case by cutting TopMetal1's DC limit 25 times in a copy of the technology LEF, as a
+0.4 um ring would, with the layout and currents unchanged. On run p the script then fails with 18
+items over (worst a TopMetal1 pad connection at 164%), refuses the narrowed copy, and does not
+run without the VSS currents.
 
 The pads' own supplies (IOVDD, IOVSS) are not analysed, and the pads' own current is left out of
 the core rails. The activity comes from the zero-delay netlist run, so glitch power is not

@@ -17,18 +17,17 @@ registers in the [interface](doc/interface.rst), the board-level notes and the p
 ## Status
 
 The chip is laid out on the specification's outline: a core of 4629.6 x 1625.4 um, whose height
-is now a fixed setting, in a die of 5370.0 x 2366.28 um (12.71 mm2), at 52.2% routed utilization
-(see [closure on the 52% outline](runs/outline_52.rst)). The layout of the flow at commit
-a79e26b, rebuilt byte for byte from a clean clone, is **not signed off**. Its full sign-off run
-was killed by the machine's out-of-memory killer after 103 minutes, beside the extra-rule DRC run
-and two power runs, so it gave no verdict and did not renew the recorded figures. Of its checks,
-23 had passed and one failed before that: clocks, on hb0's port-register skew at the slow corner.
-Its main DRC table had also ended, with 72 markers of the fill rules M1Fil.c, M3Fil.c, M4Fil.c and
-M5Fil.c beside the west supply pads besides the uncounted Pad.fR markers; its LVS extraction had
-ended, the comparison had not. Power and IR were judged in runs of their own at the typical and
-fast corners. The release run (`signoff run --release`), which compares with the recorded
-figures that a full run renews, was not made on this layout. The layout before this outline
-(first pass, routed utilization 54.4%) had SIGNOFF PASS in both runs.
+is a fixed setting, in a die of 5370.0 x 2366.28 um (12.71 mm2), at 51.8% routed utilization
+(see [closure on the 52% outline](runs/outline_52.rst)). The layout is that of the flow at
+commit 7a3b951 (run p of the closure record), with the GDS fill of commit 5757c9f. It is **not
+signed off**.
+
+The full sign-off run of that layout with `--record` passed 28 checks and failed one, drc, on a
+single Metal5 density window (M5Fil.h, 24.956% of an 800 um window over the SRAMs against 25%).
+The fill now puts Metal5 over the SRAMs, which draw nothing on that layer, and the lowest window
+rose to 33.5% in a scratch density probe. The release run on the refilled GDS is the next step;
+its result is not part of this commit. The recorded figures in `runs/signoff.csv` are those of the
+full run.
 
 RTL is frozen at commit d58db30. From there on an RTL change needs a reason from a report, a
 review or a failing test, and CI runs the coverage check. No RTL changed since.
@@ -36,73 +35,67 @@ review or a failing test, and CI runs the coverage check. No RTL changed since.
 `fbc_chip` is flat: it has no hardened partition, so there is no hierarchy to time flat, and the
 sign-off run's timing is the chip's.
 
-Closed on the 52% layout:
+Closed on the 52% layout, in the full run of run p and the project's scripts after it:
 
 - Setup and hold in func, shift and bist at the slow, typical and fast corners with extracted
-  parasitics and 5% OCV, electrical limits, routing (no router marker), antennas, the power grid,
-  macros, equivalence, RTL and gate-level simulation, crossings, bench, coverage, mutants,
-  constraints and exceptions: each passed in the full run before it was cut short.
-- Both clk duty-cycle extremes keep at least 50 ps: the worst setup of any path is +0.059 ns at
-  45% and +0.126 ns at 55% (slow), +1.059 ns at 55% (fast); the path that kept +0.003 ns in the
-  first pass, hb1's read byte counter behind the falling-edge RWDS register, keeps +0.126 ns.
+  parasitics and 5% OCV, clocks (port skew and port budgets), electrical limits, routing,
+  antennas, the power grid, power and IR, LVS, macros, equivalence, RTL and gate-level
+  simulation, crossings, bench, coverage, mutants, constraints, exceptions and goals.
+- Core clock insertion delay 2.442 ns at the slow corner (3.751 ns before the tree was balanced
+  behind the clock gates), and the HyperBus port registers 0.079 ns from the clock's mean.
+- Both clk duty-cycle extremes keep at least 50 ps: the worst setup of any path is +0.067 ns
+  (45%, fast) and +0.187 ns (45%, slow).
 - Supply EM and static IR at 1.25 times the peak power with the SRAMs' datasheet access power, at
   the typical and the fast corner (see [EM and IR](runs/em_ir.rst) and the
-  [supply EM sign-off note](doc/em_signoff.rst)). The north and south supply pads now have straps
-  to the core ring, and the largest pad share fell from 44.6% to 28.7%.
-- Routed utilization 52.2% (0.5-point band), clock trunk at twice the minimum width on all 26
+  [supply EM sign-off note](doc/em_signoff.rst)); `make em_supply_bad` shows the EM script failing
+  at a cut TopMetal1 limit and refusing currents that do not fit the layout.
+- Routed utilization 51.8% (0.5-point band), clock trunk at twice the minimum width on all 9
   segments, TopMetal2 wide-line spacing, scan shift through the four chains, the four-state reset
-  simulation and memory BIST of all 14 macros on the final netlist, the same BIST with SDF at the
-  slow and fast corners, and scan shift with SDF at the fast corner (see
-  [timing-annotated simulations](runs/sdf_sims.rst)).
+  simulation and memory BIST of all 14 macros on the final netlist.
+- The kit's extra-rule DRC tables 1, 2, 3 and 5 find no marker on the run p GDS before the
+  Metal5 refill; the three Slt.c.TM2 markers of the earlier layout are gone with the split pad
+  straps.
 - The lane-1 `band_zero` mutant is proved equivalent at the lane's outputs
   (see [mutants](runs/mutants.rst)); the four directed chip runs of `make long-tests` pass
   (see [long tests](runs/long_tests.rst)).
 
 Open (each stands in the [pending list](signoff/pending) where a check fails):
 
-- Clock insertion delay 3.751 ns at the slow corner against 3.5 ns, and hb0's port-register skew
-  0.684 ns against 0.5 ns there (sign-off's clocks check and the own scripts). The tree on the new
-  placement is two buffer levels deeper than the first pass's, and four other ways of building it
-  on the same placement came out the same.
-- A full sign-off run to its end, and the release run, on this layout, as above; and the 72 fill
-  markers of the main DRC table beside the west supply pads, where the pads moved with the taller
-  die.
-- The kit's extra-rule DRC tables, run on the final GDS by `make drc-extra`: tables 1, 2 and 3 find no marker; table 5 finds 3 Slt.c.TM2 markers, one at each VDD strap from a north or south pad to the core ring, which is drawn 65 um wide on TopMetal2 where 30 um is the widest without a slit; tables 0 and 4 had not ended after 126 minutes and were stopped by hand. The main tables of the full run do not hold this rule.
+- The release run, and the hand-off views of the released layout (`make handoff`, last built on
+  the first pass's layout).
+- The kit's extra-rule DRC tables 0 and 4 (`make drc-extra`), which run for over two hours, and
+  all six tables on the refilled GDS.
+- The timing-annotated simulations (`make sdf-sims`) on run p. The scan shift testbench now
+  drives scan_in inside the tester window and allows for chains that start on a falling edge; with
+  that change all four runs passed on the previous layout (see
+  [timing-annotated simulations](runs/sdf_sims.rst)).
 - The tile reader's `pixel_count` mutant survives: neither the equivalence checker (no answer in
   2,400 s) nor the unit proof (13 pairs open) settles it, and no output changes by it. The bench
-  check's runs took 22.8 s and 31.4 s after the bench's idle waits were cut, but can still pass
-  40 s on a heavily loaded machine.
-- Scan shift with SDF at the slow corner measures chain 0 one flip-flop short (4,169 of 4,170)
-  with no timing-check violation after 20 ns; the cause was not found. The SDF runs model no
-  timing of the pad cells, whose models have none, and exempt the synchronizers' first stages
-  from their checks.
-- `make em_supply_bad`, which expects the EM script to find a ring narrowed in a copy of the DEF
-  over its limit, passed on the first pass's layout; on this one the script stops as not run
-  instead, so the recipe must be fitted again.
+  check's runs took 22.8 s and 31.4 s, and can still pass 40 s on a heavily loaded machine.
+- The long-test testbench repeats about 90 lines of the chip testbench's harness.
 
-Figures below come from the layout of the flow at commit a79e26b: a sign-off slack run on it
-(run l of the closure record), the checks that its full run finished, the `power,ir` runs at the
-typical and fast corners and the project's scripts on it, unless a row names another run.
+Figures below come from the full sign-off run of run p, the fast-corner `power,ir` run and the
+project's scripts on it, unless a row names another run.
 
 ## Targets
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.322 ns (func, bist, slow), +1.463 ns (shift); routed, extracted | sign-off slack run of run l, and the full run's slack check |
-| hold, 50 ps uncertainty, slow and fast | +0.034 ns (fast), +0.188 ns (slow), every mode | sign-off slack run of run l, and the full run's slack check |
-| HyperBus output delay 4.5 ns, input 5.5 ns per half-cycle | met in the sign-off slack at 50% duty; at 45%/55% clk duty the worst setup of any path +0.209/+0.126 ns slow, +0.059/+1.059 ns fast | `make duty_cycle`, [closure](runs/outline_52.rst) |
-| panel output delay 9 ns against pclk | met in the sign-off slack | full sign-off run |
-| host input delay 4 ns per half-cycle; ring 40 ns in, 45 ns out | met in the sign-off slack | full sign-off run |
-| core clock insertion delay at most 3.5 ns | **3.751 ns slow (over)**, 2.380 ns typical, 1.596 ns fast, rising edge at the pad | `make insertion_delay` |
-| core utilization 52% | 52.2% routed, core 4629.6 x 1625.4 um, die 5370.0 x 2366.28 um (12,706,924 um2, goal 12,640,000 to 12,780,000) | `make utilization`, sign-off goals |
-| static IR drop at most 2% at 1.25 times peak power | 0.53% at the fast corner (VDD 6.9 mV of 1.32 V), 0.52% typical (6.3 mV of 1.2 V), at 1.25 x 146.4 / 120.0 mW with the SRAMs' datasheet power | [EM and IR](runs/em_ir.rst) |
-| supply EM at 70% of the LEF's DC limits, 1.25 times peak power | worst 55% of the derated limit at 1.25 times the fast corner's peak power (a Metal1 cell pin), rail wires 38%, vias 5.2%, pad connections 7.4%, 0 of 1,176,832 items over; largest pad share 28.7% | [EM and IR](runs/em_ir.rst) |
-| clock trunk at least twice minimum width | 2x on all 26 routed segments, pin-access stubs included | `make clock_trunk_width` |
+| core clock 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.239 ns (func, bist), +1.537 ns (shift); routed, extracted | full sign-off run |
+| hold, 50 ps uncertainty, slow and fast | +0.045 ns (fast), +0.170 ns (slow), every mode | full sign-off run |
+| HyperBus output delay 4.5 ns, input 5.5 ns per half-cycle | met in sign-off slack at 50% duty; at 45%/55% clk duty the worst setup of any path +0.187/+0.190 ns slow, +0.067/+1.067 ns fast | `make duty_cycle`, [closure](runs/outline_52.rst) |
+| panel output delay 9 ns against pclk | met in sign-off slack | full sign-off run |
+| host input delay 4 ns per half-cycle; ring 40 ns in, 45 ns out | met in sign-off slack | full sign-off run |
+| core clock insertion delay at most 3.5 ns | 2.442 ns slow, 1.540 ns typical, 1.036 ns fast, rising edge at the pad | `make insertion_delay` |
+| core utilization 52% | 51.8% routed, core 4629.6 x 1625.4 um, die 5370.0 x 2366.28 um (12,706,924 um2, goal 12,640,000 to 12,780,000) | `make utilization`, sign-off goals |
+| static IR drop at most 2% at 1.25 times peak power | 0.49% at the fast corner (6.5 mV of 1.32 V) and typical (5.9 mV of 1.2 V), at 1.25 x 145.0 / 119.0 mW with the SRAMs' datasheet power | [EM and IR](runs/em_ir.rst) |
+| supply EM at 70% of the LEF's DC limits, 1.25 times peak power | worst 56% of the derated limit at 1.25 times the fast corner's peak power (a Metal1 cell pin), rail wires 34%, vias 5.0%, pad connections 7.2%, 0 of 1,158,405 items over; largest pad share 28.4% | [EM and IR](runs/em_ir.rst) |
+| clock trunk at least twice minimum width | 2x on all 9 routed segments | `make clock_trunk_width` |
 | about 32,000 cells (NUM_PREDICTORS 2 to 6) | 55,079 cells with NUM_PREDICTORS = 2 | [first synthesis](runs/first_synthesis.rst) |
 | refresh never underflows | `FIGURE underflows 0`, raw band margin 6.55 us | bench, test=workload |
 | lane decode rate at least 0.95 pixels per cycle | 0.98 on a band of tiles coded in 74 bytes at most | bench, test=workload |
-| four balanced scan chains | 4,170 / 4,170 / 4,169 / 4,169 flip-flops, shifted on the final netlist, with SDF at the slow and fast corners | `make scan_shift_sim`, `make sdf-sims` |
-| final GDS signed off, supply EM signed off | **not signed off** on the 52% layout: the full run was cut short (23 checks passed, clocks failed, main DRC with 72 fill markers), the release run not made; the supply EM script passes at the fast corner | full sign-off run |
+| four balanced scan chains | 4,170 / 4,170 / 4,169 / 4,169 flip-flops, shifted on the final netlist | `make scan_shift_sim` |
+| final GDS signed off, supply EM signed off | **not signed off**: the full run failed drc on one Metal5 density window, since refilled; the release run on the refilled GDS is not part of this commit; the supply EM script passes at the typical and fast corners | full sign-off run |
 
 ## Build and test
 
