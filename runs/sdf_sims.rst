@@ -204,6 +204,20 @@ Scan shift, slow   FAIL, chain 0 4169 of 4170      PASS, 0 after 20 ns, 1269 s
 Scan shift, fast   PASS, 0 (13)                    PASS, 0 after 20 ns, 1312 s
 =================  ==============================  ==============================
 
+The full sign-off run of run p (the flow at commit 7a3b951) was followed by the four runs on its
+netlist and parasitics, all of which pass:
+
+.. code-block:: text
+
+   sdf_sim bist_fast_1p32V_m40C PASS: bist_netlist_sim PASS (no fault): BIST_STATUS 20003fff, done 3fff, fail 0000, 14 macros in 827 us at 100 MHz
+   sdf_sim bist_slow_1p08V_125C PASS: bist_netlist_sim PASS (no fault): BIST_STATUS 20003fff, done 3fff, fail 0000, 14 macros in 827 us at 100 MHz
+     timing checks: 0 violations after 20 ns, 1 before
+   sdf_sim scan_fast_1p32V_m40C PASS: scan_shift_sim PASS: lengths 4170 4170 4169 4169, 25020 cycles at 25 MHz, patterns all-zero, all-one, alternating, random
+     timing checks: 0 violations after 20 ns, 33 before
+   sdf_sim scan_slow_1p08V_125C PASS: scan_shift_sim PASS: lengths 4170 4170 4169 4169, 25020 cycles at 25 MHz, patterns all-zero, all-one, alternating, random
+     annotation: 72013 of 72013 cells, 262302 of 262320 delay paths, 199802 of 199953 interconnects, 299292 of 299292 checks, 0 parse errors
+     timing checks: 0 violations after 20 ns, 5 before
+
 A copy of the netlist with one flip-flop of chain 0 bypassed (``capture_dq[1]``'s SCD moved to
 ``capture_rwds``), run with the good chain list, failed (``chain 0: marker shows 4169
 flip-flops, netlist has 4170``, 6 faults). The zero-delay scan run of the new testbench passes on

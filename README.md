@@ -52,9 +52,12 @@ Closed on the 52% layout, in the full run of run p and the project's scripts aft
 - Routed utilization 51.8% (0.5-point band), clock trunk at twice the minimum width on all 9
   segments, TopMetal2 wide-line spacing, scan shift through the four chains, the four-state reset
   simulation and memory BIST of all 14 macros on the final netlist.
-- The kit's extra-rule DRC tables 1, 2, 3 and 5 find no marker on the run p GDS before the
-  Metal5 refill; the three Slt.c.TM2 markers of the earlier layout are gone with the split pad
-  straps.
+- The kit's extra-rule DRC tables 1 to 5 find no marker on the run p GDS before the Metal5
+  refill; the three Slt.c.TM2 markers of the earlier layout are gone with the split pad straps.
+- Memory BIST and scan shift on the final netlist with SDF at the slow and fast corners (see
+  [timing-annotated simulations](runs/sdf_sims.rst)). The scan testbench now drives scan_in
+  inside the tester window and allows for chains that start on a falling edge, which was the
+  cause of the slow corner's missing flip-flop on the previous layout.
 - The lane-1 `band_zero` mutant is proved equivalent at the lane's outputs
   (see [mutants](runs/mutants.rst)); the four directed chip runs of `make long-tests` pass
   (see [long tests](runs/long_tests.rst)).
@@ -63,12 +66,8 @@ Open (each stands in the [pending list](signoff/pending) where a check fails):
 
 - The release run, and the hand-off views of the released layout (`make handoff`, last built on
   the first pass's layout).
-- The kit's extra-rule DRC tables 0 and 4 (`make drc-extra`), which run for over two hours, and
-  all six tables on the refilled GDS.
-- The timing-annotated simulations (`make sdf-sims`) on run p. The scan shift testbench now
-  drives scan_in inside the tester window and allows for chains that start on a falling edge; with
-  that change all four runs passed on the previous layout (see
-  [timing-annotated simulations](runs/sdf_sims.rst)).
+- The kit's extra-rule DRC table 0 (`make drc-extra`), which had not ended after more than two
+  hours, and all six extra-rule tables on the refilled GDS.
 - The tile reader's `pixel_count` mutant survives: neither the equivalence checker (no answer in
   2,400 s) nor the unit proof (13 pairs open) settles it, and no output changes by it. The bench
   check's runs took 22.8 s and 31.4 s, and can still pass 40 s on a heavily loaded machine.
@@ -94,7 +93,7 @@ project's scripts on it, unless a row names another run.
 | about 32,000 cells (NUM_PREDICTORS 2 to 6) | 55,079 cells with NUM_PREDICTORS = 2 | [first synthesis](runs/first_synthesis.rst) |
 | refresh never underflows | `FIGURE underflows 0`, raw band margin 6.55 us | bench, test=workload |
 | lane decode rate at least 0.95 pixels per cycle | 0.98 on a band of tiles coded in 74 bytes at most | bench, test=workload |
-| four balanced scan chains | 4,170 / 4,170 / 4,169 / 4,169 flip-flops, shifted on the final netlist | `make scan_shift_sim` |
+| four balanced scan chains | 4,170 / 4,170 / 4,169 / 4,169 flip-flops, shifted on the final netlist, with SDF at the slow and fast corners | `make scan_shift_sim`, `make sdf-sims` |
 | final GDS signed off, supply EM signed off | **not signed off**: the full run failed drc on one Metal5 density window, since refilled; the release run on the refilled GDS is not part of this commit; the supply EM script passes at the typical and fast corners | full sign-off run |
 
 ## Build and test
@@ -128,11 +127,10 @@ targets:
 | `make model` | the Murphi models of the frame-store ownership protocol (outside CI, about 7 minutes) |
 
 Everything is built under `build/`, which may be a link to a scratch disk. From a clean clone
-with an empty HOME, `.ci/run` passed in 13.7 minutes on 15 cores at commit 3b7b439, in 15.2 minutes at 4191ab3, and in 16.6
-minutes at commit 4d49e52 beside a sign-off run (see [sign-off checks in CI](runs/signoff_ci.rst)
-for the earlier runs). `make
-handoff` needs a finished full sign-off run of the layout; it was built on the first pass's
-layout only, so no manifest of the 52% layout is committed.
+with an empty HOME, `.ci/run` passed in 20.4 minutes on 15 cores at commit 4bf8bd5, beside the
+release run, the extra-rule DRC and the timing-annotated simulations, and in 13.7 minutes at
+3b7b439 on an idle machine (see [sign-off checks in CI](runs/signoff_ci.rst) for the earlier
+runs). `make handoff` needs a finished full sign-off run of the layout.
 
 ## Tools
 
