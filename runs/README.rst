@@ -36,6 +36,8 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 `outline_52`_ (run m)           sign-off slack   +0.29     0         +0.09      --        0      7.52
 `outline_52`_ (run n)           sign-off slack   +0.41     0         +0.08      --        0      7.52
 `outline_52`_ (run p)           sign-off slack   +0.24     0         +0.05      5         0      7.52
+`outline_52`_ (run p, full)     sign-off, decks  +0.24     0         +0.05      5         0      7.52
+`outline_52`_ (run p, release)  release run      +0.24     0         +0.05      5         0      7.52
 ==============================  ===============  ========  ========  =========  ========  =====  ===========
 
 .. _io_registers: io_registers.rst

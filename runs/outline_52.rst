@@ -166,6 +166,41 @@ blocks by the cell's own height. On the run p GDS no fill shape outside the core
 three Slt.c.TM2 markers came from the VDD straps of the north and south pads, drawn 65 um wide;
 they are now three straps of 18.33 um with 5 um between them.
 
+The full and release runs of run p
+----------------------------------
+
+The full sign-off run of run p in the main checkout, at commit 7a3b951 with ``--record``, ran
+alone but for the extra-rule DRC tables, and passed every check but one:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 5084 s
+           fail rule/M5Fil.h: 1 of '5.18. M5Fil.h: Min. Metal5 and Metal5:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (2800.00, 1600.00) in fbc_chip
+   SIGNOFF FAIL fbc_chip (not signed off): 28 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+The window from (2400, 1200) to (3200, 2000) um held 24.956% Metal5, 283 um2 short. It lies
+mostly over SRAMs, which the fill kept clear on every layer, so only the grid's Metal5 straps
+crossed them. The SRAMs draw nothing on Metal5, and the fill of commit 5757c9f fills that layer
+over them too, spaced from other Metal5. A scratch probe over 800 um windows at a 400 um step gave
+the lowest Metal5 window 33.5% (was 25.0%) and the highest unchanged at 58.8%. The run renewed
+``runs/signoff.csv``. The power and IR run at the fast corner, the own scripts, the duty-cycle
+script, the netlist simulations and the four timing-annotated runs after it all passed.
+
+The release run on the refilled GDS (``signoff run --release``, same DEF and netlist) gave:
+
+.. code-block:: text
+
+   PASS  lvs          27 of 27 items passed, 4054 s
+   PASS  drc          3 of 3 items passed, 6332 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS fbc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its main DRC tables found no marker but the 1,084 Pad.fR markers where the kit's bond pads meet
+their IO cells, which the command does not count. The kit's extra-rule tables, which the main
+run leaves out, ran beside it on the GDS before the refill: tables 1 to 5 found no marker, and
+table 0 had not ended after more than two hours. The refilled GDS has not been through them.
+
 The cut-short full sign-off run
 -------------------------------
 

@@ -19,15 +19,15 @@ registers in the [interface](doc/interface.rst), the board-level notes and the p
 The chip is laid out on the specification's outline: a core of 4629.6 x 1625.4 um, whose height
 is a fixed setting, in a die of 5370.0 x 2366.28 um (12.71 mm2), at 51.8% routed utilization
 (see [closure on the 52% outline](runs/outline_52.rst)). The layout is that of the flow at
-commit 7a3b951 (run p of the closure record), with the GDS fill of commit 5757c9f. It is **not
-signed off**.
+commit 7a3b951 (run p of the closure record), with the GDS fill of commit 5757c9f.
 
-The full sign-off run of that layout with `--record` passed 28 checks and failed one, drc, on a
-single Metal5 density window (M5Fil.h, 24.956% of an 800 um window over the SRAMs against 25%).
-The fill now puts Metal5 over the SRAMs, which draw nothing on that layer, and the lowest window
-rose to 33.5% in a scratch density probe. The release run on the refilled GDS is the next step;
-its result is not part of this commit. The recorded figures in `runs/signoff.csv` are those of the
-full run.
+**The release run (`signoff run --release`) on this layout gave SIGNOFF PASS** (30 checks passed;
+frozen, rebuilt, levels and faults not applicable), and the project's own scripts pass on it. The
+full run with `--record` before it, on the GDS before the Metal5 refill, failed only drc on one
+Metal5 density window (M5Fil.h, 24.956% against 25%); the fill now puts Metal5 over the SRAMs,
+which draw nothing on that layer. `runs/signoff.csv` holds that run's figures, and the release
+run matched them. The kit's extra-rule DRC tables, which the sign-off run leaves out, are not
+complete: see Open below.
 
 RTL is frozen at commit d58db30. From there on an RTL change needs a reason from a report, a
 review or a failing test, and CI runs the coverage check. No RTL changed since.
@@ -35,12 +35,13 @@ review or a failing test, and CI runs the coverage check. No RTL changed since.
 `fbc_chip` is flat: it has no hardened partition, so there is no hierarchy to time flat, and the
 sign-off run's timing is the chip's.
 
-Closed on the 52% layout, in the full run of run p and the project's scripts after it:
+Closed on the 52% layout, in the full and release runs of run p and the project's scripts after them:
 
 - Setup and hold in func, shift and bist at the slow, typical and fast corners with extracted
   parasitics and 5% OCV, clocks (port skew and port budgets), electrical limits, routing,
   antennas, the power grid, power and IR, LVS, macros, equivalence, RTL and gate-level
-  simulation, crossings, bench, coverage, mutants, constraints, exceptions and goals.
+  simulation, crossings, bench, coverage, mutants, constraints, exceptions, goals, DRC (main
+  tables) and the recorded figures.
 - Core clock insertion delay 2.442 ns at the slow corner (3.751 ns before the tree was balanced
   behind the clock gates), and the HyperBus port registers 0.079 ns from the clock's mean.
 - Both clk duty-cycle extremes keep at least 50 ps: the worst setup of any path is +0.067 ns
@@ -64,8 +65,6 @@ Closed on the 52% layout, in the full run of run p and the project's scripts aft
 
 Open (each stands in the [pending list](signoff/pending) where a check fails):
 
-- The release run, and the hand-off views of the released layout (`make handoff`, last built on
-  the first pass's layout).
 - The kit's extra-rule DRC table 0 (`make drc-extra`), which had not ended after more than two
   hours, and all six extra-rule tables on the refilled GDS.
 - The tile reader's `pixel_count` mutant survives: neither the equivalence checker (no answer in
@@ -73,8 +72,8 @@ Open (each stands in the [pending list](signoff/pending) where a check fails):
   check's runs took 22.8 s and 31.4 s, and can still pass 40 s on a heavily loaded machine.
 - The long-test testbench repeats about 90 lines of the chip testbench's harness.
 
-Figures below come from the full sign-off run of run p, the fast-corner `power,ir` run and the
-project's scripts on it, unless a row names another run.
+Figures below come from the full sign-off run of run p, whose figures the release run matched,
+the fast-corner `power,ir` run and the project's scripts on it, unless a row names another run.
 
 ## Targets
 
@@ -94,7 +93,7 @@ project's scripts on it, unless a row names another run.
 | refresh never underflows | `FIGURE underflows 0`, raw band margin 6.55 us | bench, test=workload |
 | lane decode rate at least 0.95 pixels per cycle | 0.98 on a band of tiles coded in 74 bytes at most | bench, test=workload |
 | four balanced scan chains | 4,170 / 4,170 / 4,169 / 4,169 flip-flops, shifted on the final netlist, with SDF at the slow and fast corners | `make scan_shift_sim`, `make sdf-sims` |
-| final GDS signed off, supply EM signed off | **not signed off**: the full run failed drc on one Metal5 density window, since refilled; the release run on the refilled GDS is not part of this commit; the supply EM script passes at the typical and fast corners | full sign-off run |
+| final GDS signed off, supply EM signed off | SIGNOFF PASS in the release run; the supply EM script passes at the typical and fast corners; the kit's extra-rule DRC table 0 and the extra tables on the refilled GDS not run to their end | release run |
 
 ## Build and test
 
@@ -130,7 +129,8 @@ Everything is built under `build/`, which may be a link to a scratch disk. From 
 with an empty HOME, `.ci/run` passed in 20.4 minutes on 15 cores at commit 4bf8bd5, beside the
 release run, the extra-rule DRC and the timing-annotated simulations, and in 13.7 minutes at
 3b7b439 on an idle machine (see [sign-off checks in CI](runs/signoff_ci.rst) for the earlier
-runs). `make handoff` needs a finished full sign-off run of the layout.
+runs). `make handoff` needs a finished full sign-off run of the layout; the views of run p were
+made from its release run, and their manifest is [runs/handoff_manifest.txt](runs/handoff_manifest.txt).
 
 ## Tools
 
