@@ -121,6 +121,15 @@ From the logs at seed 1::
 
 No test found a fault in the RTL.
 
+At release (commit 452a44f, RTL unchanged since the runs above) ``make long-tests`` passed again
+at seed 1, beside the extra-rule DRC run::
+
+    late_lane PASS (16 s)
+    late_frame PASS (21 s)
+    bist_blanking PASS (35 s)
+    completion_sweep PASS (62 s)
+    long tests: all passed
+
 The BURST values of ``late_lane`` were found by running the test with ``+explore`` and
 ``+bursts=16,18,...,46`` at first late rows 110 to 116 (``+late_row=N``). At row 110, of the 32
 lane phases that BURST 16 to 46 gave, the two above were the only acknowledges in the

@@ -75,6 +75,22 @@ Open (each stands in the [pending list](signoff/pending) where a check fails):
 Figures below come from the full sign-off run of run p, whose figures the release run matched,
 the fast-corner `power,ir` run and the project's scripts on it, unless a row names another run.
 
+## Release 1.0
+
+Release 1.0 is the layout of commit 5757c9f: the flow at 7a3b951 (run p) with the Metal5 fill
+over the SRAMs. Its release run, made in the working checkout from the committed files, ended in
+**SIGNOFF PASS** (30 checks passed, 4 not applicable), and the project's scripts pass on it: the
+own checks, the duty-cycle extremes, the netlist simulations and the timing-annotated
+simulations. `make long-tests` passed all four directed runs at commit 452a44f (16 s to 62 s
+each). The hand-off views were built from that run (see [hand-off](doc/handoff.rst) and
+the [manifest](runs/handoff_manifest.txt)). Each target's figure and its run are in the table
+below.
+
+Not yet done for the release: `make signoff` end to end with the release run from a clean clone
+(the layout was rebuilt byte for byte from a clean clone at an earlier commit, not at this one),
+`make handoff` from such a clone, and the kit's extra-rule DRC tables on the refilled GDS. The
+pending list names the extra-rule tables, which are its only row.
+
 ## Targets
 
 | target (specification) | measured | run |
