@@ -248,10 +248,9 @@ Open
 
 These points are covered neither by the hand-off nor by the run that judged it:
 
-* ``make handoff`` was built and seen to pass on the first pass's layout. On the layout of the
-  52% outline no full sign-off run has ended, so the target stops there, as it must, and no
-  hand-off of that layout exists yet.
-
+* The views of Release 1.0 (the flow at commit 7a3b951 with the fill of 5757c9f) were made in
+  the working checkout from its release run. ``make handoff`` has not been run from a clean clone
+  at that commit.
 * The SDF, the Liberty models, the LEF abstract and the netlist with supplies are not checked by
   sign-off. The target reads the abstract and the models back and compares their pins with the
   pad list, and nothing more.
@@ -260,9 +259,9 @@ These points are covered neither by the hand-off nor by the run that judged it:
 * Only the south edge of the pad list is compared with a document. The other edges follow the
   floorplan script.
 * The kit's extra-rule DRC tables run in a sign-off run of their own (``make drc-extra``), not in
-  the full run; the markers where a bond pad meets its IO cell are not counted, and macros, pad cells and bond pads are checked as black boxes. The antenna
-  check skips the pad inputs, whose LEF gives no gate area.
+  the full run. On the Release 1.0 layout before its Metal5 refill, tables 1 to 5 found no marker
+  and table 0 had not ended after more than two hours; the refilled GDS has not been through
+  them. The markers where a bond pad meets its IO cell are not counted, and macros, pad cells and
+  bond pads are checked as black boxes. The antenna check skips the pad inputs, whose LEF gives
+  no gate area.
 * Power and IR are not measured at the slow corner, whose supply current is the lowest.
-* The layout's clock insertion delay (3.751 ns at the slow corner against 3.5 ns) and hb0's
-  port-register skew (0.684 ns against 0.5 ns) are open, and the release run was not made on
-  this layout (see the README).
