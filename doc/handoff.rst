@@ -260,8 +260,8 @@ These points are covered neither by the hand-off nor by the run that judged it:
   floorplan script.
 * The kit's extra-rule DRC tables run in a sign-off run of their own (``make drc-extra``), not in
   the full run. On the Release 1.0 layout before its Metal5 refill, tables 1 to 5 found no marker
-  and table 0 had not ended after more than two hours; the refilled GDS has not been through
-  them. The markers where a bond pad meets its IO cell are not counted, and macros, pad cells and
+  and table 0 was stopped by hand after 3.5 hours without ending; the refilled GDS has not been
+  through them. The markers where a bond pad meets its IO cell are not counted, and macros, pad cells and
   bond pads are checked as black boxes. The antenna check skips the pad inputs, whose LEF gives
   no gate area.
 * Power and IR are not measured at the slow corner, whose supply current is the lowest.

@@ -199,7 +199,8 @@ The release run on the refilled GDS (``signoff run --release``, same DEF and net
 Its main DRC tables found no marker but the 1,084 Pad.fR markers where the kit's bond pads meet
 their IO cells, which the command does not count. The kit's extra-rule tables, which the main
 run leaves out, ran beside it on the GDS before the refill: tables 1 to 5 found no marker, and
-table 0 had not ended after more than two hours. The refilled GDS has not been through them.
+table 0 was stopped by hand after 3.5 hours without ending. The refilled GDS has not been
+through them.
 
 The cut-short full sign-off run
 -------------------------------

@@ -65,8 +65,8 @@ Closed on the 52% layout, in the full and release runs of run p and the project'
 
 Open (each stands in the [pending list](signoff/pending) where a check fails):
 
-- The kit's extra-rule DRC table 0 (`make drc-extra`), which had not ended after more than two
-  hours, and all six extra-rule tables on the refilled GDS.
+- The kit's extra-rule DRC table 0 (`make drc-extra`), stopped by hand after 3.5 hours without
+  ending, and all six extra-rule tables on the refilled GDS.
 - The tile reader's `pixel_count` mutant survives: neither the equivalence checker (no answer in
   2,400 s) nor the unit proof (13 pairs open) settles it, and no output changes by it. The bench
   check's runs took 22.8 s and 31.4 s, and can still pass 40 s on a heavily loaded machine.
@@ -142,9 +142,9 @@ targets:
 | `make model` | the Murphi models of the frame-store ownership protocol (outside CI, about 7 minutes) |
 
 Everything is built under `build/`, which may be a link to a scratch disk. From a clean clone
-with an empty HOME, `.ci/run` passed in 20.4 minutes on 15 cores at commit 4bf8bd5, beside the
-release run, the extra-rule DRC and the timing-annotated simulations, and in 13.7 minutes at
-3b7b439 on an idle machine (see [sign-off checks in CI](runs/signoff_ci.rst) for the earlier
+with an empty HOME, `.ci/run` passed in 15.5 minutes on 15 cores at commit 93231e6, in 20.4
+minutes at 4bf8bd5 beside the release run, the extra-rule DRC and the timing-annotated
+simulations, and in 13.7 minutes at 3b7b439 (see [sign-off checks in CI](runs/signoff_ci.rst) for the earlier
 runs). `make handoff` needs a finished full sign-off run of the layout; the views of run p were
 made from its release run, and their manifest is [runs/handoff_manifest.txt](runs/handoff_manifest.txt).
 
