@@ -7,8 +7,10 @@ CHECK_GDS ?= $(LAYOUT)/fbc_chip.gds
 CHECK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SDC_DIR ?= constraints
 
-# the full sign-off run if it has the supply currents, else a power and IR run of its own
-SIGNOFF_FULL ?= $(BUILD)/signoff/fbc_chip.full
+# the sign-off run named by SIGNOFF_OUT if it has the supply currents, else a power and IR run
+# of its own
+SIGNOFF_OUT ?= $(BUILD)/signoff/fbc_chip.full
+SIGNOFF_FULL ?= $(SIGNOFF_OUT)
 IR_RUN ?= $(firstword $(foreach run,$(SIGNOFF_FULL) $(CHECKS)/signoff_ir,$(if $(wildcard $(run)/ir/VDD.current.csv),$(if $(wildcard $(run)/report.json),$(run)))) $(SIGNOFF_FULL))
 SPEF_DIR ?= $(SIGNOFF_FULL)/parasitics
 

@@ -1,6 +1,6 @@
 SDFSIM := $(BUILD)/sdfsim
 NETLIST ?= $(LAYOUT)/final.v
-SPEF_DIR ?= $(BUILD)/signoff/fbc_chip.full/parasitics
+SPEF_DIR ?= $(or $(SIGNOFF_FULL),$(BUILD)/signoff/fbc_chip.full)/parasitics
 SDF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 # seconds a run may take
 SDF_TIME_LIMIT ?= 3600
