@@ -105,3 +105,32 @@ mutant-proof-excerpt:
 	    sed 's/^/  /' $(MUTANT_DIR)/$$mutant/unit.log; \
 	  fi; \
 	done
+
+# The tile reader's count mutant is proved at the encoder's ports, with two predictor lanes as
+# in the chip. Its control is mutant 110 of the sign-off control draw (the raw head is never
+# marked valid), which the bench catches, so its proof must fail.
+MUTANT_TILE_PROOF_RUN ?= scripts/mutant_tile_proof.sh
+MUTANT_TILE_PREDICTORS ?= 2
+MUTANT_TILE_PROOF_SECONDS ?= 3600
+
+pixel_count_control_FILE := rtl/enc_tile_reader.v
+pixel_count_control_EDIT := 133s/head_valid <= 1'b1;/head_valid <= 1'b0;/
+
+# a second control, on pixel data only: LOAD starts the count at 1
+pixel_count_load_one_FILE := rtl/enc_tile_reader.v
+pixel_count_load_one_EDIT := 55s/pixel_count <= 7'd0;/pixel_count <= 7'd1;/
+
+.PHONY: mutant-tile-proof mutant-tile-proof-control
+
+mutant-tile-proof: mutant-tile-proof-pixel_count_no_reset
+
+mutant-tile-proof-control: mutant-tile-proof-pixel_count_control
+
+mutant-tile-proof-%: $(MUTANT_DIR)/%/files.txt
+	@status=0; \
+	$(MUTANT_TILE_PROOF_RUN) $(FILE_LIST) $(MUTANT_DIR)/$*/rtl/enc_tile_reader.v $(BUILD)/tile_proof/$* \
+	  $(MUTANT_TILE_PREDICTORS) $(MUTANT_TILE_PROOF_SECONDS) > $(MUTANT_DIR)/$*/tile.log 2>&1 || status=$$?; \
+	sed 's/^/  /' $(MUTANT_DIR)/$*/tile.log; \
+	echo "mutant $*: tile proof exit $$status"; \
+	echo $$status > $(MUTANT_DIR)/$*/tile.status; \
+	exit $$status

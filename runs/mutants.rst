@@ -3,7 +3,9 @@ Mutant survivors and bench time
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control logic, and runs
 both bench runs on each. Two of the 30 survived every run. Both change no output of the chip, as
-shown below, so no test can catch them, and one of the two was proved equivalent here. The bench
+shown below, so no test can catch them. The lane mutant is proved equivalent at the lane's
+outputs, and the tile reader's mutant at the encoder's ports while ``test_mode`` or ``scan_en``
+is low. The bench
 runs were then measured phase by phase and shortened where they waited without checking anything.
 
 Survivors
@@ -14,7 +16,8 @@ Draw   Place                           Change                           Outcome
 =====  ==============================  ===============================  ======================================
 7      ``rtl/dec_lane.v:184``          ``band_zero`` stuck at 1 in      proved equivalent at the lane's outputs
                                        lane 1
-13     ``rtl/enc_tile_reader.v:42``    ``pixel_count`` never reset      equivalent by reasoning, not proved
+13     ``rtl/enc_tile_reader.v:42``    ``pixel_count`` never reset      proved equivalent at the encoder's
+                                                                        ports, test_enable low
 =====  ==============================  ===============================  ======================================
 
 ``band_zero`` enters the band count only together with ``armed``. ``armed`` rises with
@@ -57,16 +60,101 @@ counterexample in frame 5.
                          step: Of those cells 5071 are proven and 0 are unproven.     exit 0
    band_zero_low_lane1   step: Of those cells 5020 are proven and 51 are unproven.    exit 1
 
-The same method did not reach ``pixel_count``. A trial on ``encoder`` (two predictors), with the
-clock gates read as enables, the stage registers paired only while their valid bits are high and
-the pixel order through the stages as the invariant, proved the invariant and left 13 pairs open:
-the count and bits of the residual delay line. The open case is the tile start in LOAD above,
-which leaves pixel values in the neighbour history that differ between the copies, so a proof
-would have to follow which history entries are clean. The mutant stays a survivor, and the draw
-still passes its bar with 28 of 30.
+The same method did not reach ``pixel_count`` at first. A trial on ``encoder`` (two predictors),
+with the clock gates read as enables, the stage registers paired only while their valid bits are
+high and the pixel order through the stages as the invariant, proved the invariant and left 13
+pairs open: the count and bits of the residual delay line. The open case is the tile start in
+LOAD above, which leaves pixel values in the neighbour history that differ between the copies,
+so the proof below follows which history entries a valid pixel wrote.
+
+Tile reader count
+-----------------
+
+The count mutant is proved equivalent at the ports of ``encoder`` with two predictor lanes, as
+in the chip, for operation with ``test_mode`` or ``scan_en`` low. ``encoder`` holds every path
+from ``pixel_count`` to the pins, so the two chips agree at their pins in operation.
+
+The mutated count starts from any value, and the proof follows which registers may then differ.
+``state`` is reset in both copies, and the count is read only in RUN, which LOAD enters with the
+count cleared, so the copies can part only in the data of the pixel stages while their valid
+bits are low. These values reach the lanes and the 33-entry neighbour history. Each data
+register is paired with its namesake only through a mask that keeps it while its stage holds a
+valid pixel (the running group widths once the pixel before them was valid). A history entry is
+kept while a shadow bit, shifted along with the history from ``current_valid``, shows that a
+valid pixel wrote it. Every other register and every port of ``encoder`` is paired in full.
+
+The proof has four steps on one flat model, in which every register behind a clock gate takes
+the gate's enable on ``clk`` and a register without reset starts free.
+
+======  ===============================================================  ======================
+Step    Check                                                            Engine
+======  ===============================================================  ======================
+1       The committed ``encoder`` keeps three invariants from reset      ABC ``pdr``
+        under any inputs: pixels leave every stage in raster order
+        without gaps, a valid pixel at raster position k has a set
+        shadow bit on each of the k history entries behind it, and the
+        lane stages keep the same order.
+2       The mutated count is free in the start state: "idle implies a    ABC ``pdr``
+        count of 0" holds for the committed reader and fails in frame 0
+        for the mutated one.
+3       Every pair agrees in the start state, for any start of the       ABC ``bmc3``
+        count and any inputs.
+4       With the pairs merged by name, the invariants assumed on the     Yosys ``equiv_induct``
+        committed copy and ``test_enable`` low, no pair can part in one
+        cycle.
+======  ===============================================================  ======================
+
+Steps 3 and 4 make an induction over time, so the pairs, and with them the ports, never part.
+``test_enable`` (``test_mode`` and ``scan_en`` together) must be held low because it opens every
+clock gate, and the code buffer's top row then takes packer data of invalid cycles, which differ
+between the copies in the first tile after a reset. The first step-4 runs without this
+assumption failed there. With ``test_mode`` high the RTL does not model the chip, since the scan
+chains exist only in the netlist.
+
+The control is mutant 110 of the sign-off control draw (``head_valid <= 1'b0`` in the raw
+stream), which the bench catches, so its proof must fail. A second control starts the count at
+1 in LOAD, which changes only pixel data and order. Step 4 pairs 8,900 bits under 179 names.
+ABC ``pdr`` on the two-copy model had no answer after 1,500 s, hence the induction.
+
+=========================  =====================================================  ====  =======
+Mutant                     Last line of the proof                                 Exit  Time
+=========================  =====================================================  ====  =======
+``pixel_count_no_reset``   Of those cells 8900 are proven and 0 are unproven.     0     1,502 s
+``pixel_count_control``    Of those cells 8899 are proven and 1 are unproven      1     1,457 s
+                           (``u_reader.head_valid``).
+``pixel_count_load_one``   Of those cells 8899 are proven and 1 are unproven      1     1,308 s
+                           (``u_reader.proof_count`` bit 0).
+=========================  =====================================================  ====  =======
+
+The first two rows come from the committed script, run side by side on one core each beside the
+release run's simulations. The second control was run on an earlier form of the script, which
+differed in its time limit and one copy step, and was not repeated on the committed one.
+
+.. code-block:: text
+
+   pixel_count_no_reset  invariant: Property proved.  Time =     2.40 sec
+                         step: mutant registers free at the start: u_reader.pixel_count
+                         start mutant: Output 0 ... was asserted in frame 0.
+                         base: No output asserted in 1 frames.
+                         step: Of those cells 8900 are proven and 0 are unproven.    exit 0
+   pixel_count_control   step: unproven \u_reader.head_valid_gold \u_reader.head_valid_gate
+                                                                                     exit 1
+
+The script (``scripts/mutant_tile_proof.sh``) stops with exit 3 on a missing input or when given
+the committed reader as the mutant, and gives exit 2 at its processor limit
+(``MUTANT_TILE_PROOF_SECONDS``), seen with a 20 s limit.
+
+The proof covers ``NUM_PREDICTORS`` = 2 only, so lanes for predictors 2 to 5 did not go through
+step 4, although step 1 covers every history entry that they read. It is a proof of the RTL, in
+which the asynchronous resets act for whole cycles and the clock gate is modelled from its
+library function, not from the kit's cell model. Undefined values of the RTL (the default of the
+full case of ``raw_byte`` and out-of-range ends of part selects) are read as 0 by both copies in
+step 4. The whole-chip check and the bench were not rerun.
 
 ``make mutant-proofs`` reruns the lane proof and ``mutant-proof-control``
-the control (which must fail). ``mutant-chip-proof-NAME`` reruns a whole-chip proof, which takes
+the control (which must fail). ``make mutant-tile-proof`` runs the tile reader's proof,
+``mutant-tile-proof-control`` its control and ``mutant-tile-proof-pixel_count_load_one`` the
+second control, each about 25 minutes of one core, with working files in ``build/tile_proof``. ``mutant-chip-proof-NAME`` reruns a whole-chip proof, which takes
 about 45 minutes. The mutated copies are made in the build folder from the committed RTL by one
 sed edit each, and a copy that does not differ in exactly one line stops the run. The tools'
 lines are kept in ``tools/mutant_proofs.log``.

@@ -59,17 +59,17 @@ Closed on the 52% layout, in the full and release runs of run p and the project'
   [timing-annotated simulations](runs/sdf_sims.rst)). The scan testbench now drives scan_in
   inside the tester window and allows for chains that start on a falling edge, which was the
   cause of the slow corner's missing flip-flop on the previous layout.
-- The lane-1 `band_zero` mutant is proved equivalent at the lane's outputs
-  (see [mutants](runs/mutants.rst)); the four directed chip runs of `make long-tests` pass
+- The lane-1 `band_zero` mutant is proved equivalent at the lane's outputs, and the tile
+  reader's `pixel_count` mutant at the encoder's ports while `test_mode` or `scan_en` is low
+  (`make mutant-tile-proof`, 25 minutes; see [mutants](runs/mutants.rst)); the four directed chip runs of `make long-tests` pass
   (see [long tests](runs/long_tests.rst)).
 
 Open (each stands in the [pending list](signoff/pending) where a check fails):
 
 - The kit's extra-rule DRC table 0 (`make drc-extra`), stopped by hand after 3.5 hours without
   ending, and all six extra-rule tables on the refilled GDS.
-- The tile reader's `pixel_count` mutant survives: neither the equivalence checker (no answer in
-  2,400 s) nor the unit proof (13 pairs open) settles it, and no output changes by it. The bench
-  check's runs took 22.8 s and 31.4 s, and can still pass 40 s on a heavily loaded machine.
+- The bench check's runs took 22.8 s and 31.4 s, and can still pass 40 s on a heavily loaded
+  machine.
 - The long-test testbench repeats about 90 lines of the chip testbench's harness.
 
 Figures below come from the full sign-off run of run p, whose figures the release run matched,
