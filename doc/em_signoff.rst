@@ -134,3 +134,8 @@ em_supply_bad`` shows the EM script failing on this layout's currents once TopMe
 is cut 25 times in a copy of the technology LEF (18 items over), refusing the currents against a
 copy of the DEF whose rings were narrowed after the solver ran, and stopping without the VSS
 currents.
+
+Release 1.0 (commit f5cd038) rebuilt the same layout from a clean clone, and ``make signoff`` with
+the release run judged it again: the release run's currents and those of its fast power and IR
+run gave the same EM figures (51% typical, 56% fast, 0 of 1,158,405 items over) and IR drops
+(0.49% at both corners).

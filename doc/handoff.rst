@@ -12,11 +12,16 @@ It runs fourteen sessions of the router one after another, each on ``THREADS`` t
 under four minutes on four threads. Session logs and the copied database stay in
 ``build/handoff/logs``, which is not part of the views.
 
+The views of Release 1.0 were made in a fresh clone of commit f5cd038 after ``make signoff`` with
+the release run, by ``make handoff SIGNOFF_OUT=build/signoff/fbc_chip.release`` (92 s on eight
+threads). The release run (SIGNOFF PASS) and the own reports made after it in the same clone
+judged them.
+
 The target fails when an input is missing or empty, when the DEF or the GDS is not the one whose
 SHA-256 the sign-off run recorded, when the database does not hold the DEF's instances and ports,
 or when an own report (EM, IR, TopMetal2 spacing, duty cycle) is older than the run or names a
-run that judged another DEF. The sign-off verdict itself does not stop the hand-off. It is written at the top of the
-manifest, with the run's version, the checks that did not pass and the checks that were not run.
+run that judged another DEF. The sign-off verdict itself does not stop the hand-off. It is
+written at the top of the manifest, with the run's version, the checks that did not pass and the checks that were not run.
 
 Views
 =====
@@ -248,9 +253,6 @@ Open
 
 These points are covered neither by the hand-off nor by the run that judged it:
 
-* The views of Release 1.0 (the flow at commit 7a3b951 with the fill of 5757c9f) were made in
-  the working checkout from its release run. ``make handoff`` has not been run from a clean clone
-  at that commit.
 * The SDF, the Liberty models, the LEF abstract and the netlist with supplies are not checked by
   sign-off. The target reads the abstract and the models back and compares their pins with the
   pad list, and nothing more.
@@ -259,9 +261,8 @@ These points are covered neither by the hand-off nor by the run that judged it:
 * Only the south edge of the pad list is compared with a document. The other edges follow the
   floorplan script.
 * The kit's extra-rule DRC tables run in a sign-off run of their own (``make drc-extra``), not in
-  the full run. On the Release 1.0 layout before its Metal5 refill, tables 1 to 5 found no marker
-  and table 0 was stopped by hand after 3.5 hours without ending; the refilled GDS has not been
-  through them. The markers where a bond pad meets its IO cell are not counted, and macros, pad cells and
-  bond pads are checked as black boxes. The antenna check skips the pad inputs, whose LEF gives
+  the release run. On the Release 1.0 GDS tables 1 to 5 found no marker, and table 0 has not run
+  to its end on any GDS of this die. The markers where a bond pad meets its IO cell are not
+  counted, and macros, pad cells and bond pads are checked as black boxes. The antenna check skips the pad inputs, whose LEF gives
   no gate area.
 * Power and IR are not measured at the slow corner, whose supply current is the lowest.

@@ -38,6 +38,7 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 `outline_52`_ (run p)           sign-off slack   +0.24     0         +0.05      5         0      7.52
 `outline_52`_ (run p, full)     sign-off, decks  +0.24     0         +0.05      5         0      7.52
 `outline_52`_ (run p, release)  release run      +0.24     0         +0.05      5         0      7.52
+`release_1_0`_ (clean clone)    release run      +0.24     0         +0.05      5         0      7.52
 ==============================  ===============  ========  ========  =========  ========  =====  ===========
 
 .. _io_registers: io_registers.rst
@@ -56,6 +57,7 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 .. _mutants: mutants.rst
 .. _long_tests: long_tests.rst
 .. _sdf_sims: sdf_sims.rst
+.. _release_1_0: release_1_0.rst
 
 The cell count at each predictor setting, and the choice of two predictor lanes, are recorded in
 `first_synthesis`_.

@@ -130,6 +130,15 @@ at seed 1, beside the extra-rule DRC run::
     completion_sweep PASS (62 s)
     long tests: all passed
 
+In the clean clone of Release 1.0 (commit f5cd038) the four tests passed again at seed 1, beside
+the release run's timing-annotated simulations::
+
+    late_lane PASS (21 s)
+    late_frame PASS (24 s)
+    bist_blanking PASS (43 s)
+    completion_sweep PASS (64 s)
+    long tests: all passed
+
 The BURST values of ``late_lane`` were found by running the test with ``+explore`` and
 ``+bursts=16,18,...,46`` at first late rows 110 to 116 (``+late_row=N``). At row 110, of the 32
 lane phases that BURST 16 to 46 gave, the two above were the only acknowledges in the

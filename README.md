@@ -21,13 +21,13 @@ is a fixed setting, in a die of 5370.0 x 2366.28 um (12.71 mm2), at 51.8% routed
 (see [closure on the 52% outline](runs/outline_52.rst)). The layout is that of the flow at
 commit 7a3b951 (run p of the closure record), with the GDS fill of commit 5757c9f.
 
-**The release run (`signoff run --release`) on this layout gave SIGNOFF PASS** (30 checks passed;
-frozen, rebuilt, levels and faults not applicable), and the project's own scripts pass on it. The
-full run with `--record` before it, on the GDS before the Metal5 refill, failed only drc on one
-Metal5 density window (M5Fil.h, 24.956% against 25%); the fill now puts Metal5 over the SRAMs,
-which draw nothing on that layer. `runs/signoff.csv` holds that run's figures, and the release
-run matched them. The kit's extra-rule DRC tables, which the sign-off run leaves out, are not
-complete: see Open below.
+**Release 1.0: `make signoff` with the release run, from a clean clone of commit f5cd038, gave
+SIGNOFF PASS** (30 checks passed; frozen, rebuilt, levels and faults not applicable), and the
+project's scripts after it all passed (see [Release 1.0](runs/release_1_0.rst)). The clone
+rebuilt run p's DEF and netlist byte for byte. `runs/signoff.csv` holds the figures of run p's
+full run with `--record`, which failed only drc on one Metal5 density window before the fill put
+Metal5 over the SRAMs; the release run matched them. The kit's extra-rule DRC table 0, which the
+sign-off run leaves out, has not run to its end: see Open below.
 
 RTL is frozen at commit d58db30. From there on an RTL change needs a reason from a report, a
 review or a failing test, and CI runs the coverage check. No RTL changed since.
@@ -35,7 +35,7 @@ review or a failing test, and CI runs the coverage check. No RTL changed since.
 `fbc_chip` is flat: it has no hardened partition, so there is no hierarchy to time flat, and the
 sign-off run's timing is the chip's.
 
-Closed on the 52% layout, in the full and release runs of run p and the project's scripts after them:
+Closed on the 52% layout, in the release run from a clean clone, the full run of run p and the project's scripts after them:
 
 - Setup and hold in func, shift and bist at the slow, typical and fast corners with extracted
   parasitics and 5% OCV, clocks (port skew and port budgets), electrical limits, routing,
@@ -53,21 +53,24 @@ Closed on the 52% layout, in the full and release runs of run p and the project'
 - Routed utilization 51.8% (0.5-point band), clock trunk at twice the minimum width on all 9
   segments, TopMetal2 wide-line spacing, scan shift through the four chains, the four-state reset
   simulation and memory BIST of all 14 macros on the final netlist.
-- The kit's extra-rule DRC tables 1 to 5 find no marker on the run p GDS before the Metal5
-  refill; the three Slt.c.TM2 markers of the earlier layout are gone with the split pad straps.
+- The kit's extra-rule DRC tables 1 to 5 find no marker on the refilled GDS of Release 1.0 (a
+  `make drc-extra` run that ended in error on table 0 alone); the three Slt.c.TM2 markers of the
+  earlier layout are gone with the split pad straps.
 - Memory BIST and scan shift on the final netlist with SDF at the slow and fast corners (see
   [timing-annotated simulations](runs/sdf_sims.rst)). The scan testbench now drives scan_in
   inside the tester window and allows for chains that start on a falling edge, which was the
   cause of the slow corner's missing flip-flop on the previous layout.
 - The lane-1 `band_zero` mutant is proved equivalent at the lane's outputs, and the tile
   reader's `pixel_count` mutant at the encoder's ports while `test_mode` or `scan_en` is low
-  (`make mutant-tile-proof`, 25 minutes; see [mutants](runs/mutants.rst)); the four directed chip runs of `make long-tests` pass
-  (see [long tests](runs/long_tests.rst)).
+  (`make mutant-tile-proof`, 25 minutes; see [mutants](runs/mutants.rst)). The four directed
+  chip runs of `make long-tests` pass (see [long tests](runs/long_tests.rst)).
 
 Open (each stands in the [pending list](signoff/pending) where a check fails):
 
-- The kit's extra-rule DRC table 0 (`make drc-extra`), stopped by hand after 3.5 hours without
-  ending, and all six extra-rule tables on the refilled GDS.
+- The kit's extra-rule DRC table 0 (`make drc-extra`, the front-end rules run flat on one
+  thread) has never run to its end on this die: stopped by hand after 3.5 hours on the GDS
+  before the refill, killed by the out-of-memory killer after 73 minutes beside the release run,
+  and still running after 80 minutes in a third run when this was written.
 - The bench check's runs took 22.8 s and 31.4 s, and can still pass 40 s on a heavily loaded
   machine.
 - The long-test testbench repeats about 90 lines of the chip testbench's harness.
@@ -77,19 +80,20 @@ the fast-corner `power,ir` run and the project's scripts on it, unless a row nam
 
 ## Release 1.0
 
-Release 1.0 is the layout of commit 5757c9f: the flow at 7a3b951 (run p) with the Metal5 fill
-over the SRAMs. Its release run, made in the working checkout from the committed files, ended in
-**SIGNOFF PASS** (30 checks passed, 4 not applicable), and the project's scripts pass on it: the
-own checks, the duty-cycle extremes, the netlist simulations and the timing-annotated
-simulations. `make long-tests` passed all four directed runs at commit 452a44f (16 s to 62 s
-each). The hand-off views were built from that run (see [hand-off](doc/handoff.rst) and
-the [manifest](runs/handoff_manifest.txt)). Each target's figure and its run are in the table
-below.
+Release 1.0 is commit f5cd038: the layout of the flow at 7a3b951 (run p) with the Metal5 fill of
+5757c9f, and a make-file change that lets the scripts after sign-off read the run named by
+`SIGNOFF_OUT`. From a fresh clone of it with an empty build folder:
 
-Not yet done for the release: `make signoff` end to end with the release run from a clean clone
-(the layout was rebuilt byte for byte from a clean clone at an earlier commit, not at this one),
-`make handoff` from such a clone, and the kit's extra-rule DRC tables on the refilled GDS. The
-pending list names the extra-rule tables, which are its only row.
+| step | result |
+|---|---|
+| `make signoff SIGNOFF_ARGS=--release SIGNOFF_OUT=build/signoff/fbc_chip.release` | synthesis, flow, fill and GDS rebuilt (DEF and netlist equal to run p's); **SIGNOFF PASS**, 30 passed, 4 not applicable, record 27 of 27 within bands; then the fast power and IR run, own checks, duty cycle, netlist and timing-annotated simulations all pass; exit 0 |
+| `make long-tests` | all four directed runs pass (21 s to 64 s each) |
+| `make handoff SIGNOFF_OUT=build/signoff/fbc_chip.release` | 32 views, 762.7 MB, [manifest](runs/handoff_manifest.txt) renewed; see [hand-off](doc/handoff.rst) |
+
+Later commits change only documents and the tile reader's mutant proof, which is no part of the
+layout or the sign-off run. Each target's figure and its run are in the table below; the figures
+of the release run, its scripts and run p agree (see [Release 1.0](runs/release_1_0.rst)). The
+pending list has one row, the extra-rule DRC tables, whose table 0 is open.
 
 ## Targets
 
@@ -109,7 +113,7 @@ pending list names the extra-rule tables, which are its only row.
 | refresh never underflows | `FIGURE underflows 0`, raw band margin 6.55 us | bench, test=workload |
 | lane decode rate at least 0.95 pixels per cycle | 0.98 on a band of tiles coded in 74 bytes at most | bench, test=workload |
 | four balanced scan chains | 4,170 / 4,170 / 4,169 / 4,169 flip-flops, shifted on the final netlist, with SDF at the slow and fast corners | `make scan_shift_sim`, `make sdf-sims` |
-| final GDS signed off, supply EM signed off | SIGNOFF PASS in the release run; the supply EM script passes at the typical and fast corners; the kit's extra-rule DRC table 0 and the extra tables on the refilled GDS not run to their end | release run |
+| final GDS signed off, supply EM signed off | SIGNOFF PASS in the release run from a clean clone; the supply EM script passes at the typical and fast corners; the kit's extra-rule DRC tables 1 to 5 without marker, table 0 not run to its end | release run, `make drc-extra` |
 
 ## Build and test
 
@@ -145,8 +149,9 @@ Everything is built under `build/`, which may be a link to a scratch disk. From 
 with an empty HOME, `.ci/run` passed in 15.5 minutes on 15 cores at commit 93231e6, in 20.4
 minutes at 4bf8bd5 beside the release run, the extra-rule DRC and the timing-annotated
 simulations, and in 13.7 minutes at 3b7b439 (see [sign-off checks in CI](runs/signoff_ci.rst) for the earlier
-runs). `make handoff` needs a finished full sign-off run of the layout; the views of run p were
-made from its release run, and their manifest is [runs/handoff_manifest.txt](runs/handoff_manifest.txt).
+runs). `make handoff` needs a finished sign-off run of the layout and the own reports made after
+it; the views of Release 1.0 were made from the release run in a clean clone, and their manifest
+is [runs/handoff_manifest.txt](runs/handoff_manifest.txt).
 
 ## Tools
 
