@@ -119,20 +119,21 @@ ABC ``pdr`` on the two-copy model had no answer after 1,500 s, hence the inducti
 =========================  =====================================================  ====  =======
 Mutant                     Last line of the proof                                 Exit  Time
 =========================  =====================================================  ====  =======
-``pixel_count_no_reset``   Of those cells 8900 are proven and 0 are unproven.     0     1,502 s
-``pixel_count_control``    Of those cells 8899 are proven and 1 are unproven      1     1,457 s
+``pixel_count_no_reset``   Of those cells 8900 are proven and 0 are unproven.     0     1,399 s
+``pixel_count_control``    Of those cells 8899 are proven and 1 are unproven      1     1,316 s
                            (``u_reader.head_valid``).
 ``pixel_count_load_one``   Of those cells 8899 are proven and 1 are unproven      1     1,308 s
                            (``u_reader.proof_count`` bit 0).
 =========================  =====================================================  ====  =======
 
 The first two rows come from the committed script, run side by side on one core each beside the
-release run's simulations. The second control was run on an earlier form of the script, which
+extra-rule DRC run. The lane proof and its control were rerun with it, since both scripts now
+share their AIGER and PDR steps (``scripts/proof_steps.sh``), and gave the lines above. The second control was run on an earlier form of the script, which
 differed in its time limit and one copy step, and was not repeated on the committed one.
 
 .. code-block:: text
 
-   pixel_count_no_reset  invariant: Property proved.  Time =     2.40 sec
+   pixel_count_no_reset  invariant: Property proved.  Time =     2.43 sec
                          step: mutant registers free at the start: u_reader.pixel_count
                          start mutant: Output 0 ... was asserted in frame 0.
                          base: No output asserted in 1 frames.

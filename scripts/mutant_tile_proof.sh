@@ -8,6 +8,7 @@ seconds=${5:-3600}
 
 # exit 0 proved, 1 a difference or a broken invariant, 2 no answer, 3 the proof could not run
 fail() { echo "mutant tile proof: $*"; exit 3; }
+. "$(dirname "$0")/proof_steps.sh"
 [ -s "$file_list" ] && [ -s "$mutated" ] || fail "missing input"
 rm -rf "$out"
 mkdir -p "$out"
@@ -133,34 +134,12 @@ select -assert-none t:\$dlatch
 sim -clock clk -resetn rst_n -rstlen 2 -n 1 -w encoder
 YOSYS
 }
-to_aiger() {
-  cat <<YOSYS
-async2sync
-setundef -undriven -anyseq
-opt -fast
-techmap
-opt -fast
-dffunmap
-setundef -anyseq
-aigmap
-opt_clean
-write_aiger -zinit $1
-YOSYS
-}
-pdr() {
-  prlimit --cpu="$seconds" yosys-abc -c "read_aiger $1; fold; strash; orpos; print_stats; pdr" > "$2" 2>&1 || true
-  grep -E 'Property proved|was asserted|UNDECIDED' "$2" | sed "s/^/$3: /"
-  grep -q 'Property proved' "$2" && return 0
-  grep -q 'was asserted' "$2" && return 1
-  return 2
-}
-
 # Step 1: the invariants hold in every state that the committed encoder reaches from reset.
 { prepare "$out/assert_enc_tile_reader.v $out/assert_enc_pred_lane.v"
   echo "delete -output o:*"
-  to_aiger "$out/invariant.aig"; } > "$out/invariant.ys"
+  aiger_commands "$out/invariant.aig"; } > "$out/invariant.ys"
 yosys -q -l "$out/invariant.log" -s "$out/invariant.ys" > /dev/null 2>&1 || fail "see $out/invariant.log"
-pdr "$out/invariant.aig" "$out/invariant_pdr.log" invariant || exit $?
+pdr "$out/invariant.aig" "$out/invariant_pdr.log" invariant "$seconds" || exit $?
 
 # Test_enable is test_mode and scan_en together, both held low in operation. It opens every
 # clock gate, and the code buffer's top row would then take packer data of invalid cycles.
@@ -207,10 +186,10 @@ for copy in golden mutant; do
   instrument "$reader" "$out/start_check.v" > "$out/start_${copy}_enc_tile_reader.v"
   { prepare "$lane_file $out/start_${copy}_enc_tile_reader.v"
     echo "delete -output o:*"
-    to_aiger "$out/start_$copy.aig"; } > "$out/start_$copy.ys"
+    aiger_commands "$out/start_$copy.aig"; } > "$out/start_$copy.ys"
   yosys -q -l "$out/start_$copy.log" -s "$out/start_$copy.ys" > /dev/null 2>&1 || fail "see $out/start_$copy.log"
   status=0
-  pdr "$out/start_$copy.aig" "$out/start_${copy}_pdr.log" "start $copy" || status=$?
+  pdr "$out/start_$copy.aig" "$out/start_${copy}_pdr.log" "start $copy" "$seconds" || status=$?
   case $copy.$status in
     golden.0) ;;
     mutant.0) [ -z "$free" ] || fail "mutated count not free at the start" ;;
@@ -224,7 +203,7 @@ done
   echo "read_rtlil $out/mutant.il"
   echo "miter -equiv -flatten -make_assert golden mutant miter"
   echo "hierarchy -top miter"
-  to_aiger "$out/start.aig"; } > "$out/start.ys"
+  aiger_commands "$out/start.aig"; } > "$out/start.ys"
 yosys -q -l "$out/start.log" -s "$out/start.ys" > /dev/null 2>&1 || fail "see $out/start.log"
 prlimit --cpu="$seconds" yosys-abc -c "read_aiger $out/start.aig; fold; strash; orpos; bmc3 -F 1" \
   > "$out/start_bmc.log" 2>&1 || true

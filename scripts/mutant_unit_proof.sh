@@ -12,6 +12,7 @@ seconds=${9:-600}
 
 # exit 0 proved, 1 a difference or a broken invariant, 2 no answer, 3 the proof could not run
 fail() { echo "mutant unit proof: $*"; exit 3; }
+. "$(dirname "$0")/proof_steps.sh"
 [ -s "$file_list" ] && [ -s "$mutated" ] && [ -n "$invariant" ] || fail "missing input"
 rm -rf "$out"
 mkdir -p "$out"
@@ -66,25 +67,10 @@ cd ..
 select -assert-none t:\$dff t:\$dffe t:\$aldff
 sim -clock clk -resetn rst_n -rstlen 1 -n 1 -w $top
 delete -output o:*
-async2sync
-setundef -undriven -anyseq
-opt -fast
-techmap
-opt -fast
-dffunmap
-setundef -anyseq
-aigmap
-opt_clean
-write_aiger -zinit $out/invariant.aig
 YOSYS
+aiger_commands "$out/invariant.aig" >> "$out/invariant.ys"
 yosys -q -l "$out/invariant.log" -s "$out/invariant.ys" > /dev/null 2>&1 || fail "see $out/invariant.log"
-prlimit --cpu="$seconds" yosys-abc -c "read_aiger $out/invariant.aig; fold; strash; orpos; print_stats; pdr" \
-  > "$out/invariant_pdr.log" 2>&1 || true
-grep -E 'Property proved|was asserted|UNDECIDED' "$out/invariant_pdr.log" | sed 's/^/invariant: /'
-grep -q 'Property proved' "$out/invariant_pdr.log" || {
-  grep -q 'was asserted' "$out/invariant_pdr.log" && exit 1
-  exit 2
-}
+pdr "$out/invariant.aig" "$out/invariant_pdr.log" invariant "$seconds" || exit $?
 
 # Step 2: with every register and net paired with its namesake and the invariant assumed, no
 # register and no output of the mutant can part from the committed unit in one cycle. The nets
