@@ -62,7 +62,7 @@ Closed on the 52% layout, in the release run from a clean clone, the full run of
   cause of the slow corner's missing flip-flop on the previous layout.
 - The lane-1 `band_zero` mutant is proved equivalent at the lane's outputs, and the tile
   reader's `pixel_count` mutant at the encoder's ports while `test_mode` or `scan_en` is low
-  (`make mutant-tile-proof`, 25 minutes; see [mutants](runs/mutants.rst)). The four directed
+  (`make mutant-tile-proof`, about 23 minutes; see [mutants](runs/mutants.rst)). The four directed
   chip runs of `make long-tests` pass (see [long tests](runs/long_tests.rst)).
 
 Open (each stands in the [pending list](signoff/pending) where a check fails):
@@ -90,7 +90,7 @@ Release 1.0 is commit f5cd038: the layout of the flow at 7a3b951 (run p) with th
 | `make long-tests` | all four directed runs pass (21 s to 64 s each) |
 | `make handoff SIGNOFF_OUT=build/signoff/fbc_chip.release` | 32 views, 762.7 MB, [manifest](runs/handoff_manifest.txt) renewed; see [hand-off](doc/handoff.rst) |
 
-Later commits change only documents and the tile reader's mutant proof, which is no part of the
+Later commits change only documents and the mutant proof scripts, which are no part of the
 layout or the sign-off run. Each target's figure and its run are in the table below; the figures
 of the release run, its scripts and run p agree (see [Release 1.0](runs/release_1_0.rst)). The
 pending list has one row, the extra-rule DRC tables, whose table 0 is open.
@@ -146,7 +146,8 @@ targets:
 | `make model` | the Murphi models of the frame-store ownership protocol (outside CI, about 7 minutes) |
 
 Everything is built under `build/`, which may be a link to a scratch disk. From a clean clone
-with an empty HOME, `.ci/run` passed in 15.5 minutes on 15 cores at commit 93231e6, in 20.4
+with an empty HOME, `.ci/run` passed in 15.8 minutes on 15 cores at commit 03a2559 beside the
+extra-rule DRC run, in 15.5 minutes at 93231e6, in 20.4
 minutes at 4bf8bd5 beside the release run, the extra-rule DRC and the timing-annotated
 simulations, and in 13.7 minutes at 3b7b439 (see [sign-off checks in CI](runs/signoff_ci.rst) for the earlier
 runs). `make handoff` needs a finished sign-off run of the layout and the own reports made after
