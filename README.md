@@ -138,6 +138,7 @@ targets:
 | `make sdf-sims` | memory BIST and scan shift on the final netlist with SDF at the slow and fast corners |
 | `make long-tests` | four directed chip runs outside the bench: a lane late at blanking, a late frame start, BIST between blanking and the swap, band completion across blanking |
 | `make mutant-proofs` | the equivalence proof of the lane-1 `band_zero` mutant; `mutant-proof-control` must fail |
+| `make mutant-tile-proof` | the equivalence proof of the tile reader's `pixel_count` mutant at the encoder's ports (about 23 minutes); `mutant-tile-proof-control` must fail |
 | `make drc-extra` | the kit's extra-rule DRC tables on the final GDS, in a sign-off run of their own |
 | `make handoff` | the hand-off views of the judged layout in `build/handoff`, and their manifest (see [hand-off](doc/handoff.rst)) |
 | `make equivalence` | the placed netlist against the RTL |
