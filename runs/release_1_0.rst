@@ -106,6 +106,8 @@ sign-off run of their own (``make drc-extra``). On the refilled GDS, in the work
   It ended ``ERROR drc, 2 of 3 items passed`` on that table alone. Its other marker files hold
   no marker: tables 1 to 5, front end, back end, wells and density, counted from the ``<item>``
   entries of each file, besides the 1,084 bond-pad markers of the back-end table.
-* The second run (23:54 UTC, four tables at a time, table 0 protected from the killer) had
-  tables 1 and 2 and density without marker when this record was written. Its table 0 had run
-  for over 80 minutes without ending.
+* The second run (23:54 UTC, four tables at a time, table 0 protected from the killer) found no
+  marker in tables 1 to 5, front end, wells and density, and only the 1,084 bond-pad markers in
+  the back end, counted the same way. Its table 0 started at 00:10 UTC and had run for 3 hours
+  24 minutes, alone for the last hour, without ending when this record was written. It gives
+  no progress output, so how far it got is not known.

@@ -70,7 +70,8 @@ Open (each stands in the [pending list](signoff/pending) where a check fails):
 - The kit's extra-rule DRC table 0 (`make drc-extra`, the front-end rules run flat on one
   thread) has never run to its end on this die: stopped by hand after 3.5 hours on the GDS
   before the refill, killed by the out-of-memory killer after 73 minutes beside the release run,
-  and still running after 80 minutes in a third run when this was written.
+  and still running after 3 hours 24 minutes, alone, in a third run when this was written (its
+  other tables, front end, back end, wells and density found no marker).
 - The bench check's runs took 22.8 s and 31.4 s, and can still pass 40 s on a heavily loaded
   machine.
 - The long-test testbench repeats about 90 lines of the chip testbench's harness.
