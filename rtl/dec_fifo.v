@@ -1,6 +1,7 @@
 module dec_fifo (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        test_enable,
   input  wire        flush,
   input  wire        rd_valid,
   input  wire [7:0]  rd_data,
@@ -16,9 +17,6 @@ module dec_fifo (
 
   localparam DEPTH = 64;
 
-  // two banks of even and odd words, so the parser can take two words a cycle
-  reg [15:0] even_bank [0:DEPTH/2-1];
-  reg [15:0] odd_bank [0:DEPTH/2-1];
   reg [5:0]  write_pointer;
   reg [5:0]  read_pointer;
   reg [4:0]  even_read;
@@ -68,21 +66,54 @@ module dec_fifo (
   end
 
   // storage
-  integer index;
+  // two banks of even and odd words, so the parser can take two words a cycle;
+  // each word loads through its own clock gate instead of a hold multiplexer
+  // on every bit
+  wire [15:0]  arriving_word = {rd_data, even_byte};
+  wire [511:0] even_bank;
+  wire [511:0] odd_bank;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (index = 0; index < DEPTH / 2; index = index + 1) begin
-        even_bank[index] <= 16'd0;
-        odd_bank[index] <= 16'd0;
+  genvar entry;
+
+  generate
+    for (entry = 0; entry < DEPTH / 2; entry = entry + 1) begin : slot
+      wire       even_clock;
+      wire       odd_clock;
+      reg [15:0] even_word;
+      reg [15:0] odd_word;
+
+      clock_gate u_even_gate (
+        .clk         (clk),
+        .enable      (word_written & (write_pointer == 2 * entry)),
+        .test_enable (test_enable),
+        .gated_clk   (even_clock)
+      );
+
+      clock_gate u_odd_gate (
+        .clk         (clk),
+        .enable      (word_written & (write_pointer == 2 * entry + 1)),
+        .test_enable (test_enable),
+        .gated_clk   (odd_clock)
+      );
+
+      always @(posedge even_clock or negedge rst_n) begin
+        if (!rst_n)
+          even_word <= 16'd0;
+        else
+          even_word <= arriving_word;
       end
-    end else if (word_written) begin
-      if (write_pointer[0])
-        odd_bank[write_pointer[5:1]] <= {rd_data, even_byte};
-      else
-        even_bank[write_pointer[5:1]] <= {rd_data, even_byte};
+
+      always @(posedge odd_clock or negedge rst_n) begin
+        if (!rst_n)
+          odd_word <= 16'd0;
+        else
+          odd_word <= arriving_word;
+      end
+
+      assign even_bank[16 * entry +: 16] = even_word;
+      assign odd_bank[16 * entry +: 16] = odd_word;
     end
-  end
+  endgenerate
 
   // even_read is the even word at or after the read pointer
   wire [5:0] read_next = read_pointer + {4'd0, word_read[1:0]};
@@ -106,10 +137,10 @@ module dec_fifo (
     end
   end
 
-  wire [15:0] even_word = even_bank[even_read];
-  wire [15:0] odd_word  = odd_bank[read_pointer[5:1]];
+  wire [15:0] even_read_word = even_bank[16 * even_read +: 16];
+  wire [15:0] odd_read_word  = odd_bank[16 * read_pointer[5:1] +: 16];
 
-  assign head   = read_pointer[0] ? odd_word : even_word;
-  assign second = read_pointer[0] ? even_word : odd_word;
+  assign head   = read_pointer[0] ? odd_read_word : even_read_word;
+  assign second = read_pointer[0] ? even_read_word : odd_read_word;
 
 endmodule

@@ -3,6 +3,7 @@ module dec_lane #(
 ) (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_enable,
   input  wire         frame_go,
   output wire         lt_req,
   output wire [7:0]   lt_row,
@@ -97,6 +98,7 @@ module dec_lane #(
   dec_fifo u_fifo (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .flush       (frame_go),
     .rd_valid    (rd_valid),
     .rd_data     (rd_data),
@@ -139,6 +141,7 @@ module dec_lane #(
   dec_pixel u_pixel (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (test_enable),
     .flush           (frame_go),
     .pixel_valid     (pixel_valid),
     .pixel_raw       (pixel_raw),
@@ -155,6 +158,7 @@ module dec_lane #(
   dec_output u_output (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (test_enable),
     .flush        (frame_go),
     .emit         (emit),
     .room         (room),

@@ -1,6 +1,7 @@
 module dec_output (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_enable,
   input  wire         flush,
   input  wire         emit,
   output wire         room,
@@ -39,27 +40,56 @@ module dec_output (
 
   wire word_ready = rgb_valid & (count == 3'd7);
 
+  // the packed pixels and the word load through clock gates instead of a
+  // hold multiplexer on every bit
+  wire gathered_clock;
+  wire data_clock;
+
+  clock_gate u_gathered_gate (
+    .clk         (clk),
+    .enable      (rgb_valid & ~flush),
+    .test_enable (test_enable),
+    .gated_clk   (gathered_clock)
+  );
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (word_ready & ~flush),
+    .test_enable (test_enable),
+    .gated_clk   (data_clock)
+  );
+
+  always @(posedge gathered_clock or negedge rst_n) begin
+    if (!rst_n)
+      gathered <= 168'd0;
+    else
+      gathered <= {rgb, gathered[167:24]};
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gathered <= 168'd0;
       count <= 3'd0;
     end else if (flush) begin
       count <= 3'd0;
     end else if (rgb_valid) begin
-      gathered <= {rgb, gathered[167:24]};
       count <= count + 3'd1;
     end
+  end
+
+  always @(posedge data_clock or negedge rst_n) begin
+    if (!rst_n)
+      db_wr_data <= 192'd0;
+    else
+      db_wr_data <= {rgb, gathered};
   end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       db_wr_req <= 1'b0;
-      db_wr_data <= 192'd0;
     end else if (flush) begin
       db_wr_req <= 1'b0;
     end else if (word_ready) begin
       db_wr_req <= 1'b1;
-      db_wr_data <= {rgb, gathered};
     end else if (written) begin
       db_wr_req <= 1'b0;
     end

@@ -1,6 +1,7 @@
 module dec_pixel (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        test_enable,
   input  wire        flush,
   input  wire        pixel_valid,
   input  wire        pixel_raw,
@@ -81,12 +82,23 @@ module dec_pixel (
   wire [8:0] next_co = pixel_raw ? residual_co : value_co;
   wire [8:0] next_cg = pixel_raw ? residual_cg : value_cg;
 
-  always @(posedge clk or negedge rst_n) begin
+  // the row shifts through a clock gate instead of a hold multiplexer on
+  // every bit
+  wire row_clock;
+
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (pixel_valid),
+    .test_enable (test_enable),
+    .gated_clk   (row_clock)
+  );
+
+  always @(posedge row_clock or negedge rst_n) begin
     if (!rst_n) begin
       row_y <= 264'd0;
       row_co <= 297'd0;
       row_cg <= 297'd0;
-    end else if (pixel_valid) begin
+    end else begin
       row_y <= {next_y, row_y[263:8]};
       row_co <= {next_co, row_co[296:9]};
       row_cg <= {next_cg, row_cg[296:9]};

@@ -248,6 +248,7 @@ module fbc_core #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .hrst_n       (hrst_n),
+    .test_enable  (scan_gate_open),
     .fifo_empty   (fifo_empty),
     .fifo_data    (fifo_rd_data),
     .fifo_rd_en   (fifo_rd_en),
@@ -354,6 +355,7 @@ module fbc_core #(
   ltab u_ltab (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_enable  (scan_gate_open),
     .bist_mode    (bist_mode),
     .quiesce      (quiesce),
     .row_req      (row_req),
@@ -474,6 +476,7 @@ module fbc_core #(
   ) u_lane0 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_enable    (scan_gate_open),
     .frame_go       (frame_go),
     .lt_req         (lt_rd_req[0]),
     .lt_row         (lt_rd_row[7:0]),
@@ -506,6 +509,7 @@ module fbc_core #(
   ) u_lane1 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_enable    (scan_gate_open),
     .frame_go       (frame_go),
     .lt_req         (lt_rd_req[1]),
     .lt_row         (lt_rd_row[15:8]),
@@ -578,6 +582,7 @@ module fbc_core #(
   scanout u_scanout (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_enable    (scan_gate_open),
     .display_enable (display_enable),
     .quiesce        (quiesce),
     .rd_en          (sc_rd_en),

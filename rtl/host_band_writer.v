@@ -2,6 +2,7 @@ module host_band_writer (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         hrst_n,
+  input  wire         test_enable,
   input  wire         fifo_empty,
   input  wire [25:0]  fifo_data,
   output wire         fifo_rd_en,
@@ -17,15 +18,13 @@ module host_band_writer (
   output wire         host_rdy
 );
 
-  integer slot;
-
   reg         in_progress;
   reg         closing;
   reg         current_half;
   reg  [7:0]  current_row;
   reg  [2:0]  pixel_index;
   reg  [8:0]  word_count;
-  reg  [191:0] word;
+  wire [191:0] word;
   reg         write_enable;
   reg  [8:0]  write_address;
   reg         write_half;
@@ -83,17 +82,32 @@ module host_band_writer (
   // pixel packing
   // The word register is the write data, because the next pixel of slot 0
   // lands only after the memory has taken the word.
-  always @(posedge clk or negedge hrst_n) begin
-    if (!hrst_n) begin
-      word <= 192'd0;
-    end else if (pixel_entry) begin
-      for (slot = 0; slot < 8; slot = slot + 1) begin
-        if (pixel_index == slot[2:0]) begin
-          word[24*slot +: 24] <= fifo_data[23:0];
-        end
+  // each pixel slot loads through its own clock gate instead of a hold
+  // multiplexer on every bit
+  genvar lane_slot;
+
+  generate
+    for (lane_slot = 0; lane_slot < 8; lane_slot = lane_slot + 1) begin : slot_load
+      wire       slot_clock;
+      reg [23:0] slot_pixel;
+
+      clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (pixel_entry & (pixel_index == lane_slot)),
+        .test_enable (test_enable),
+        .gated_clk   (slot_clock)
+      );
+
+      always @(posedge slot_clock or negedge hrst_n) begin
+        if (!hrst_n)
+          slot_pixel <= 24'd0;
+        else
+          slot_pixel <= fifo_data[23:0];
       end
+
+      assign word[24*lane_slot +: 24] = slot_pixel;
     end
-  end
+  endgenerate
 
   always @(posedge clk or negedge hrst_n) begin
     if (!hrst_n) begin

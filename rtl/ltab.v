@@ -1,6 +1,7 @@
 module ltab (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_enable,
   input  wire         bist_mode,
   input  wire         quiesce,
   input  wire         row_req,
@@ -53,18 +54,40 @@ module ltab (
 
   // A row_done that meets the swap sets pending after the swap, so that row
   // waits for the next vertical blanking instead of being lost.
-  always @(posedge clk or negedge rst_n) begin
+  // owner and valid change only at the swap, pending only at the swap or a
+  // row_done, so both load through clock gates
+  wire swap_clock;
+  wire pending_clock;
+
+  clock_gate u_swap_gate (
+    .clk         (clk),
+    .enable      (swap_now),
+    .test_enable (test_enable),
+    .gated_clk   (swap_clock)
+  );
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (swap_now | row_done),
+    .test_enable (test_enable),
+    .gated_clk   (pending_clock)
+  );
+
+  always @(posedge swap_clock or negedge rst_n) begin
     if (!rst_n) begin
-      owner   <= {ROWS{1'b0}};
-      pending <= {ROWS{1'b0}};
-      valid   <= {ROWS{1'b0}};
+      owner <= {ROWS{1'b0}};
+      valid <= {ROWS{1'b0}};
     end else begin
-      if (swap_now) begin
-        owner <= owner ^ pending;
-        valid <= valid | pending;
-      end
-      pending <= (swap_now ? {ROWS{1'b0}} : pending) | done_mask;
+      owner <= owner ^ pending;
+      valid <= valid | pending;
     end
+  end
+
+  always @(posedge pending_clock or negedge rst_n) begin
+    if (!rst_n)
+      pending <= {ROWS{1'b0}};
+    else
+      pending <= (swap_now ? {ROWS{1'b0}} : pending) | done_mask;
   end
 
   // Lookups run over 256 entries so that a row number past 149 reads as an

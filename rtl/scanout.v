@@ -1,6 +1,7 @@
 module scanout (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_enable,
   input  wire         display_enable,
   input  wire         quiesce,
   output reg          rd_en,
@@ -131,14 +132,28 @@ module scanout (
   reg [191:0] word;
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       read_return <= 1'b0;
-      word <= 192'd0;
-    end else begin
+    else
       read_return <= rd_en;
-      if (read_return)
-        word <= rd_data;
-    end
+  end
+
+  // the word loads through a clock gate instead of a hold multiplexer on every
+  // bit
+  wire word_clock;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (read_return),
+    .test_enable (test_enable),
+    .gated_clk   (word_clock)
+  );
+
+  always @(posedge word_clock or negedge rst_n) begin
+    if (!rst_n)
+      word <= 192'd0;
+    else
+      word <= rd_data;
   end
 
   // panel outputs
