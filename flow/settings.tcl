@@ -32,9 +32,9 @@ set DONT_USE_CELLS {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_dfrbp_2 sg
 
 # floorplan
 set CORE_UTILIZATION 52
-# 430 rows: 52% of the routed cell and macro area of the first pass at the die width of the south
-# pad row, with the derivation in the specification's floorplan section
-set CORE_HEIGHT 1625.40
+# 417 rows: 52% of the routed cell and macro area expected of the clock-gated lanes at the die
+# width of the south pad row, with the derivation in the specification's floorplan section
+set CORE_HEIGHT 1576.26
 set IO_LENGTH 180
 set IO_WIDTH 80
 set IO_BONDPAD_NAME bondpad_70x70
