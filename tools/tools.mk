@@ -12,3 +12,5 @@ tools-check:
 
 SIM_RUN = poppy sim
 SIM_OPTIONS = -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+SYNTH_UNITS_RUN = gatesyn $(CURDIR)/tools/synth_units.tcl
