@@ -518,14 +518,15 @@ supply pad, the edge is 4,730 um long. The bond pad (70 um), the seal-ring offse
 pad cell (180 um) add 320 um on each side, so the die is 5,370 um wide. With a 50 um margin inside
 the pad ring the core is 4,630 um wide.
 
-The core height is a fixed setting of 1,625.40 um (430 rows of 3.78 um). The fourteen macros
+The core height is a fixed setting of 1,576.26 um (417 rows of 3.78 um). The fourteen macros
 cover 2.33 mm² (twelve RM_IHPSG13_1P_512x64 macros of 784.48 x 191.34 um and two
-RM_IHPSG13_1P_1024x64 macros of 784.48 x 336.46 um). The first routed layout held 1.58 mm² of
-standard cells besides them, fill, decap and taps left out, so cells and macros cover 3.91 mm².
-At 52% utilization that needs 7.52 mm² of core, or 1,625 um at the core width of 4,629.6 um, and
-the die is 5,370.0 x 2,366.28 um (12.71 mm²). The clock tree and the repairs add about 13% to
-the synthesized cell area, so a height computed from the synthesized netlist alone comes out
-about 70 um short. Four macro rows, the two logic bands and the south register strip need at
+RM_IHPSG13_1P_1024x64 macros of 784.48 x 336.46 um). The floorplan script counts 1.31 mm² of
+standard cells from the synthesized netlist, with the scan flip-flops' larger area. The clock
+tree and the repairs add about 12% to that, as on the earlier layouts, so the routed cells cover
+about 1.47 mm² and cells and macros 3.80 mm². At 52% utilization that needs 7.31 mm² of core, or
+1,579 um at the core width of 4,629.6 um, which rounds to 417 rows. The die is then
+5,370.0 x 2,317.14 um (12.44 mm²). A height computed from the synthesized netlist alone comes
+out about 150 um short. Four macro rows, the two logic bands and the south register strip need at
 least 1.13 mm, which the floorplan script also enforces.
 
 Between the macro rows, after the 20 um stack gap and the 60 um south strip, 780 um remain for
