@@ -218,6 +218,36 @@ foreach channel {hb0 hb1} {
   puts "forwarded clock: [get_full_name $buffer] before pad_${channel}_ck"
 }
 
+# length-table comparators
+# The length table's 1024x64 macros take 7.7 ns to read at the slow corner, and the BIST
+# comparator's reduction of their 64 bits takes 1.2 ns more, but the tree clocks the comparator's
+# registers about 0.3 ns before the macros. A delay cell ahead of those registers' clock pins
+# moves their edge after the macros'. Their own outputs have over 3 ns to spare, and the hold
+# repair below covers their scan inputs.
+set compare_registers {}
+foreach pin [get_fanout -from [get_pins u_core.u_ltab.*.macro/A_DOUT*] -endpoints_only] {
+  set name [get_full_name $pin]
+  if {[string match u_core.u_mbist.*/D $name]} {
+    lappend compare_registers [string range $name 0 end-2]
+  }
+}
+if {[llength $compare_registers] == 0} {
+  error "no BIST register is reached from the length table's macro outputs"
+}
+set clock_pins [dict create]
+foreach register [lsort -unique $compare_registers] {
+  set iterm [$block findITerm $register/CLK]
+  dict lappend clock_pins [[$iterm getNet] getName] [get_pins [string map {[ \\[ ] \\]} $register/CLK]]
+}
+set index 0
+dict for {net_name pins} $clock_pins {
+  set delay [insert_buffer -buffer_cell $TABLE_COMPARE_DELAY -load_pins $pins \
+    -buffer_name table_compare_delay_$index -net_name table_compare_clock_$index]
+  [$block findInst [get_full_name $delay]] setDoNotTouch 1
+  puts "table comparators: [get_full_name $delay] on $net_name ahead of [llength $pins] registers"
+  incr index
+}
+
 # repair after the tree, hold at both corners
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 3

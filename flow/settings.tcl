@@ -102,6 +102,7 @@ set HB_LEAF_CELL sg13g2_buf_8
 set HB_TOGGLE_INVERTER sg13g2_inv_2
 set PAD_ENABLE_BUFFER sg13g2_buf_16
 set HB_CK_EXTRA_DELAY sg13g2_dlygate4sd1_1
+set TABLE_COMPARE_DELAY sg13g2_dlygate4sd1_1
 
 # routing
 set MIN_CLOCK_LAYER Metal3
