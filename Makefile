@@ -188,7 +188,7 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) early EARLY_STAGE=5_scan_stitch
 
-include mk/cells_by_unit.mk mk/netlist_sims.mk mk/checks.mk mk/gds.mk mk/handoff.mk mk/long_tests.mk mk/sdf_sims.mk mk/mutant_proofs.mk
+include mk/cells_by_unit.mk mk/netlist_sims.mk mk/checks.mk mk/gds.mk mk/handoff.mk mk/long_tests.mk mk/sdf_sims.mk mk/mutant_proofs.mk mk/gating_proofs.mk
 
 model:
 	$(MAKE) -C murphi

@@ -22,20 +22,8 @@ for module in clock_gate enc_predictor enc_select enc_burst encoder; do
   encoder_files="$encoder_files $(grep -l "^module $module\b" $golden_files)" || fail "no module $module"
 done
 
-# The integrated clock gate as its library function, a latch open while CLK is low and an AND.
-# formalff turns every register behind it into a register with an enable on clk.
-cat > "$out/gate_cell.v" <<'VERILOG'
-module sg13g2_slgcp_1 (
-  output GCLK,
-  input  GATE,
-  input  CLK,
-  input  SCE
-);
-  reg enable;
-  always @* if (!CLK) enable = GATE | SCE;
-  assign GCLK = CLK & enable;
-endmodule
-VERILOG
+# formalff turns every register behind a clock gate into a register with an enable on clk
+gate_cell_model > "$out/gate_cell.v"
 
 # Registers that carry pixel data are compared through a mask that keeps them only while the
 # stage holds a valid pixel, and history entries only while their shadow bit says that a valid
@@ -231,8 +219,7 @@ grep -q 'No output asserted in 1 frames' "$out/start_bmc.log" || {
   echo "equiv_status -assert"; } > "$out/step.ys"
 status=0
 prlimit --cpu="$seconds" yosys -q -l "$out/step.log" -s "$out/step.ys" > /dev/null 2>&1 || status=$?
-grep -E 'Of those cells' "$out/step.log" | tail -1 | sed 's/^ */step: /'
-grep -E 'Unproven \$equiv' "$out/step.log" | sed 's/.*: \\/step: unproven \\/' | sort -u | head -3
+equiv_summary "$out/step.log" 3
 if [ $status -eq 0 ] && grep -q ' and 0 are unproven' "$out/step.log"; then
   exit 0
 fi

@@ -111,8 +111,7 @@ equiv_status -assert
 YOSYS
 status=0
 yosys -q -l "$out/step.log" -s "$out/step.ys" > /dev/null 2>&1 || status=$?
-grep -E 'Of those cells' "$out/step.log" | tail -1 | sed 's/^ */step: /'
-grep -E 'Unproven \$equiv' "$out/step.log" | sed 's/.*: \\/step: unproven \\/' | sort -u | head -3
+equiv_summary "$out/step.log" 3
 if [ $status -eq 0 ] && grep -q ' and 0 are unproven' "$out/step.log"; then
   exit 0
 fi

@@ -1,4 +1,4 @@
-# sourced by the mutant proof scripts
+# sourced by the proof scripts
 
 # yosys commands that take a prepared model to an AIGER file for ABC
 aiger_commands() {
@@ -23,4 +23,26 @@ pdr() {
   grep -q 'Property proved' "$2" && return 0
   grep -q 'was asserted' "$2" && return 1
   return 2
+}
+
+# the last count of an equivalence step and the first pairs that it left open
+equiv_summary() {
+  grep -E 'Of those cells' "$1" | tail -1 | sed 's/^ */step: /'
+  grep -E 'Unproven \$equiv' "$1" | sed 's/.*: \\/step: unproven \\/' | sort -u | head -"$2"
+}
+
+# the integrated clock gate as its library function, a latch open while CLK is low and an AND
+gate_cell_model() {
+  cat <<'VERILOG'
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input  GATE,
+  input  CLK,
+  input  SCE
+);
+  reg enable;
+  always @* if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+VERILOG
 }
