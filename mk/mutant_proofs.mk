@@ -26,13 +26,13 @@ endif
 # Surviving mutants of the sign-off draw, each an edit of one committed RTL line. The control
 # stops the lane 1 band count, which the configuration ring reads out, so its proof must fail.
 band_zero_lane1_FILE := rtl/dec_lane.v
-band_zero_lane1_EDIT := 184s/(lane_band == 7'd0);/(LANE == 1) | (lane_band == 7'd0);/
+band_zero_lane1_EDIT := 188s/(lane_band == 7'd0);/(LANE == 1) | (lane_band == 7'd0);/
 
 pixel_count_no_reset_FILE := rtl/enc_tile_reader.v
 pixel_count_no_reset_EDIT := 45{/^ *pixel_count <= 7'd0;/d}
 
 band_zero_low_lane1_FILE := rtl/dec_lane.v
-band_zero_low_lane1_EDIT := 184s/(lane_band == 7'd0);/(LANE != 1) \& (lane_band == 7'd0);/
+band_zero_low_lane1_EDIT := 188s/(lane_band == 7'd0);/(LANE != 1) \& (lane_band == 7'd0);/
 
 # The unit proof takes the unit that holds the mutant, its parameters, an invariant of the
 # committed RTL, probes that bring submodule signals into it, and the nets that the mutant changes.
