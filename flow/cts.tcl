@@ -222,20 +222,10 @@ foreach channel {hb0 hb1} {
 # The length table's 1024x64 macros take 7.7 ns to read at the slow corner, and the BIST
 # comparator's reduction of their 64 bits takes 1.2 ns more, but the tree clocks the comparator's
 # registers about 0.3 ns before the macros. A delay cell ahead of those registers' clock pins
-# moves their edge after the macros'. Their own outputs have over 3 ns to spare, and the hold
-# repair below covers their scan inputs.
-set compare_registers {}
-foreach pin [get_fanout -from [get_pins u_core.u_ltab.*.macro/A_DOUT*] -endpoints_only] {
-  set name [get_full_name $pin]
-  if {[string match u_core.u_mbist.*/D $name]} {
-    lappend compare_registers [string range $name 0 end-2]
-  }
-}
-if {[llength $compare_registers] == 0} {
-  error "no BIST register is reached from the length table's macro outputs"
-}
+# moves their edge after the macros'. Their own outputs have over 3 ns to spare, and scan
+# stitching puts them at the heads of their chains.
 set clock_pins [dict create]
-foreach register [lsort -unique $compare_registers] {
+foreach register [table_compare_registers] {
   set iterm [$block findITerm $register/CLK]
   dict lappend clock_pins [[$iterm getNet] getName] [get_pins [string map {[ \\[ ] \\]} $register/CLK]]
 }

@@ -55,6 +55,13 @@ while {[llength $queue]} {
   }
 }
 
+# the length table's comparator registers, which the tree stage clocks behind a delay cell
+set compare [dict create]
+foreach name [table_compare_registers] {
+  dict set compare $name 1
+}
+puts "scan stitch: [dict size $compare] comparator registers of the length table taken as delayed"
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $scan_masters} {
@@ -87,7 +94,8 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
     set x [um $x]
     set y [um $y]
     set name [$inst getName]
-    set group [expr {[dict get $delayed $name] ? 0 : ([dict get $edge $name] eq "fall" ? 1 : 2)}]
+    set late [expr {[dict get $delayed $name] || [dict exists $compare [string map {\\ {}} $name]]}]
+    set group [expr {$late ? 0 : ([dict get $edge $name] eq "fall" ? 1 : 2)}]
     set column [expr {int(($x - $left) / $column_width)}]
     set along [expr {$column % 2 ? $y : $core_top - $y}]
     lappend ranked [list $group $column $along $inst]

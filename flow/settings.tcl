@@ -168,3 +168,19 @@ proc save_stage {name} {
   write_db $name.odb
   write_def $name.def
 }
+
+# The BIST comparator registers that the length table's macro outputs reach. The tree stage
+# clocks them behind a delay cell, so scan stitching puts them with the other delayed flops.
+proc table_compare_registers {} {
+  set registers {}
+  foreach pin [get_fanout -from [get_pins u_core.u_ltab.*.macro/A_DOUT*] -endpoints_only] {
+    set name [get_full_name $pin]
+    if {[string match u_core.u_mbist.*/D $name]} {
+      lappend registers [string range $name 0 end-2]
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "no BIST register is reached from the length table's macro outputs"
+  }
+  return [lsort -unique $registers]
+}
