@@ -11,7 +11,10 @@ from typing import NamedTuple
 
 BIN_UM = 5.0
 TOLERANCE_UM = 0.002
-VIA_REACH_UM = 5.0
+# The reach bounds the sum of both nodes' distances from a via array. The solver may tie the upper
+# node to the centre of a TopVia2 landing beside the array, 4.06 um from a TopVia1 array on the
+# 417-row layout, which took the sum past 5 um.
+VIA_REACH_UM = 6.0
 SAMPLE_UM = 0.1
 BESIDE_UM = 150.0
 PAD_SUM_TOLERANCE = 0.02
