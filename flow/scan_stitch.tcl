@@ -74,7 +74,9 @@ foreach inst [$block getInsts] {
 
 # four chains over four slices of the core, equal in length; each takes its delayed-clock
 # flops first and its other falling-edge flops next, so that no chain needs a lockup latch,
-# and then runs up and down columns of its slice
+# and then runs up and down columns of its slice. The comparator registers go ahead of the
+# HyperBus read flops, since behind one of those a rising-edge flop would have half a cycle
+# in func less the read delay chain.
 set count [llength $flops]
 set by_x [lsort -real -index 0 [lmap inst $flops { list [um [lindex [$inst getLocation] 0]] $inst }]]
 set core [$block getCoreArea]
@@ -94,8 +96,13 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
     set x [um $x]
     set y [um $y]
     set name [$inst getName]
-    set late [expr {[dict get $delayed $name] || [dict exists $compare [string map {\\ {}} $name]]}]
-    set group [expr {$late ? 0 : ([dict get $edge $name] eq "fall" ? 1 : 2)}]
+    if {[dict exists $compare [string map {\\ {}} $name]]} {
+      set group 0
+    } elseif {[dict get $delayed $name]} {
+      set group 1
+    } else {
+      set group [expr {[dict get $edge $name] eq "fall" ? 2 : 3}]
+    }
     set column [expr {int(($x - $left) / $column_width)}]
     set along [expr {$column % 2 ? $y : $core_top - $y}]
     lappend ranked [list $group $column $along $inst]
