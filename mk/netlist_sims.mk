@@ -77,3 +77,41 @@ bist_netlist_clean:
 
 bist_netlist_fault:
 	$(call simulate,bist_netlist_fault,bist_netlist_sim,$(BIST_FILES),bist_netlist_tb -DNETLIST +fault_macro=$(FAULT_MACRO))
+
+# Sign-off mutant 22 ties the test pin (SCE) of one clock gate low, which only scan shift can
+# show, and the scan chains exist only in the netlist. The netlist is copied twice and SCE of
+# that gate cell is tied low in one copy, so in shift its registers take a clock only on their
+# functional enable. The target passes only if the unchanged copy shifts cleanly and the changed
+# copy reports chain faults. NETLIST is read without a rule, so give a finished netlist.
+SCAN_MUTANT := $(BUILD)/scan_mutant
+SCAN_MUTANT_GATE ?= u_core.u_lane0.u_fifo.slot[21].u_odd_gate.gate_cell
+SCAN_MUTANT_TIE ?= 1'b0
+SCAN_MUTANT_SECONDS ?= 3600
+
+.PHONY: scan-shift-mutant scan-shift-mutant-clean scan-shift-mutant-tied
+
+scan-shift-mutant:
+	@test -s $(NETLIST) || { echo "scan shift mutant: no netlist $(NETLIST)"; exit 1; }
+	@rm -rf $(SCAN_MUTANT)
+	@mkdir -p $(SCAN_MUTANT)/clean $(SCAN_MUTANT)/tied
+	@cp $(NETLIST) $(SCAN_MUTANT)/clean/final.v
+	@awk -v gate='$(SCAN_MUTANT_GATE)' -v tie="$(SCAN_MUTANT_TIE)" ' \
+	  index($$0, "sg13g2_slgcp_1 \\" gate " ") { inside = 1 } \
+	  inside && /\.SCE\(/ { sub(/\.SCE\([^()]*\)/, ".SCE(" tie ")"); inside = 0 } \
+	  inside && /\);/ { inside = 0 } \
+	  { print }' $(NETLIST) > $(SCAN_MUTANT)/tied/final.v
+	@diff $(SCAN_MUTANT)/clean/final.v $(SCAN_MUTANT)/tied/final.v | sed -n 's/^[<>]/  &/p' > $(SCAN_MUTANT)/edit.txt; \
+	cat $(SCAN_MUTANT)/edit.txt; \
+	[ $$(wc -l < $(SCAN_MUTANT)/edit.txt) -eq 2 ] && grep -q -F ".SCE($(SCAN_MUTANT_TIE))" $(SCAN_MUTANT)/edit.txt || \
+	  { echo "scan shift mutant: not exactly the SCE pin of $(SCAN_MUTANT_GATE) changed"; exit 1; }
+	@$(MAKE) --no-print-directory -k -j2 --output-sync=target scan-shift-mutant-clean scan-shift-mutant-tied SIM_THREADS=1 || true
+	@grep -q '^scan_shift_sim PASS' $(SCAN_MUTANT)/clean/scan_shift_sim.log || \
+	  { echo "scan shift mutant: the unchanged netlist did not pass"; exit 1; }
+	@grep -q -E '^scan_shift_sim FAIL: [0-9]+ faults' $(SCAN_MUTANT)/tied/scan_shift_sim.log || \
+	  { echo "scan shift mutant: no chain faults on the changed netlist"; exit 1; }
+	@echo "scan shift mutant: caught"
+
+# each copy with its own chain list and logs
+scan-shift-mutant-clean scan-shift-mutant-tied: scan-shift-mutant-%:
+	@timeout $(SCAN_MUTANT_SECONDS) $(MAKE) --no-print-directory scan_shift_sim \
+	  NETLIST=$(SCAN_MUTANT)/$*/final.v NETSIM=$(SCAN_MUTANT)/$*

@@ -152,8 +152,8 @@ library function, not from the kit's cell model. Undefined values of the RTL (th
 full case of ``raw_byte`` and out-of-range ends of part selects) are read as 0 by both copies in
 step 4. The whole-chip check and the bench were not rerun.
 
-``make mutant-proofs`` reruns the lane proof and ``mutant-proof-control``
-the control (which must fail). ``make mutant-tile-proof`` runs the tile reader's proof,
+``make mutant-proofs`` reruns the lane proof, with the burst proof of Release 1.1, and
+``mutant-proof-control`` the lane control (which must fail). ``make mutant-tile-proof`` runs the tile reader's proof,
 ``mutant-tile-proof-control`` its control and ``mutant-tile-proof-pixel_count_load_one`` the
 second control, each about 25 minutes of one core, with working files in ``build/tile_proof``. ``mutant-chip-proof-NAME`` reruns a whole-chip proof, which takes
 about 45 minutes. The mutated copies are made in the build folder from the committed RTL by one
@@ -243,3 +243,128 @@ Not checked
 Coverage and the gate-level runs were not repeated with the changed bench. The whole-chip proof
 was not run on the control mutant, since it gave no answer on the survivors either. The trial on
 ``encoder`` and the counting build of the bench are not kept in the project.
+
+Release 1.1
+-----------
+
+The sign-off mutant check drew again on the clock-gated RTL of Release 1.1. It caught 27 of the 30
+mutants (90.0%, the bar is 26) and 19 of the 20 control mutants (95%, the bar is 14), and passed
+in 1,671 s. It proved mutant 5 (``hb_rwds_o`` never reset) equivalent itself and drew mutant 30
+in its place. Of the four survivors, two are the survivors of Release 1.0 on their new lines, and
+each of the four is answered below.
+
+=====  ==========================  ============================================  =============================================
+Draw   Place                       Change                                        Outcome
+=====  ==========================  ============================================  =============================================
+7      ``rtl/dec_lane.v:188``      ``band_zero`` stuck at 1 in lane 1            proved equivalent at the lane's outputs,
+                                                                                 test_enable low
+13     ``rtl/enc_tile_reader.v``   ``pixel_count`` never reset                   the Release 1.0 proof at the encoder's ports
+       line 42                                                                   stands, its RTL is unchanged
+22     ``rtl/clock_gate.v:8``      ``SCE`` of one clock gate stuck at 0          caught by scan shift on the final netlist
+100    ``rtl/enc_burst.v:91``      ``pulled`` stuck at 1 as the load condition   proved equivalent at the encoder's ports,
+                                   of ``take_byte``                              test_enable low
+=====  ==========================  ============================================  =============================================
+
+The sign-off report gives the two new survivors as follows. Mutant 22 names the shared scan
+enable by one of its aliases, and changes it only at the ``SCE`` pin of the one gate cell.
+
+.. code-block:: text
+
+   22   rtl/clock_gate.v:8: u_core.u_encoder.predictor[0].u_lane.top_quarter[0].u_quarter_gate.test_enable
+        stuck at 0 at pin SCE of u_core.u_lane0.u_fifo.slot[21].u_odd_gate.gate_cell
+   100  rtl/enc_burst.v:91: u_core.u_encoder.u_burst.pulled stuck at 1 as the condition of
+        'end else if (pulled) begin', in the logic of u_core.u_encoder.u_burst.take_byte
+
+Lane and tile reader
+~~~~~~~~~~~~~~~~~~~~
+
+``dec_lane`` now has a ``test_enable`` port, and its FIFO's word banks sit behind clock gates.
+The unit proof reads the gate cell as its library function, ties ``test_enable`` low as in
+operation and turns every register behind a gate into a register with an enable on ``clk``, so
+scan shift is not covered. The lane mutant is proved with 6,415 pairs, and its control leaves 49
+open (``band_cycles``, ``last_count`` and ``starting``).
+
+``git diff f5cd038 -- rtl/`` changes ``dec_fifo``, ``dec_lane``, ``dec_output``, ``dec_pixel``,
+``fbc_core``, ``host_band_writer``, ``ltab`` and ``scanout``. Nothing that the tile proof reads
+(``encoder``, the ``enc_`` modules and ``clock_gate``) changed, and its script only takes the same
+gate model from the shared proof steps now, so the proof of Release 1.0 stands and was not rerun.
+
+Burst take_byte
+~~~~~~~~~~~~~~~
+
+The condition on line 91 of ``enc_burst`` selects three multiplexers after Yosys's ``proc``, those
+of ``pull_left``, ``pull_byte`` and ``take_byte``. The mutant holds the select of the last one
+at 1, so ``take_byte`` loads ``pull_byte`` in every cycle without a start, while the counts still
+move on a pull only. An edit of line 91 would move the counts as well, so the mutant is written
+as one added load on line 87 (``if (!start) take_byte <= pull_byte;``), which gives
+``take_byte`` the same next value. To confirm this, the select was held at 1 in a Yosys copy of
+``enc_burst`` and compared with the edited copy, register by register: all 220 pairs were proved.
+With the select held at 0 instead, 4 pairs stayed open.
+
+At the ports of ``enc_burst`` the mutant differs. After a pull, ``take`` falls and ``take_byte``
+moves on to the next byte, which the burst run (``take_byte_pulled_burst``) shows in a trace 7
+cycles after reset. In the encoder, only the predictor lanes read ``take_byte``: the read advance
+of a lane waits for ``take``, and the byte that a lane puts out reaches ``take_data``, which
+``enc_burst`` registers only while ``take`` is high. The encoder thus holds every path from the
+mutant to the pins, and the proof is made at its ports with two predictor lanes, as in the chip.
+
+Every register and net is paired by name, except ``take_byte``, the lanes' ``byte_out`` and the
+nets from them to ``take_data`` (10 names), which differ while ``take`` is low. In their place
+both copies get ``take_byte_taken = take ? take_byte : 4'd0``, which is paired like the rest. The
+invariant ``!stream_start || !pulled`` (a start never meets a pull) keeps the ``take_byte`` of a
+start cycle out of the next take. It holds because ``enc_select`` starts a stream only after
+``done``, which follows ``pull_left`` reaching 0. The control holds the same select at 0, so
+``take_byte`` never leaves 0, and its proof must fail.
+
+Scan enable of one gate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``SCE`` stuck at 0, the gate of slot 21's odd word in lane 0 passes the clock only on its
+functional enable, which matters only while ``test_mode`` and ``scan_en`` are both high. The scan
+chains exist only in the netlist, and the bench runs the RTL, so no change to the bench could
+catch it.
+
+``make scan-shift-mutant NETLIST=path`` copies a final netlist twice, ties ``SCE`` of that gate
+cell low in one copy, and runs the scan shift testbench on both. It passes only if the unchanged
+copy passes and the changed one reports chain faults. The target has no rule to make the
+netlist, so it never starts the layout. It was run on a copy of the final netlist of the Release
+1.1 layout built for the sign-off run. The 16 scan flip-flops behind the gate keep their unknown
+start, so the second chain shows no length and 20,851 unknown bits at its ``scan_out``.
+
+The target was also run on two bad inputs. Given the gate's instance name without
+``.gate_cell``, no line changed, and the target stopped at once. With ``SCAN_MUTANT_TIE=1'b1`` the
+changed copy shifted cleanly, and the target failed.
+
+Results
+~~~~~~~
+
+=================================  ==========================================================  ====  =======
+Mutant or check                    Last line                                                   Exit  Time
+=================================  ==========================================================  ====  =======
+``band_zero_lane1``                Of those cells 6415 are proven and 0 are unproven.          0     83 s
+``band_zero_low_lane1``            Of those cells 6340 are proven and 49 are unproven.         1     102 s
+``take_byte_pulled``               Of those cells 12073 are proven and 0 are unproven.         0     669 s
+``take_byte_pulled_low``           Of those cells 12063 are proven and 6 are unproven          1     374 s
+                                   (``read_advance`` of both lanes, ``take_byte_taken``).
+``take_byte_pulled_burst``         counterexample: cycle 7 after the reset cycle, outputs      1     1 s
+                                   take_byte
+scan shift, unchanged copy         scan_shift_sim PASS: lengths 4170 4170 4169 4169            0     95 s
+scan shift, ``SCE`` tied low       scan_shift_sim FAIL: 8 faults, measured lengths             1     88 s
+                                   4170 -1 4169 4169
+``make scan-shift-mutant``         scan shift mutant: caught                                   0     100 s
+same, gate name without cell       scan shift mutant: not exactly the SCE pin of ... changed   2     0 s
+same, ``SCE`` tied high            scan shift mutant: no chain faults on the changed netlist   2     118 s
+=================================  ==========================================================  ====  =======
+
+The proofs' exit codes are those of the proof script, the targets' those of make. ``make
+mutant-proofs`` now runs the lane and the burst proofs (752 s together), and
+``mutant-proof-control`` the lane control. The burst control and the burst run at ``enc_burst``
+are ``mutant-proof-take_byte_pulled_low`` and ``mutant-proof-take_byte_pulled_burst``, which must
+both fail. Where a mutant sets a depth, the unit proof follows open pairs with a search of that
+many cycles from reset for a trace that parts an output (8 cycles for the burst run).
+
+The whole-chip check and the bench were not rerun, and the sign-off check still counts mutants 22
+and 100 as survivors. The burst proof covers two predictor lanes with ``test_enable`` low. The
+scan shift runs are without SDF, with one seed, on the netlist alone. The comparison of the edit
+with the sign-off's form of mutant 100 was made by hand and is not kept in the project, and the
+tools' excerpt of the proofs was not renewed, since the chip proofs in it were not rerun.

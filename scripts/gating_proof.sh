@@ -147,17 +147,7 @@ fi
   echo; } > "$out/trace.ys"
 prlimit --cpu="$seconds" yosys -q -l "$out/trace.log" -s "$out/trace.ys" > /dev/null 2>&1 || true
 if grep -q 'model found: FAIL' "$out/trace.log"; then
-  awk '/model found: FAIL/ { found = 1 }
-    found && $2 ~ /^\\g(old|ate)_/ { value[$1, substr($2, 2)] = $NF }
-    found && $2 == "\\trigger" && $NF == 1 && (!first || $1 < first) { first = $1 }
-    END {
-      for (key in value) {
-        split(key, part, SUBSEP)
-        if (part[1] == first && part[2] ~ /^gold_/ && value[key] "" != value[first, "gate_" substr(part[2], 6)] "")
-          names = names " " substr(part[2], 6)
-      }
-      printf "counterexample: cycle %d after the reset cycle, outputs%s\n", first - 1, names
-    }' "$out/trace.log"
+  counterexample "$out/trace.log"
   echo "counterexample: inputs in $out/trace.log, waves in $out/trace.vcd"
   exit 1
 fi

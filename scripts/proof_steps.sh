@@ -31,6 +31,21 @@ equiv_summary() {
   grep -E 'Unproven \$equiv' "$1" | sed 's/.*: \\/step: unproven \\/' | sort -u | head -"$2"
 }
 
+# the first cycle of a trace from sat -show-outputs on a miter in which an output parts
+counterexample() {
+  awk '/model found: FAIL/ { found = 1 }
+    found && $2 ~ /^\\g(old|ate)_/ { value[$1, substr($2, 2)] = $NF }
+    found && $2 == "\\trigger" && $NF == 1 && (!first || $1 < first) { first = $1 }
+    END {
+      for (key in value) {
+        split(key, part, SUBSEP)
+        if (part[1] == first && part[2] ~ /^gold_/ && value[key] "" != value[first, "gate_" substr(part[2], 6)] "")
+          names = names " " substr(part[2], 6)
+      }
+      printf "counterexample: cycle %d after the reset cycle, outputs%s\n", first - 1, names
+    }' "$1"
+}
+
 # the integrated clock gate as its library function, a latch open while CLK is low and an AND
 gate_cell_model() {
   cat <<'VERILOG'
