@@ -223,7 +223,7 @@ foreach channel {hb0 hb1} {
 # comparator's reduction of their 64 bits takes 1.2 ns more, but the tree clocks the comparator's
 # registers about 0.3 ns before the macros. A delay cell ahead of those registers' clock pins
 # moves their edge after the macros'. Their own outputs have over 3 ns to spare, and scan
-# stitching puts them at the heads of their chains.
+# stitching puts them after the falling-edge flops of their chains.
 set clock_pins [dict create]
 foreach register [table_compare_registers] {
   set iterm [$block findITerm $register/CLK]

@@ -60,7 +60,7 @@ set compare [dict create]
 foreach name [table_compare_registers] {
   dict set compare $name 1
 }
-puts "scan stitch: [dict size $compare] comparator registers of the length table taken as delayed"
+puts "scan stitch: [dict size $compare] comparator registers of the length table, after the falling-edge flops"
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -74,9 +74,10 @@ foreach inst [$block getInsts] {
 
 # four chains over four slices of the core, equal in length; each takes its delayed-clock
 # flops first and its other falling-edge flops next, so that no chain needs a lockup latch,
-# and then runs up and down columns of its slice. The comparator registers go ahead of the
-# HyperBus read flops, since behind one of those a rising-edge flop would have half a cycle
-# in func less the read delay chain.
+# and then runs up and down columns of its slice. The length table's comparator registers,
+# rising-edge flops on a delayed clock, follow the falling-edge flops: ahead of one, a rising
+# flop's value is taken on in the same cycle and lost, and behind a HyperBus read flop the
+# scan input has half a cycle in func less the read delay chain.
 set count [llength $flops]
 set by_x [lsort -real -index 0 [lmap inst $flops { list [um [lindex [$inst getLocation] 0]] $inst }]]
 set core [$block getCoreArea]
@@ -96,18 +97,24 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
     set x [um $x]
     set y [um $y]
     set name [$inst getName]
-    if {[dict exists $compare [string map {\\ {}} $name]]} {
+    if {[dict get $delayed $name]} {
       set group 0
-    } elseif {[dict get $delayed $name]} {
+    } elseif {[dict get $edge $name] eq "fall"} {
       set group 1
+    } elseif {[dict exists $compare [string map {\\ {}} $name]]} {
+      set group 2
     } else {
-      set group [expr {[dict get $edge $name] eq "fall" ? 2 : 3}]
+      set group 3
     }
     set column [expr {int(($x - $left) / $column_width)}]
     set along [expr {$column % 2 ? $y : $core_top - $y}]
     lappend ranked [list $group $column $along $inst]
   }
   set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -index 2 $ranked]]] { lindex $item 3 }]
+  set groups [lsort -unique [lmap item $ranked { lindex $item 0 }]]
+  if {2 in $groups && 0 in $groups && 1 ni $groups} {
+    error "scan stitch: chain $chain has no falling-edge flop between its read flops and a comparator register"
+  }
 
   # a chain must not end on a flip-flop whose only reader is another flip-flop's data pin,
   # such as a synchronizer's first stage

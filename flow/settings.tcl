@@ -170,7 +170,7 @@ proc save_stage {name} {
 }
 
 # The BIST comparator registers that the length table's macro outputs reach. The tree stage
-# clocks them behind a delay cell, so scan stitching puts them with the other delayed flops.
+# clocks them behind a delay cell, so scan stitching orders them apart.
 proc table_compare_registers {} {
   set registers {}
   foreach pin [get_fanout -from [get_pins u_core.u_ltab.*.macro/A_DOUT*] -endpoints_only] {
