@@ -10,17 +10,17 @@ fbc_chip,bench_peak_from_ns,1.94691e+07
 fbc_chip,bench_peak_to_ns,1.97149e+07
 fbc_chip,bench_refresh_margin_us,6.55
 fbc_chip,bench_underflows,0
-fbc_chip,cell_area_um2,1.4718e+06
+fbc_chip,cell_area_um2,1.50107e+06
 fbc_chip,core_area_um2,7.29745e+06
 fbc_chip,die_area_um2,1.2443e+07
 fbc_chip,excepted_endpoints,37976
 fbc_chip,exceptions,18
-fbc_chip,hold_slack_ns,0.042909
+fbc_chip,hold_slack_ns,0.084045
 fbc_chip,max_delays_ns,30
 fbc_chip,multicycles,3
 fbc_chip,period_ns,10
-fbc_chip,power_mw,97.9399
-fbc_chip,setup_slack_ns,0.26713
+fbc_chip,power_mw,98.6358
+fbc_chip,setup_slack_ns,0.224622
 fbc_chip,synth_cells,43236
 fbc_chip,timed_endpoints,173932
-fbc_chip,wire_length_um,4.6596e+06
+fbc_chip,wire_length_um,4.68374e+06
