@@ -82,18 +82,22 @@ em_supply_bad:
 	    echo "em_supply_bad: TopMetal1 is over the cut limit, as it must be"; \
 	  else echo "em_supply_bad: FAIL, the check passed TopMetal1 at a 25 times lower limit"; exit 1; fi
 	@sed -f tests/cases/em_narrow_ring.sed $(IR_RUN)/layout/final.def > $(EM_BAD)/run/layout/final.def
-	@grep -q "TopMetal1 400 + SHAPE RING" $(EM_BAD)/run/layout/final.def || { echo "em_supply_bad: FAIL, no ring was narrowed"; exit 1; }
+	@grep -q "TopMetal1 400 + SHAPE RING" $(EM_BAD)/run/layout/final.def && grep -q "TopMetal2 400 + SHAPE RING" $(EM_BAD)/run/layout/final.def \
+	  || { echo "em_supply_bad: FAIL, no ring was narrowed"; exit 1; }
 	@DEF=$(EM_BAD)/run/layout/final.def OUT=$(EM_BAD)/narrow_shapes.tsv $(PNR_RUN) scripts/supply_shapes.tcl \
 	  > $(EM_BAD)/narrow_shapes.log 2>&1 || { echo "em_supply_bad: FAIL, cannot read the narrowed layout"; exit 1; }
 	@$(PYTHON) scripts/check_em_supply.py --run $(EM_BAD)/run --shapes $(EM_BAD)/narrow_shapes.tsv --lef $(TECH_LEF) \
 	  --report $(EM_BAD)/narrow.txt > $(EM_BAD)/narrow.log; status=$$?; tail -1 $(EM_BAD)/narrow.log; \
-	  if [ $$status -eq 1 ] && grep -Eq "^em_supply: FAIL, cannot run: .*: no TopMetal1 shape of (VDD|VSS) holds the segment" $(EM_BAD)/narrow.log; then \
+	  if [ $$status -eq 1 ] && grep -Eq "^em_supply: FAIL, cannot run: .*: no TopMetal[12] shape of (VDD|VSS) holds the segment" $(EM_BAD)/narrow.log; then \
 	    echo "em_supply_bad: the currents do not fit the narrowed rings, and the check refuses them"; \
-	  else echo "em_supply_bad: FAIL, the check took currents that do not fit the narrowed rings"; exit 1; fi
+	  elif [ $$status -eq 1 ] && grep -Eq "^em_supply: FAIL, worst .* [1-9][0-9]* of [0-9]+ items over$$" $(EM_BAD)/narrow.log \
+	    && grep -Eq "^(VDD|VSS)  TopMetal[12] +0.4 um .* [1-9][0-9]*\.[0-9]+$$" $(EM_BAD)/narrow.txt; then \
+	    echo "em_supply_bad: the narrowed rings are over their limit"; \
+	  else echo "em_supply_bad: FAIL, the check passed rings narrowed to 0.4 um"; exit 1; fi
 	@$(PYTHON) scripts/check_em_supply.py --run $(EM_BAD)/short --shapes $(EM_BAD)/supply_shapes.tsv --lef $(TECH_LEF) \
 	  --report $(EM_BAD)/short.txt > $(EM_BAD)/short.log; status=$$?; tail -1 $(EM_BAD)/short.log; \
 	  if [ $$status -eq 1 ] && grep -q "^em_supply: FAIL, cannot run: .*VSS.current.csv is missing" $(EM_BAD)/short.log; then \
-	    echo "em_supply_bad: pass, the check fails at a cut limit, refuses mismatched rings and cannot run without the VSS currents"; \
+	    echo "em_supply_bad: pass, the check fails at a cut limit and on rings narrowed to 0.4 um, and cannot run without the VSS currents"; \
 	  else echo "em_supply_bad: FAIL, the check ran without the VSS currents"; exit 1; fi
 
 ir_peak:

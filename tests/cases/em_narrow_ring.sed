@@ -1,3 +1,3 @@
-# narrow the TopMetal1 sides of both core rings to 0.4 um, so that the currents sign-off found for
-# the full width are over the ring's derated limit
-s/\(TopMetal1\) [1-9][0-9]* + SHAPE RING (/\1 400 + SHAPE RING (/
+# narrow every side of both core rings to 0.4 um, so that the currents sign-off found for the
+# full width are over the ring's derated limit or no longer fit the ring
+s/\(TopMetal[12]\) [1-9][0-9]* + SHAPE RING (/\1 400 + SHAPE RING (/
