@@ -187,6 +187,83 @@ and the VDD pad straps split in three) was judged again by the full sign-off run
 The grid verdict is unchanged: every pad carries less than the share that the ring was sized for
 (worst pad_vdd_s, 20.7 mA against 49.6 mA).
 
+Release 1.1
+-----------
+
+The clock-gated design of Release 1.1 on its 417-row core (flow at commit e429289) was judged in
+the same way: the full sign-off run with ``--record`` at the typical corner and a ``power,ir``
+run at the fast corner, with the same window. The SRAM access counts were taken again from the
+activity of ``A_MEN`` in the window and are the same as above, so the datasheet power added to
+each macro is unchanged.
+
+.. table:: Power at the peak window (mW), Release 1.0 (release run) against Release 1.1
+
+   ==========================  =========  =========  =========  =========
+   Part                        1.0 typ    1.1 typ    1.0 fast   1.1 fast
+   ==========================  =========  =========  =========  =========
+   total                       119.0      98.6       145.0      120.2
+   pads                        55.6       55.5       68.0       67.8
+   core (cells and macros)     63.4       43.2       77.0       52.4
+   clock network               14.9       10.1       18.4       12.5
+   sequential                  38.9       24.7       47.0       29.9
+   combinational               3.9        2.6        4.6        3.1
+   macros                      5.76       5.76       6.98       6.98
+   ==========================  =========  =========  =========  =========
+
+The core takes 32% less than in Release 1.0 at both corners (run l: 64.3 and 78.3 mW), against
+the target of 15%. The sequential power falls by 14.2 mW and the clock network by 4.8 mW at the
+typical corner. The fast corner still draws the higher supply current, so EM and IR are judged
+there.
+
+.. code-block:: text
+
+   em_supply: pass, worst Metal1 cell pin of VSS at 2235.32,1073.22 um carries 0.07 mA at 1.25x peak against 0.18 mA (40% of the derated limit), 0 of 1099517 items over
+   ir_peak: pass, worst rail VSS drops 4.1 mV at 1.25x peak (0.34% of 1.2 V at typ_1p20V_25C) against 24.0 mV (2%); VDD 4.0 mV, VSS 4.1 mV
+   em_supply: pass, worst Metal1 cell pin of VSS at 2235.32,1073.22 um carries 0.08 mA at 1.25x peak against 0.18 mA (44% of the derated limit), 0 of 1099517 items over
+   ir_peak: pass, worst rail VSS drops 4.5 mV at 1.25x peak (0.34% of 1.32 V at fast_1p32V_m40C) against 26.4 mV (2%); VDD 4.4 mV, VSS 4.5 mV
+
+.. table:: Worst item of each class at the fast corner, 1.25 times peak (ratio to the derated limit)
+
+   ==============  =========  =====  =====
+   Class           Items      1.0    1.1
+   ==============  =========  =====  =====
+   wire            647,215    0.339  0.344
+   via             60,841     0.050  0.034
+   pad connection  3,419      0.072  0.046
+   cell pin        388,042    0.563  0.445
+   ==============  =========  =====  =====
+
+.. table:: Current of each core supply pad, fast corner, 1.25 times peak
+
+   ==========  =====  =====  ======  ======
+   Pad         Side   mA     Share   Straps
+   ==========  =====  =====  ======  ======
+   pad_vdd_n0  north  10.65  21.5%   3
+   pad_vdd_n1  north  10.97  22.1%   3
+   pad_vdd_w   west   7.11   14.3%   5
+   pad_vdd_e   east   8.36   16.8%   5
+   pad_vdd_s   south  12.54  25.3%   3
+   pad_vss_n0  north  9.67   19.5%   5
+   pad_vss_n1  north  8.53   17.2%   4
+   pad_vss_w   west   9.72   19.6%   6
+   pad_vss_e   east   10.30  20.8%   6
+   pad_vss_s   south  11.41  23.0%   4
+   ==========  =====  =====  ======  ======
+
+Each rail takes 49.6 mA at 1.25 times peak, 36% of the grid's estimate, and the worst pad,
+pad_vdd_s, 12.5 mA against the 45.5 mA that the ring was sized for. ``em_ratio.png`` now shows
+this layout at the fast corner.
+
+On this layout the solver tied one TopMetal1 node to a TopVia2 landing 4.06 um from its TopVia1
+array, and the EM script, which matched a via array only within 5 um of both nodes in sum, stopped
+as unable to run. The reach is now 6 um, and every segment is matched. ``make em_supply_bad`` was
+run again on the fast corner's currents: the cut TopMetal1 limit gives 4 items over (a
+TopMetal1 pad connection at 115%). The TopMetal1 ring sides narrowed to 0.4 um no longer failed,
+since on this layout the solver's ring segments lie inside the narrowed shape and those sides
+carry little current, so the bad-input case now narrows the TopMetal2 sides as well, which gives
+59 items over (a TopMetal2 ring wire at 147%). The check still cannot run without the VSS
+currents.
+
 Not judged
 ----------
 

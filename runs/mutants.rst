@@ -328,8 +328,9 @@ catch it.
 cell low in one copy, and runs the scan shift testbench on both. It passes only if the unchanged
 copy passes and the changed one reports chain faults. The target has no rule to make the
 netlist, so it never starts the layout. It was run on a copy of the final netlist of the Release
-1.1 layout built for the sign-off run. The 16 scan flip-flops behind the gate keep their unknown
-start, so the second chain shows no length and 20,851 unknown bits at its ``scan_out``.
+1.1 layout (flow at commit e429289). The 16 scan flip-flops behind the gate keep their unknown
+start, so the second chain shows no length and 20,851 unknown bits at its ``scan_out``. The
+first runs, on the netlist of the earlier layout at 00cb4c5, gave the same faults.
 
 The target was also run on two bad inputs. Given the gate's instance name without
 ``.gate_cell``, no line changed, and the target stopped at once. With ``SCAN_MUTANT_TIE=1'b1`` the
@@ -348,10 +349,10 @@ Mutant or check                    Last line                                    
                                    (``read_advance`` of both lanes, ``take_byte_taken``).
 ``take_byte_pulled_burst``         counterexample: cycle 7 after the reset cycle, outputs      1     1 s
                                    take_byte
-scan shift, unchanged copy         scan_shift_sim PASS: lengths 4170 4170 4169 4169            0     95 s
-scan shift, ``SCE`` tied low       scan_shift_sim FAIL: 8 faults, measured lengths             1     88 s
+scan shift, unchanged copy         scan_shift_sim PASS: lengths 4170 4170 4169 4169            0     86 s
+scan shift, ``SCE`` tied low       scan_shift_sim FAIL: 8 faults, measured lengths             1     71 s
                                    4170 -1 4169 4169
-``make scan-shift-mutant``         scan shift mutant: caught                                   0     100 s
+``make scan-shift-mutant``         scan shift mutant: caught                                   0     93 s
 same, gate name without cell       scan shift mutant: not exactly the SCE pin of ... changed   2     0 s
 same, ``SCE`` tied high            scan shift mutant: no chain faults on the changed netlist   2     118 s
 =================================  ==========================================================  ====  =======
