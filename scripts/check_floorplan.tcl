@@ -260,6 +260,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
   set out [pad_pin "scan_out\[$chain\]" c2p]
   set length 0
   set rising_seen 0
+  set plain_seen 0
   set lockup 0
   set last NULL
   set reached 0
@@ -283,12 +284,18 @@ for {set chain 0} {$chain < 4} {incr chain} {
     if {[[$next getMaster] getName] eq $SCAN_LOCKUP_CELL} {
       set lockup 1
     } else {
-      set late [expr {[dict exists $delayed [$next getName]] || [dict exists $falling $name]}]
-      if {$late && $rising_seen && !$lockup} {
+      # a falling-edge flop takes on a value in the cycle that a rising-edge flop ahead of it
+      # loaded, delayed clock or not, and a delayed flop behind a plain one races it
+      set is_delayed [dict exists $delayed [$next getName]]
+      set is_falling [dict exists $falling $name]
+      if {!$lockup && (($is_falling && $rising_seen) || ($is_delayed && $plain_seen))} {
         fail "scan chain $chain: [$next getName] runs on a late or falling clock behind a rising-edge flip-flop without a lockup latch"
       }
-      if {!$late} {
+      if {!$is_falling} {
         set rising_seen 1
+        if {!$is_delayed} {
+          set plain_seen 1
+        }
       }
       set lockup 0
       set last $next
