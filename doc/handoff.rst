@@ -12,10 +12,11 @@ It runs fourteen sessions of the router one after another, each on ``THREADS`` t
 under four minutes on four threads. Session logs and the copied database stay in
 ``build/handoff/logs``, which is not part of the views.
 
-The views of Release 1.0 were made in a fresh clone of commit f5cd038 after ``make signoff`` with
-the release run, by ``make handoff SIGNOFF_OUT=build/signoff/fbc_chip.release`` (92 s on eight
-threads). The release run (SIGNOFF PASS) and the own reports made after it in the same clone
-judged them.
+The views of Release 1.1 were made in a clean clone of the project at commit ab2a140 after ``make
+signoff`` with the release run, by ``make handoff SIGNOFF_OUT=build/signoff/fbc_chip.release``
+(40 s on eight threads, 32 files, 689.4 MB). The release run (SIGNOFF PASS) and the own reports
+made after it in the same clone judged them. The layout is the flow at commit e429289. The views
+of Release 1.0 came the same way from a clone of commit f5cd038.
 
 The target fails when an input is missing or empty, when the DEF or the GDS is not the one whose
 SHA-256 the sign-off run recorded, when the database does not hold the DEF's instances and ports,
@@ -210,18 +211,18 @@ typical corner in the full run and at the fast corner in a run of its own (``mak
 signoff-ir-fast``). It reports power by cell group, not by supply net. The standard cells and
 the SRAM macros draw from VDD alone, while the pad cells draw from VDD and IOVDD in a share that
 no run gives. The SRAM macros carry the datasheet's access power on top of their Liberty (see
-the supply EM sign-off note). The table holds the figures of the layout of the flow at commit
-7a3b951.
+the supply EM sign-off note). The table holds the figures of the Release 1.1 layout, the flow at
+commit e429289.
 
 .. table:: Power at the peak workload (mW)
 
    ===================================  ===============  ===============  ===============
    Cells and rail                       slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
    ===================================  ===============  ===============  ===============
-   standard cells and macros, VDD       not measured     63.4             77.0
+   standard cells and macros, VDD       not measured     43.2             52.4
    of which SRAM macros                 not measured     5.8              7.0
-   pad cells, VDD and IOVDD             not measured     55.6             68.0
-   total                                not measured     119.0            145.0
+   pad cells, VDD and IOVDD             not measured     55.5             67.8
+   total                                not measured     98.6             120.2
    ===================================  ===============  ===============  ===============
 
 The supply EM and IR reports scale the currents of both corners by 1.25 and judge the fast one,
@@ -261,8 +262,8 @@ These points are covered neither by the hand-off nor by the run that judged it:
 * Only the south edge of the pad list is compared with a document. The other edges follow the
   floorplan script.
 * The kit's extra-rule DRC tables run in a sign-off run of their own (``make drc-extra``), not in
-  the release run. On the Release 1.0 GDS tables 1 to 5 found no marker, and table 0 has not run
-  to its end on any GDS of this die. The markers where a bond pad meets its IO cell are not
+  the release run. On the Release 1.1 GDS tables 1 to 5 found no marker, and table 0
+  has not run to its end on any GDS of this die. The markers where a bond pad meets its IO cell are not
   counted, and macros, pad cells and bond pads are checked as black boxes. The antenna check skips the pad inputs, whose LEF gives
   no gate area.
 * Power and IR are not measured at the slow corner, whose supply current is the lowest.
