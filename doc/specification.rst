@@ -581,6 +581,11 @@ own cells differ between the paths of a window. The toggle flip-flop takes the f
 through an inverter of its own. The clock tree stage builds these leaves after the tree, because
 the tree builder would otherwise balance the chain's delay away.
 
+The BIST comparator registers behind the two length-table macros take their clock through one
+delay cell each, added after the tree. The 1024x64 macro's read takes 7.7 ns at the slow corner
+and the 64-bit reduction behind it 1.2 ns, and the delay moves the registers' edge after the
+macros' clock.
+
 Power grid
 ==========
 
@@ -618,8 +623,11 @@ Test
 
 Four scan chains on dedicated pads shift at 25 MHz with rst_n held high and are balanced to
 within one flip-flop. Flip-flops are swapped for scan flip-flops after the floorplan and stitched
-by location after global placement. No chain ends on the first stage of a synchronizer, and the
-falling-edge and delayed-clock flip-flops sit at the head of a chain or behind a lockup latch.
+by location after global placement. No chain ends on the first stage of a synchronizer. Each
+chain takes its HyperBus read flip-flops first, then its other falling-edge flip-flops, then the
+length table's comparator registers, which the clock tree stage clocks behind a delay cell, and
+then the other rising-edge flip-flops. No falling-edge flip-flop then follows a rising-edge one,
+and no delayed flip-flop follows a plain rising-edge one, so no chain needs a lockup latch.
 Every chain of the current layout starts on a falling-edge flip-flop, which takes scan_in in
 the same clk cycle in which the tester drives it, so the chain's scan_out shows a bit one cycle
 less than its flip-flop count after it enters. Clock gates are the kit's scan-enabled cell, with
