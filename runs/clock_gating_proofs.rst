@@ -87,6 +87,10 @@ cycles, 197 s). A 5 s limit on ``dec_fifo`` gave exit 2 and a failed target, and
 changed reset value of the scanout ``word`` register, which the base step caught but no trace
 within 24 cycles showed at the ports.
 
+The proofs were run again at commit f53e335, after the trace summary moved into the shared
+proof steps: every unit ended with exit 0 (dec_fifo 31 s, dec_pixel 19 s, the others 5 s or
+less, 60 s in all), and the control again parted ``db_wr_data`` 23 cycles after reset.
+
 Limits
 ------
 

@@ -357,8 +357,10 @@ same, gate name without cell       scan shift mutant: not exactly the SCE pin of
 same, ``SCE`` tied high            scan shift mutant: no chain faults on the changed netlist   2     118 s
 =================================  ==========================================================  ====  =======
 
-The proofs' exit codes are those of the proof script, the targets' those of make. ``make
-mutant-proofs`` now runs the lane and the burst proofs (752 s together), and
+The proofs' exit codes are those of the proof script, the targets' those of make. Rerun on the
+committed scripts at commit f53e335, ``make mutant-proofs`` ended with exit 0 (the lane proof
+89 s, the burst proof 717 s) and the lane control with proof exit 1 (98 s). ``make
+mutant-proofs`` now runs the lane and the burst proofs (752 s together in the first run), and
 ``mutant-proof-control`` the lane control. The burst control and the burst run at ``enc_burst``
 are ``mutant-proof-take_byte_pulled_low`` and ``mutant-proof-take_byte_pulled_burst``, which must
 both fail. Where a mutant sets a depth, the unit proof follows open pairs with a search of that
