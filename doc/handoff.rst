@@ -262,8 +262,8 @@ These points are covered neither by the hand-off nor by the run that judged it:
 * Only the south edge of the pad list is compared with a document. The other edges follow the
   floorplan script.
 * The kit's extra-rule DRC tables run in a sign-off run of their own (``make drc-extra``), not in
-  the release run. On the Release 1.1 GDS tables 1 to 5 found no marker, and table 0
-  has not run to its end on any GDS of this die. The markers where a bond pad meets its IO cell are not
+  the release run. On the Release 1.1 GDS all of them, table 0 included, ran to their end and
+  found no marker. The markers where a bond pad meets its IO cell are not
   counted, and macros, pad cells and bond pads are checked as black boxes. The antenna check skips the pad inputs, whose LEF gives
   no gate area.
 * Power and IR are not measured at the slow corner, whose supply current is the lowest.

@@ -39,6 +39,11 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 `outline_52`_ (run p, full)     sign-off, decks  +0.24     0         +0.05      5         0      7.52
 `outline_52`_ (run p, release)  release run      +0.24     0         +0.05      5         0      7.52
 `release_1_0`_ (clean clone)    release run      +0.24     0         +0.05      5         0      7.52
+`release_1_1`_ (first layout)   sign-off, decks  +0.27     0         +0.04      1         0      7.30
+`release_1_1`_ (11ad97d)        ECO stage        -0.93     -2.66     +0.08      --        0      7.30
+`release_1_1`_ (08818b1)        routed           +0.61     0         +0.09      --        0      7.30
+`release_1_1`_ (full run)       sign-off, decks  +0.22     0         +0.08      2         0      7.30
+`release_1_1`_ (clean clone)    release run      +0.22     0         +0.08      2         0      7.30
 ==============================  ===============  ========  ========  =========  ========  =====  ===========
 
 .. _io_registers: io_registers.rst
@@ -58,6 +63,8 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 .. _long_tests: long_tests.rst
 .. _sdf_sims: sdf_sims.rst
 .. _release_1_0: release_1_0.rst
+.. _release_1_1: release_1_1.rst
+.. _clock_gating_proofs: clock_gating_proofs.rst
 
 The cell count at each predictor setting, and the choice of two predictor lanes, are recorded in
 `first_synthesis`_.
@@ -69,6 +76,8 @@ Supply EM and IR drop at the peak workload, with the power, corner and window th
 The layout on the specified 52% outline, and the runs that closed it, are in `outline_52`_.
 The mutant survivors and the bench's time are in `mutants`_, the directed chip runs outside the
 bench in `long_tests`_, and the timing-annotated netlist simulations in `sdf_sims`_.
-The picture ``fbc_chip.png`` is drawn from the filled GDS of the 52% layout (flow at commit a79e26b) by ``make gds-picture`` (fill not shown).
+Release 1.1, its clock gating, the 417-row outline and the runs that closed it are in
+`release_1_1`_, and the equivalence proofs of the gated units in `clock_gating_proofs`_.
+The picture ``fbc_chip.png`` is drawn from the filled GDS of the Release 1.1 layout (flow at commit e429289) by ``make gds-picture`` (fill not shown).
 The picture ``em_ratio.png`` is drawn by ``make em_supply_fast`` and shows the supply EM ratio of that layout at the fast corner.
-The file ``signoff.csv`` holds the main figures of the run that renewed them, still the first pass's full run, since the full run of the 52% layout was cut short; the sign-off command writes it with ``--record``, and its record check holds later runs to it.
+The file ``signoff.csv`` holds the main figures of the run that renewed them, the full run with ``--record`` of the Release 1.1 layout (flow at commit e429289, record committed as ab2a140); the sign-off command writes it with ``--record``, and its record check holds later runs to it.
