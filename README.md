@@ -194,9 +194,9 @@ targets:
 
 Everything is built under `build/`, which may be a link to a scratch disk. From a clean clone
 with an empty HOME, `.ci/run` passed in 9.8 minutes on 15 cores at commit 6d015ff beside the
-full sign-off run, in 9.6 minutes at 8db48ff beside the release run and the extra-rule DRC, and
-in 9.9 minutes at c14fe72, with the changed floorplan check, beside a flow run, and in 9.7 minutes
-at 4789ba4, whose later commits change only this paragraph (see [sign-off
+full sign-off run, in 9.6 minutes at 8db48ff beside the release run and the extra-rule DRC,
+in 9.9 minutes at c14fe72, with the changed floorplan check, beside a flow run, in 9.7 minutes at
+4789ba4, and in 9.3 minutes at 3446692, after which only this paragraph changed (see [sign-off
 checks in CI](runs/signoff_ci.rst) for the earlier runs). `make handoff` needs a
 finished sign-off run of the layout and the own reports made after it; the views of Release 1.1
 were made from the release run in a clean clone, and their manifest is
