@@ -84,6 +84,7 @@ module fbc_core #(
   wire ring_rst_n;
   wire hrst_n;
   wire framing_rst_n;
+  wire host_idle;
   wire core_soft_reset;
   wire host_soft_reset;
   wire bist_clear;
@@ -101,7 +102,8 @@ module fbc_core #(
     .ctl_rst_n       (ctl_rst_n),
     .ring_rst_n      (ring_rst_n),
     .hrst_n          (hrst_n),
-    .framing_rst_n   (framing_rst_n)
+    .framing_rst_n   (framing_rst_n),
+    .host_idle       (host_idle)
   );
 
   // configuration ring
@@ -249,6 +251,7 @@ module fbc_core #(
     .rst_n        (core_rst_n),
     .hrst_n       (hrst_n),
     .test_enable  (scan_gate_open),
+    .host_idle    (host_idle),
     .fifo_empty   (fifo_empty),
     .fifo_data    (fifo_rd_data),
     .fifo_rd_en   (fifo_rd_en),
@@ -582,6 +585,7 @@ module fbc_core #(
   scanout u_scanout (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .pclk_rst_n     (ctl_rst_n),
     .test_enable    (scan_gate_open),
     .display_enable (display_enable),
     .quiesce        (quiesce),

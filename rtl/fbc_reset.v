@@ -11,7 +11,8 @@ module fbc_reset (
   output wire ctl_rst_n,
   output wire ring_rst_n,
   output wire hrst_n,
-  output wire framing_rst_n
+  output wire framing_rst_n,
+  output wire host_idle
 );
 
   // pad-only resets
@@ -31,9 +32,31 @@ module fbc_reset (
     .rst_n      (ctl_rst_n)
   );
 
+  // soft resets into clk_core
+  // The soft-reset bits come from a ring_clk register. They are taken into
+  // clk_core before they reach any asynchronous clear, so every soft-reset
+  // assertion follows a clk_core edge and its paths into the data path and
+  // the macros are timed.
+  wire core_soft_sync;
+  wire host_soft_sync;
+
+  sync2 u_core_soft_sync (
+    .clk   (clk),
+    .rst_n (ctl_rst_n),
+    .d     (core_soft_reset),
+    .q     (core_soft_sync)
+  );
+
+  sync2 u_host_soft_sync (
+    .clk   (clk),
+    .rst_n (ctl_rst_n),
+    .d     (host_soft_reset),
+    .q     (host_soft_sync)
+  );
+
   // core reset
   // Scan shift would fire the soft resets, so test mode gates them off.
-  wire core_request = (core_soft_reset | bist_clear) & ~test_mode;
+  wire core_request = (core_soft_sync | bist_clear) & ~test_mode;
   wire core_arst_n  = rst_n_pad & ~core_request;
 
   reset_sync u_core_sync (
@@ -45,7 +68,7 @@ module fbc_reset (
   );
 
   // host path reset
-  wire host_request = host_soft_reset & ~test_mode;
+  wire host_request = host_soft_sync & ~test_mode;
   wire host_arst_n  = core_rst_n & ~host_request;
   wire host_hold_n;
 
@@ -56,8 +79,6 @@ module fbc_reset (
     .test_rst_n (rst_n_pad),
     .rst_n      (host_hold_n)
   );
-
-  wire host_idle;
 
   sync2 u_cs_sync (
     .clk   (clk),

@@ -3,6 +3,7 @@ module host_band_writer (
   input  wire         rst_n,
   input  wire         hrst_n,
   input  wire         test_enable,
+  input  wire         host_idle,
   input  wire         fifo_empty,
   input  wire [25:0]  fifo_data,
   output wire         fifo_rd_en,
@@ -20,6 +21,8 @@ module host_band_writer (
 
   reg         in_progress;
   reg         closing;
+  reg  [3:0]  idle_cycles;
+  reg         cut;
   reg         current_half;
   reg  [7:0]  current_row;
   reg  [2:0]  pixel_index;
@@ -75,6 +78,31 @@ module host_band_writer (
         if (band_done) begin
           closing <= 1'b1;
         end
+      end
+    end
+  end
+
+  // cut band
+  // A transfer that ends before its last pixel leaves its band open, to be
+  // taken again by the next band. Once host_cs_n has been high for four
+  // cycles the FIFO holds every entry of that transfer, so an open band with
+  // the FIFO empty then was cut and no longer holds host_rdy low. A band
+  // that starts after host_cs_n has risen was cut after its first pixel.
+  wire transfer_over = &idle_cycles & fifo_empty;
+  wire band_cut      = cut | (in_progress & transfer_over & ~closing);
+
+  always @(posedge clk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      idle_cycles <= 4'd0;
+      cut         <= 1'b0;
+    end else begin
+      idle_cycles <= {idle_cycles[2:0], host_idle};
+      if (start_entry) begin
+        cut <= host_idle;
+      end else if (closing) begin
+        cut <= 1'b0;
+      end else begin
+        cut <= band_cut;
       end
     end
   end
@@ -151,10 +179,10 @@ module host_band_writer (
 
   // host ready
   // A band in progress may still be draining from the FIFO when the host
-  // checks host_rdy, so while one is open both halves must be free. The
-  // host reset is released twice in a row, so host_rdy waits for a whole
-  // cycle out of reset before it rises.
-  wire ready_next = ~quiesce & (in_progress ? (~full[0] & ~full[1]) : any_free);
+  // checks host_rdy, so while one is open and not cut both halves must be
+  // free. The host reset is released twice in a row, so host_rdy waits for a
+  // whole cycle out of reset before it rises.
+  wire ready_next = ~quiesce & ((in_progress & ~band_cut) ? (~full[0] & ~full[1]) : any_free);
 
   always @(posedge clk or negedge hrst_n) begin
     if (!hrst_n) begin

@@ -1,6 +1,7 @@
 module scanout (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         pclk_rst_n,
   input  wire         test_enable,
   input  wire         display_enable,
   input  wire         quiesce,
@@ -35,11 +36,12 @@ module scanout (
 
   // pixel clock
   // phase runs beside panel_pclk so that the pad flop drives only the pad;
-  // a pixel step is the edge where both fall
+  // a pixel step is the edge where both fall. The divider is on the pad reset
+  // alone, because a core reset that stopped it could cut a pixel clock pulse.
   reg phase;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge clk or negedge pclk_rst_n) begin
+    if (!pclk_rst_n) begin
       phase <= 1'b0;
       panel_pclk <= 1'b0;
     end else begin
@@ -187,9 +189,11 @@ module scanout (
 
   // The pad registers load on the falling clk edge that follows a rising
   // pclk edge, half a pixel clock after it, so the panel's 9 ns output delay
-  // leaves about 6 ns instead of 1 ns and hold keeps 5 ns.
-  always @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // leaves about 6 ns instead of 1 ns and hold keeps 5 ns. They are on the
+  // pad reset with the divider, so a core reset blanks the pins at a pixel
+  // step like any other change.
+  always @(negedge clk or negedge pclk_rst_n) begin
+    if (!pclk_rst_n) begin
       panel_de <= 1'b0;
       panel_hsync <= 1'b1;
       panel_vsync <= 1'b1;
