@@ -120,11 +120,14 @@ toggle handshake. A read returns a value at most about 0.5 us old. A testbench w
    ====  ==================  ======  ==========  ========================================================================
    0x00  ID                  RO      0x46424301
    0x01  CONTROL             RW      0x00000004  [0] core soft reset, [1] host-port soft reset, [2] display enable
-   0x02  BURST               RW      0x000000C0  [7:0] largest burst in bytes. A write stores the value with bit 0
-                                                 cleared and clamped to 16 to 192, and the stored value reads back.
-                                                 A change takes effect from the next tile
+   0x02  BURST               RW      0x000000C0  [7:0] largest burst in bytes. A write stores bits 7 to 0 with bit 0
+                                                 cleared and clamped to 16 to 192, and the stored value reads back. Bits
+                                                 31 to 8 are ignored. A change applies to writes from the next tile that
+                                                 the encoder finishes coding, and to reads from the next burst. Refresh
+                                                 of incompressible content is guaranteed only at 192.
    0x03  BIST_CONTROL        RW      0x00003FFF  [13:0] macro select mask. [16] start: a write with bit 16 set starts
-                                                 BIST, the bit reads 0
+                                                 BIST, the bit reads 0. A start with an empty mask tests no macro but
+                                                 quiesces the core and ends with the end-of-BIST clear.
    0x04  BIST_STATUS         RO      0           [13:0] done per macro, [27:14] fail per macro, [28] busy, [29] finished
                                                  (set at the end of a run, cleared at a start)
    0x05  STATUS              RO                  [0] host_rdy, [1] core in reset, [2] host port in reset, [3] host FIFO
@@ -132,8 +135,8 @@ toggle handshake. A read returns a value at most about 0.5 us old. A testbench w
    0x06  UNDERFLOWS          RO      0           pixels shown before their tile column was decoded, since core reset,
                                                  in steps of 8, saturating
    0x07  LANE0_BAND_CYCLES   RO      0           core cycles lane 0 took for the band it decoded in the last vertical
-                                                 blanking, from its first fetch request to its last buffer write,
-                                                 24 bits
+                                                 blanking, from its first fetch request to its last buffer write, 24
+                                                 bits. The value after a band of an invalid row has no meaning.
    0x08  LANE1_BAND_CYCLES   RO      0           the same for lane 1
    0x09  FRAME_COUNT         RO      0           frames started since core reset, counted 2.6 us after each start
                                                  of vertical blanking, none during BIST
@@ -228,8 +231,9 @@ starts at the last pixel of line 599, so a frame (swap and frame start) begins t
 after the release and the first active line follows 20 lines later.
 
 With CONTROL[2] low, or during BIST, the raster keeps running with panel_de low and the data
-zero. panel_de drops at once when the display is switched off, but rises again only at the next
-line, so no line is shown in part. An invalid row (not written since the last core reset
+zero. panel_de drops at once when the display is switched off. When it is switched on, panel_de
+rises at the first line that begins after the next start of horizontal blanking (pixel 1024), so
+no line is shown in part. An invalid row (not written since the last core reset
 or BIST) is shown black. A pixel whose tile column was not decoded in time shows what the
 display buffer holds and is counted in UNDERFLOWS. On the peak workload the count stays zero.
 

@@ -303,7 +303,7 @@ UR taken as U in column 31:
    2      average           (L + U) >>> 1
    3      median edge       min(L, U) if UL >= max(L, U), max(L, U) if UL <= min(L, U),
                             else L + U - UL
-   4      gradient          L + U - UL, clamped to the channel range
+   4      gradient          L + U - UL, clamped to 0 to 255 (Y) or -255 to 255 (Co, Cg)
    5      average up        (U + UR) >>> 1
    =====  ================  ================================================================
 
@@ -352,9 +352,10 @@ scanout reads column c of band r. Each column then has 2T - 3L - 0.64 us = 133.8
 band spans 153.6 us from the release of column 0 to the deadline of column 31, which is 80 MB/s
 for a raw band.
 
-While its lane has a released column that is not yet fetched (``rd_hold_writes``), a channel
-starts no write burst, so a read waits at most for one write burst already under way (2.26 us).
-A raw tile takes two 192-byte read bursts, 4.54 us. A raw band therefore ends
+While its lane has a released column that is not yet fetched, or for an invalid row not yet
+filled with black (``rd_hold_writes``), a channel starts no write burst, so a read waits at most
+for one write burst already under way (2.26 us). A raw tile takes two 192-byte read bursts,
+4.54 us. A raw band therefore ends
 2.26 + 32 x 4.54 = 147.5 us after the release of column 0, 6.1 us before column 31 is due. The
 testbench measures this margin on the workload run.
 
