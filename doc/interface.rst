@@ -81,7 +81,7 @@ high, sampled after host_cs_n has been high for 100 ns. A started band always co
 port rate, without flow control inside the band. host_rdy is low in every reset of the host path
 or the core, during BIST, and while no half of the host band buffer would be free for the next
 band. It rises one clk_core cycle after the host path leaves reset, which needs no host_sclk
-edge, at most about 90 ns after the reset source goes away with host_cs_n high.
+edge, at most about 120 ns after the reset source goes away with host_cs_n high.
 
 host_io changes at most 4 ns after each host_sclk edge, measured at the pins.
 
@@ -149,9 +149,10 @@ table 1.
 
 The read-write registers live in the ring domain. Each write toggles an update bit that the core
 synchronizes before it copies the set. After every core reset the core copies the held set once,
-in the first cycle after the release. The soft-reset bits act straight from the held register.
-A core soft reset is therefore as long as the bit stays set, at least one ring frame (about
-4.1 us), and the configuration that follows it does not depend on how many writes came before.
+in the first cycle after the release. The soft-reset bits reach the core through a two-stage
+synchronizer on clk_core, so a soft reset is asserted two or three core cycles after the latch
+edge and lasts as long as the bit stays set, at least one ring frame (about 4.1 us). The
+configuration that follows it does not depend on how many writes came before.
 
 HyperBus
 ========
@@ -224,11 +225,14 @@ Panel
    frame               620 lines     16.666 ms, 60.0 Hz
    ==================  ============  ============================================
 
-panel_pclk is clk_core divided by two and runs from reset on. Data, DE and the syncs change
-5 ns after each rising edge of panel_pclk (on the falling clk_core edge), so the panel captures
-them on the following rising edge of panel_pclk. The panel needs them 9 ns before that edge. After every core reset the raster
-starts at the last pixel of line 599, so a frame (swap and frame start) begins three cycles
-after the release and the first active line follows 20 lines later.
+panel_pclk is clk_core divided by two. It runs from the release of rst_n on, and no other reset
+stops it. Data, DE and the syncs change 5 ns after each rising edge of panel_pclk (on the falling
+clk_core edge), so the panel captures them on the following rising edge of panel_pclk. The
+panel needs them 9 ns before that edge. During a core reset the pins show blanking (panel_de
+low, syncs high, data zero) from the second such change after its assertion on. After every core reset the raster
+starts at the last pixel of line 599, so a frame (swap and frame start) begins two or three
+cycles after the release, by the phase of panel_pclk, and the first active line follows 20 lines
+later.
 
 With CONTROL[2] low, or during BIST, the raster keeps running with panel_de low and the data
 zero. panel_de drops at once when the display is switched off. When it is switched on, panel_de

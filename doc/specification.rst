@@ -99,7 +99,9 @@ Resets
 ======
 
 All flip-flops reset asynchronously, so no reset needs a clock edge to take effect. Each
-release is synchronous to its domain. The minimum lengths below are those of the source. A
+release is synchronous to its domain. CONTROL[0] and CONTROL[1] pass a two-stage synchronizer on
+clk_core before they reach the reset logic, so a soft reset is also asserted at a clk_core edge
+and its paths into the data path and the macros are timed in clk_core. The minimum lengths below are those of the source. A
 shorter pulse on the ``rst_n`` pad is not specified.
 
 .. table:: Resets
@@ -110,10 +112,11 @@ shorter pulse on the ``rst_n`` pad is not specified.
    rst_n pad      board                                      100 ns              every reset below, and the held ring registers (CONTROL, BURST,
                                                                                  BIST_CONTROL return to their reset values)
    ring_rst_n     rst_n                                      as rst_n            ring frame register, held registers, toggles, ring side of the snapshot
-   ctl_rst_n      rst_n                                      as rst_n            memory BIST and BIST_STATUS, update synchronizer, BIST start detection
+   ctl_rst_n      rst_n                                      as rst_n            memory BIST and BIST_STATUS, update synchronizer, BIST start detection,
+                                                                                 soft-reset synchronizers, pixel clock divider, panel pin registers
    core_rst_n     rst_n, CONTROL[0], end-of-BIST clear       one ring frame      the data path: row state (owner, pending, valid of all rows),
                                                              (4.1 us) for        encoder, channel controllers, lanes, display buffer bookkeeping,
-                                                             CONTROL[0],         scanout, frame control, band writer, the core copy of the
+                                                             CONTROL[0],         raster, frame control, band writer, the core copy of the
                                                              16 cycles for       configuration (reloaded from the held set in the first cycle after
                                                              the BIST clear      release), the sticky FIFO overflow flag, and the host path below
    hrst_n         core_rst_n, CONTROL[1]                     one ring frame      receiver, both sides of the host FIFO, band progress of the band

@@ -18,7 +18,7 @@ SPEF_DIR ?= $(SIGNOFF_FULL)/parasitics
 FAST_POWER_RUN ?= $(CHECKS)/signoff_ir_fast
 
 
-OWN_CHECKS := em_supply ir_peak em_supply_fast ir_peak_fast tm2_spacing clock_trunk_width insertion_delay port_skew utilization floorplan_routed clock_slew
+OWN_CHECKS := em_supply ir_peak em_supply_fast ir_peak_fast tm2_spacing clock_trunk_width insertion_delay port_skew utilization floorplan_routed clock_slew soft_reset_timing
 
 .PHONY: own-checks signoff-ir signoff-ir-fast $(OWN_CHECKS)
 
@@ -145,3 +145,19 @@ clock_slew:
 	  if grep -q "^clock_slew: N/A" $$log; then exit $$status; fi; \
 	done; done; \
 	echo "clock_slew: $$([ $$status -eq 0 ] && echo "pass at every one of" || echo "FAIL at one or more of") $(words $(CHECK_CORNERS)) corners and $(words $(MODES)) modes"; exit $$status
+
+# Soft-reset assertion paths at the slow and fast corners: none from the ring-domain CONTROL bits
+# through an asynchronous pin into clk_core, and those from the clk_core synchronizers timed and
+# met. The routed database goes with sign-off's parasitics. An earlier one is timed on placement
+# estimates with SOFT_RESET_SPEF_DIR left empty, for example
+# make soft_reset_timing CHECK_DATABASE=build/layout/6_place_detail.odb SOFT_RESET_SPEF_DIR=
+SOFT_RESET_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+SOFT_RESET_SPEF_DIR ?= $(SPEF_DIR)
+soft_reset_timing:
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in $(SOFT_RESET_CORNERS); do \
+	  log=$(CHECKS)/soft_reset_timing_$$corner.log; \
+	  DATABASE=$(CHECK_DATABASE) CORNER=$$corner SPEF=$(if $(SOFT_RESET_SPEF_DIR),$(SOFT_RESET_SPEF_DIR)/$$corner.spef) \
+	    REPORT=$(CHECKS)/soft_reset_timing_$$corner.txt $(PNR_RUN) scripts/check_soft_reset_timing.tcl > $$log 2>&1 || status=1; \
+	  grep "^soft_reset_timing $$corner:" $$log || { tail -3 $$log; echo "soft_reset_timing $$corner: FAIL, cannot run"; status=1; }; \
+	done; exit $$status

@@ -124,9 +124,10 @@ from = ["u_core.u_cfg.snap_underflows", "u_core.u_cfg.snap_tiles", "u_core.u_cfg
 reason = "the status snapshot is copied into clk_ring when the synchronised snapshot toggle changes, and is held until it is acknowledged"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core.u_cfg.control"]
-reason = "the soft-reset bits of the control register assert the core and host resets, which are released through their reset synchronisers"
+to = ["u_core.u_reset.u_core_soft_sync.stage1", "u_core.u_reset.u_host_soft_sync.stage1"]
+reason = "the soft-reset bits of the control register are taken into clk_core by two-stage synchronisers before they reach the reset logic"
 
 # the board loads of the integration notes lie above the output pads' own Liberty limits, whose
 # delay tables reach 30 pF
