@@ -7,6 +7,10 @@ package fbc_bands;
   localparam int LIBRARY_BANDS = 11;
   localparam int GRADIENT_BAND = 10;
   localparam int COMPRESSIBLE_BYTES = 96;
+
+  // bands of tiles coded in exactly COMPRESSIBLE_BYTES, for the lane figures; they follow the library
+  localparam int LANE_BANDS = 8;
+  localparam int FIRST_LANE_BAND = LIBRARY_BANDS;
   localparam int MAX_BANDS = 4096;
 
   typedef enum int { LIBRARY, NOISE, FLAT, SMOOTH, MIXED, PLANE } kind_t;
@@ -16,8 +20,8 @@ package fbc_bands;
   localparam int PLANE_SLOPES [6][4] = '{'{2, 2, 6, -6}, '{2, 5, 6, -3}, '{-2, 5, 6, -3}, '{1, 7, 6, -3},
                                           '{2, 6, 6, -4}, '{-2, -4, 6, 6}};
 
-  bit [23:0] library_pixels [LIBRARY_BANDS * 4096];
-  bit [11:0] library_lengths [LIBRARY_BANDS * 32 * PREDICTORS];
+  bit [23:0] library_pixels [(LIBRARY_BANDS + LANE_BANDS) * 4096];
+  bit [11:0] library_lengths [(LIBRARY_BANDS + LANE_BANDS) * 32 * PREDICTORS];
 
   kind_t kinds [MAX_BANDS];
   int unsigned seeds [MAX_BANDS];
@@ -91,13 +95,14 @@ package fbc_bands;
     return id;
   endfunction
 
-  // returns the number of library codes whose length differs from the reference model's
-  function automatic int load(string pixel_file, string length_file);
+  // bands first to first + bands - 1 of the library; returns the number of codes whose length differs from
+  // the reference model's
+  function automatic int load(string pixel_file, string length_file, int first = 0, int bands = LIBRARY_BANDS);
     int differences = 0;
     tile_t tile;
-    $readmemh(pixel_file, library_pixels);
-    $readmemh(length_file, library_lengths);
-    for (int band = 0; band < LIBRARY_BANDS; band++) begin
+    $readmemh(pixel_file, library_pixels, first * 4096, (first + bands) * 4096 - 1);
+    $readmemh(length_file, library_lengths, first * 32 * PREDICTORS, (first + bands) * 32 * PREDICTORS - 1);
+    for (int band = first; band < first + bands; band++) begin
       int id = create(LIBRARY, band);
       /*verilator unroll_disable*/
       for (int c = 0; c < 32; c++) begin

@@ -13,6 +13,7 @@ module fbc_tb;
   localparam realtime SNAPSHOT_NS = 12000.0;
   // march c- makes ten accesses a word, one a cycle, on 12 macros of 512 words and 2 of 1024
   localparam realtime BIST_MIN_NS = 10.0 * (12 * 512 + 2 * 1024) * 10.0;
+  localparam realtime BIST_TABLE_NS = 10.0 * 1024 * 10.0;
 
   // register map
   localparam bit [6:0] ID = 7'h00;
@@ -151,6 +152,7 @@ module fbc_tb;
   int tiles_coded = 0;
   int tiles_raw = 0;
   int bands_done = 0;
+  realtime last_band_done = 0.0;
   int swaps = 0;
   int epoch = 0;
   bit traffic_ignored = 1'b0;
@@ -160,6 +162,8 @@ module fbc_tb;
   realtime burst_max_changed = 0.0;
   bit display_enable = 1'b1;
   realtime bist_quiet_until = 0.0;
+  realtime bist_quiet_from = 0.0;
+  realtime bist_ns = BIST_MIN_NS;
   int bands_sent = 0;
   int frame_starts = 0;
   int previous_id = -1;
@@ -307,7 +311,7 @@ module fbc_tb;
     end
   endfunction
 
-  // Tiles of library and plane bands, except the gradient that the lane figure is measured on, are
+  // Tiles of library and plane bands, except the bands that the lane figures are measured on, are
   // rewritten in the device once the chip has written them. Where a predictor that the built encoder
   // lacks codes the tile in no more bytes, the slot gets that code, which must show the same pixels
   // because the lane fetches the chip's length and drops the rest. One tile of row 32 gets bytes that
@@ -319,7 +323,7 @@ module fbc_tb;
   function automatic void rewrite(int channel, int row, int id, int copy);
     tile_t tile;
     slot_t code;
-    if (kinds[id] != LIBRARY && kinds[id] != PLANE || id == GRADIENT_BAND)
+    if (kinds[id] != LIBRARY && kinds[id] != PLANE || kinds[id] == LIBRARY && seeds[id] >= FIRST_LANE_BAND)
       return;
     for (int column = 0; column < 32; column++) begin
       int length = tiles[id][column] & 511;
@@ -365,6 +369,7 @@ module fbc_tb;
       return;
     rewrite(channel, row, write_id[channel], owner[row] ^ 1);
     bands_done++;
+    last_band_done = $realtime;
     pending[row] = 1'b1;
     waiting[row] = write_id[channel];
     done_time[row] = at;
@@ -581,7 +586,8 @@ module fbc_tb;
       CORE_RESET: core_reset_begins();
       HOST_RESET: host_path_reset();
       BIST_START: begin
-        bist_quiet_until = $realtime + BIST_MIN_NS;
+        bist_quiet_from = $realtime + 4000.0;
+        bist_quiet_until = $realtime + bist_ns;
         quiesced = 1'b1;
         core_reset_begins();
         panel.de_mode = panel.DE_LOW;
@@ -782,8 +788,60 @@ module fbc_tb;
       fail("host_rdy rose during BIST");
 
   always @(negedge hb0_cs_n or negedge hb1_cs_n)
-    if ($realtime < bist_quiet_until && $realtime > bist_quiet_until - BIST_MIN_NS + 4000.0)
+    if ($realtime < bist_quiet_until && $realtime > bist_quiet_from)
       fail("burst started during BIST");
+
+  // Pixel clock. panel_pclk toggles at every rising clk edge from its first toggle after rst_n rises
+  // until rst_n falls, through soft resets and BIST alike. It is sampled on the falling clk edge.
+  localparam int PCLK_START_CYCLES = 8;
+  logic pclk_before = 1'bx;
+  bit pclk_running = 1'b0;
+  int pclk_waited = 0;
+  realtime pclk_stopped = 0.0;
+
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1) begin
+      pclk_running = 1'b0;
+      pclk_waited = 0;
+    end else if (pclk_running) begin
+      if (panel_pclk === pclk_before) begin
+        fail($sformatf("panel_pclk stopped %b at the rising clk edge of %0.1f ns", panel_pclk,
+                       $realtime - period_ns / 2.0));
+        pclk_running = 1'b0;
+        pclk_waited = PCLK_START_CYCLES + 1;
+        pclk_stopped = $realtime;
+      end
+    end else if (!$isunknown({pclk_before, panel_pclk}) && panel_pclk !== pclk_before) begin
+      pclk_running = 1'b1;
+      if (pclk_waited > PCLK_START_CYCLES)
+        $display("panel_pclk ran again %0.0f ns after it stopped", $realtime - pclk_stopped);
+    end else if (pclk_waited++ == PCLK_START_CYCLES) begin
+      fail($sformatf("panel_pclk still %b %0d clk cycles after rst_n rose", panel_pclk, PCLK_START_CYCLES));
+      pclk_stopped = $realtime;
+    end
+    pclk_before = panel_pclk;
+  end
+
+  // A core reset starts the raster at the last pixel of line 599, so panel_vsync falls three lines and
+  // a few cycles after the release. The bench knows the release to within the reset synchronizer and,
+  // after BIST, the quiesce.
+  localparam realtime FRAME_START_NS = 500.0;
+
+  // four more cycles for the macro and the 16-cycle clear
+  localparam realtime BIST_TABLE_END_NS = BIST_TABLE_NS + (4 + 16) * 10.0;
+
+  task automatic check_frame_start(realtime release_ns, string reset);
+    realtime line_ns = 1344.0 * 2.0 * period_ns;
+    realtime limit = release_ns + 3.0 * line_ns + FRAME_START_NS;
+    while (panel_vsync !== 1'b1 && $realtime < limit)
+      #10;
+    while (panel_vsync === 1'b1 && $realtime < limit)
+      #10;
+    $display("panel_vsync fell %0.0f ns after %s ended", $realtime - release_ns, reset);
+    if (panel_vsync !== 1'b0 || $realtime < release_ns + 3.0 * line_ns)
+      fail($sformatf("panel_vsync fell %0.0f ns after %s ended, expected at most %0.0f ns after three lines (%0.0f ns)",
+                     $realtime - release_ns, reset, FRAME_START_NS, 3.0 * line_ns));
+  endtask
 
   task automatic start(real low_ns);
     #20;
@@ -838,9 +896,11 @@ module fbc_tb;
   // the long run. BIST starts in mid-traffic with a row pending and a row partly written. The frame that
   // follows it fills the peak rows with raw bands, then codec content, host framing and burst limits, then
   // a stream of bands through blanking. The next frame shows it all while the host keeps writing raw bands
-  // at full port rate, and its peak rows are measured. Rows 0 and 1 hold a compressible gradient and a
-  // smooth band, which the lanes decode in blanking for the lane figures.
+  // at full port rate, and its peak rows are measured. Rows 0 and 1 hold bands of tiles coded in exactly
+  // COMPRESSIBLE_BYTES, which the lanes decode in blanking for the lane figures.
   localparam int PEAK_ROWS = 24;
+  // lane band 1 puts most bits of every tile at its end, and band 7 holds every kind of 96-byte tile
+  localparam int LANE_ROW_BANDS [2] = '{FIRST_LANE_BAND + 1, FIRST_LANE_BAND + 7};
   bit measuring = 1'b0;
   bit pair_sent = 1'b0;
   bit raw_stream = 1'b1;
@@ -901,6 +961,31 @@ module fbc_tb;
                          write_row[1], host.busy ? "transfer under way" : "host idle"));
       end
       #500;
+    end
+  endtask
+
+  // host_rdy where the host samples it, host_cs_n's minimum gap after each transfer of the measured
+  // frame. A band write that ends within the settling time on either side leaves the sample unjudged.
+  int rdy_judged [2] = '{0, 0};
+
+  task automatic watch_rdy_samples();
+    int taken;
+    logic rdy;
+    int misses = 0;
+    forever begin
+      @(posedge host_cs_n);
+      #(host.gap_ns);
+      rdy = host_rdy;
+      taken = halves_taken() - int'(host.busy);
+      #(THROTTLE_SETTLE_NS);
+      if ($realtime - last_band_done < 2.0 * THROTTLE_SETTLE_NS)
+        continue;
+      rdy_judged[taken >= 2]++;
+      if (rdy !== (taken < 2)) begin
+        if (misses++ == 0)
+          fail($sformatf("host_rdy is %b %0.0f ns after a transfer with %0d halves of the host band buffer taken",
+                         rdy, host.gap_ns, taken));
+      end
     end
   endtask
 
@@ -1002,6 +1087,33 @@ module fbc_tb;
     aiming = 1'b0;
   endtask
 
+  // Cut bands. A transfer that host_cs_n ends before its last pixel byte is discarded and its half is
+  // taken again by the next band, so host_rdy stays high while the whole band before it is coded in the
+  // other half. The cuts follow at the host's minimum gap, each with a few more bytes, one packed word
+  // and several words among them.
+  localparam int unsigned CUT_SEED = 32'h5b2c0001;
+  localparam int CUT_BYTES [4] = '{1, 7, 24, 100};
+
+  task automatic cut_bands(int row, int id, int cut_row, int cut_id);
+    string after;
+    wait_written(1.0e6);
+    send(row, id);
+    after = $sformatf("the whole band for row %0d", row);
+    for (int k = 0; k <= $size(CUT_BYTES); k++) begin
+      #(host.cs_rise + host.gap_ns - $realtime);
+      if (host_rdy !== 1'b1)
+        fail($sformatf("host_rdy low %0.0f ns after %s, with row %0d coded in one half and the other free",
+                       host.gap_ns, after, row));
+      if (k == $size(CUT_BYTES))
+        break;
+      host.wait_ready();
+      host.transfer(8'h5b, 8'(cut_row), cut_id, CUT_BYTES[k]);
+      after = $sformatf("a band for row %0d cut after %0d of its 12288 pixel bytes", cut_row, CUT_BYTES[k]);
+    end
+    if (pending[row])
+      fail($sformatf("row %0d was written before the last cut ended, so the cut met no full half", row));
+  endtask
+
   task automatic test_workload();
     int id;
     bit [31:0] value;
@@ -1011,6 +1123,7 @@ module fbc_tb;
     realtime busy1;
     int sent_before;
     int smooth;
+    real lowest;
     watchdog(35.0);
     start(100.0 + real'($urandom_range(0, 99)) / 10.0);
     queue_band(10, create(FLAT, $urandom));
@@ -1050,12 +1163,9 @@ module fbc_tb;
     expect_reg(STATUS, 32'h1, 32'h1f);
 
     // peak rows
-    if (longest_tile(GRADIENT_BAND) > COMPRESSIBLE_BYTES)
-      fail($sformatf("row 0 band codes a tile in %0d bytes, over %0d", longest_tile(GRADIENT_BAND),
-                     COMPRESSIBLE_BYTES));
     smooth = create(SMOOTH, $urandom);
-    send(0, GRADIENT_BAND);
-    send(1, smooth);
+    send(0, LANE_ROW_BANDS[0]);
+    send(1, LANE_ROW_BANDS[1]);
     for (int row = 2; row < PEAK_ROWS; row++)
       send(row, create(NOISE, $urandom));
 
@@ -1076,7 +1186,7 @@ module fbc_tb;
     send(31, create(PLANE, $urandom));
 
     // Library bands, then burst limits that the register clamps. Bands 6 and 7 trade rows, so that
-    // lane 0 shows the tiles that each predictor codes best.
+    // lane 0 shows the tiles that each predictor codes best, and the gradient goes to row 42.
     for (int band = 0; band < LIBRARY_BANDS; band++)
       if (band != GRADIENT_BAND)
         send(32 + ((band == 6 || band == 7) ? band ^ 1 : band), band);
@@ -1089,8 +1199,9 @@ module fbc_tb;
     send(27, create(NOISE, $urandom));
     reg_write(BURST, 32'hff);
     expect_reg(BURST, 32'hc0);
-    for (int row = 42; row < 45; row++)
-      send(row, 0);
+    send(42, GRADIENT_BAND);
+    cut_bands(43, 0, 44, create(NOISE, CUT_SEED));
+    send(44, smooth);
     reg_write(BURST, 32'h04);
     expect_reg(BURST, 32'h10);
     send(28, create(NOISE, $urandom));
@@ -1139,19 +1250,24 @@ module fbc_tb;
     begin_time = $realtime;
     fork
       watch_throttle();
+      watch_rdy_samples();
       watch_peak();
     join_none
     busy0 = hram0.busy_time;
     busy1 = hram1.busy_time;
     sent_before = bands_sent;
     margin_ns = 1.0e9;
-    if (!valid[0] || shown[0] != GRADIENT_BAND || !valid[1] || shown[1] != smooth)
+    if (!valid[0] || shown[0] != LANE_ROW_BANDS[0] || !valid[1] || shown[1] != LANE_ROW_BANDS[1])
       fail("rows 0 and 1 do not show their bands for the lane figures");
     for (int row = 2; row < PEAK_ROWS; row++)
       if (!valid[row] || raw_tiles(shown[row]) != 32)
         fail($sformatf("row %0d is not shown raw in the measured frame", row));
     wait_line(4 * PEAK_ROWS);
     raw_stream = 1'b0;
+    $display("host_rdy judged after %0d transfers with a half free and %0d with both halves taken", rdy_judged[0],
+             rdy_judged[1]);
+    if (rdy_judged[0] == 0 || rdy_judged[1] == 0)
+      fail("the measured frame judged host_rdy after no transfer with a half free or none with both taken");
     if (peak_to == 0.0)
       fail("no band was sent at the full port rate while the raw rows were shown");
     $display("FIGURE peak_begin_ns %0.0f", begin_time);
@@ -1161,19 +1277,22 @@ module fbc_tb;
     $display("FIGURE channel1_busy_percent %0.1f", 100.0 * (hram1.busy_time - busy1) / ($realtime - begin_time));
     $display("FIGURE host_mbyte_per_s %0.2f", (bands_sent - sent_before) * 12288.0e3 / ($realtime - begin_time));
     $display("FIGURE cycles %0d", longint'($realtime / period_ns));
-    reg_read(LANE0_BAND_CYCLES, value);
-    $display("lane 0, row 0 of tiles coded in %0d bytes at most (%0d in all): %0d cycles", longest_tile(GRADIENT_BAND),
-             band_bytes(GRADIENT_BAND), value);
-    if (value == 0)
-      fail("LANE0_BAND_CYCLES reads 0 after band 0 was decoded in blanking");
-    else
-      $display("FIGURE lane_pixels_per_cycle %0.3f", 4096.0 / real'(value));
-    reg_read(LANE1_BAND_CYCLES, value);
-    if (value == 0)
-      fail("LANE1_BAND_CYCLES reads 0 after band 1 was decoded in blanking");
-    else
-      $display("lane 1, row 1 of tiles coded in %0d bytes at most (%0d in all): %0d cycles, %0.3f pixels per cycle",
-               longest_tile(smooth), band_bytes(smooth), value, 4096.0 / real'(value));
+    lowest = 2.0;
+    for (int lane = 0; lane < 2; lane++) begin
+      reg_read(lane ? LANE1_BAND_CYCLES : LANE0_BAND_CYCLES, value);
+      $display("lane %0d, row %0d (lane band %0d) of tiles coded in %0d bytes: %0d cycles", lane, lane,
+               LANE_ROW_BANDS[lane] - FIRST_LANE_BAND, longest_tile(LANE_ROW_BANDS[lane]), value);
+      if (value == 0) begin
+        fail($sformatf("LANE%0d_BAND_CYCLES reads 0 after row %0d was decoded in blanking", lane, lane));
+        lowest = 0.0;
+      end else begin
+        $display("FIGURE lane%0d_pixels_per_cycle %0.3f", lane, 4096.0 / real'(value));
+        if (4096.0 / real'(value) < lowest)
+          lowest = 4096.0 / real'(value);
+      end
+    end
+    if (lowest > 0.0)
+      $display("FIGURE lane_pixels_per_cycle %0.3f", lowest);
     for (int lane = 0; lane < 2; lane++)
       $display("lane %0d shows %0d, %0d, %0d and %0d tiles rewritten with predictors 2 to 5", lane, alternates[lane][2],
                alternates[lane][3], alternates[lane][4], alternates[lane][5]);
@@ -1204,6 +1323,7 @@ module fbc_tb;
     bit [31:0] value;
     int id;
     realtime reset_ns;
+    realtime started;
     watchdog(30.0);
     ring.period_ns = 100.07;
     host.half_period_ns = 10.013;
@@ -1239,6 +1359,25 @@ module fbc_tb;
     wait_rdy(2000.0);
     #(SNAPSHOT_NS);
     expect_reg(STATUS, 32'h1, 32'h7);
+
+    // the pixel clock and the raster through a core soft reset and through a BIST of macro 12
+    while (!panel.locked)
+      #1000;
+    soft_reset(1'b1, 1'b0);
+    check_frame_start(ring.last_latch, "the core soft reset");
+    bist_ns = BIST_TABLE_NS;
+    reg_write(BIST_CONTROL, 32'h11000, BIST_START);
+    bist_ns = BIST_MIN_NS;
+    started = ring.last_latch;
+    #(started + BIST_TABLE_END_NS - $realtime);
+    check_frame_start(started + BIST_TABLE_END_NS, "BIST of macro 12");
+    reg_read(BIST_STATUS, value);
+    if (value !== 32'h20001000)
+      fail($sformatf("BIST_STATUS %h after the run of macro 12, expected 20001000", value));
+    quiesced = 1'b0;
+    traffic_ignored = 1'b0;
+    panel.de_mode = panel.DE_TIMING;
+    wait_rdy(20000.0);
 
     // Cut transfers of 1 to 32 FIFO entries, each followed by a host soft reset and the next at the
     // first host_rdy, so that the reset meets the FIFO pointers at every value. The FIFO must not
@@ -1358,8 +1497,14 @@ module fbc_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     differences = load("tests/cases/bands.hex", "tests/cases/tiles.hex");
+    differences += load("tests/cases/lane_bands.hex", "tests/cases/lane_tiles.hex", FIRST_LANE_BAND, LANE_BANDS);
     if (differences != 0)
       fail($sformatf("testbench codec differs from the reference model on %0d library tiles", differences));
+    for (int id = FIRST_LANE_BAND; id < FIRST_LANE_BAND + LANE_BANDS; id++)
+      for (int c = 0; c < 32; c++)
+        if ((tiles[id][c] & 1023) != COMPRESSIBLE_BYTES)
+          fail($sformatf("lane band %0d tile %0d has entry %h, not a code of %0d bytes", id - FIRST_LANE_BAND, c,
+                         tiles[id][c], COMPRESSIBLE_BYTES));
     panel.pclk_period_ns = 2.0 * period_ns;
     ring.phase_ns = 5.0 * real'($urandom_range(0, 19));
     ring.running = 1'b1;

@@ -26,6 +26,7 @@ module panel_monitor (
   real pclk_period_ns = 20.0;
   bit armed = 1'b0;
   bit locked = 1'b0;
+  int unlocked_edges = 0;
   int line = 0;
   int x = 0;
   int frames = 0;
@@ -46,8 +47,14 @@ module panel_monitor (
     $error("panel: %s at line %0d pixel %0d", message, line, x);
   endfunction
 
+  // A core reset that the bench has just begun is asserted a few cycles later, and the pins may still
+  // show the old raster for two launches after that, so the raster is not followed again until
+  // RESET_EDGES pclk edges have passed.
+  localparam int RESET_EDGES = 6;
+
   function automatic void unlock();
     locked = 1'b0;
+    unlocked_edges = 0;
     previous_de = 1'bx;
     previous_vsync = 1'bx;
   endfunction
@@ -91,6 +98,8 @@ module panel_monitor (
       end
       if ($realtime - last_edge > pclk_period_ns * 1.01 || $realtime - last_edge < pclk_period_ns * 0.99)
         fail($sformatf("pixel clock period %0.2f ns", $realtime - last_edge));
+    end else if (unlocked_edges < RESET_EDGES) begin
+      unlocked_edges++;
     end else if (de === 1'b1 && previous_de === 1'b0) begin
       locked = 1'b1;
       line = 0;
