@@ -362,12 +362,16 @@ for one write burst already under way (2.26 us). A raw tile takes two 192-byte r
 2.26 + 32 x 4.54 = 147.5 us after the release of column 0, 6.1 us before column 31 is due. The
 testbench measures this margin on the workload run.
 
-The lane's input buffer accepts a read burst only when it can absorb it at the decoder's
-slowest drain. A coded group of four pixels consumes at least its 12 header bits, which is
-3/16 of a 16-bit word a cycle against the channel's 1/2 word, so a 96-word burst raises the
-level by at most 5/8 x 64 = 40 words. With the refill lag, the tile switch and the header grain,
-a depth of 64 words (128 bytes) admits back-to-back raw bursts and keeps one pixel a cycle on
-coded tiles of up to about 95 bytes.
+The lane's input buffer holds 64 words (128 bytes) and accepts a read burst when the burst fits
+beside the queued words, or when the decoder is sure to drain it. A coded group of four pixels
+consumes at least its 12 header bits, which is 3/16 of a 16-bit word a cycle against the
+channel's 1/2 word, so a burst of L words raises the level by at most 5/8 L. A burst of up to 64
+words may therefore go whatever tile is in decode, once the queued words and 5/8 L come to at
+most 64. The 6 words that drain in the 36 cycles before its first word arrives cover the
+decoder's 4 words of window lag. A longer burst is credited as 64 words, which holds only while
+every queued word belongs to the tile in decode, or that tile is raw. Back-to-back raw bursts are
+admitted, and the burst of the next coded tile of up to 96 bytes starts while the current tile
+is still in decode, however its bits are spread, so the decoder keeps one pixel a cycle.
 
 A lane's decode rate is therefore specified on compressible tiles, meaning tiles coded in at
 most 96 bytes (a quarter of raw), for which the channel delivers bytes faster than the lane

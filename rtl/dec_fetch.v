@@ -101,15 +101,20 @@ module dec_fetch #(
 
   // request rule
   // a burst that does not fit beside the queued words may still go while the
-  // decoder is sure to drain, at 12 header bits per 4 pixels at least: every
-  // queued word then belongs to the tile in decode, or that tile is raw, and
-  // the level can rise by no more than 5/8 min(L, 64) + 6 words
+  // decoder is sure to drain, at 12 header bits per 4 pixels at least, and the
+  // level then rises by no more than 5/8 L. A burst of up to 64 words may go
+  // whatever tile is in decode, so that the next tile's burst does not wait
+  // for the dense end of the current one. A longer burst is credited as 64
+  // words, which holds only while every queued word belongs to the tile in
+  // decode, or that tile is raw. The margin is the 6 words drained in the 36
+  // cycles before the first word of a burst arrives.
   wire [8:0]  queued      = {2'd0, fifo_level} + {1'b0, fifo_pending};
   wire [9:0]  fits        = {1'b0, queued} + {3'd0, burst_words};
-  wire [6:0]  credited    = (burst_words > 7'd64) ? 7'd64 : burst_words;
+  wire        long_burst  = (burst_words > 7'd64);
+  wire [6:0]  credited    = long_burst ? 7'd64 : burst_words;
   wire [11:0] growth      = {queued, 3'd0} + {3'd0, credited, 2'd0} + {5'd0, credited};
-  wire        draining    = ~tile_valid | raw_busy;
-  wire        may_request = (fits <= 10'd64) | (draining & (growth <= 12'd464));
+  wire        draining    = ~tile_valid | raw_busy | ~long_burst;
+  wire        may_request = (fits <= 10'd64) | (draining & (growth <= 12'd512));
 
   // band base: slot of tile 0 of row 2j + LANE in the display copy
   wire [7:0]  row_pair  = (lt_copy ? 8'd75 : 8'd0) + {1'b0, lane_band};
