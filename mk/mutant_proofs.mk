@@ -49,7 +49,7 @@ band_zero_low_lane1_INVARIANT := $(band_zero_lane1_INVARIANT)
 band_zero_low_lane1_PROBES := $(band_zero_lane1_PROBES)
 band_zero_low_lane1_NETS := $(band_zero_lane1_NETS)
 
-# Mutant 100 of the control draw holds the select of take_byte's multiplexer on line 91 at 1.
+# Control mutant 101 of the sign-off draw holds the select of take_byte's multiplexer on line 91 at 1.
 # That condition also steers the counts, so the edit adds the same load of take_byte on line 87.
 # take_byte then moves on while take is low, which parts the ports of enc_burst (the burst run
 # must fail with a trace), but every reader in the encoder waits for take, so the proof is at the
