@@ -146,7 +146,7 @@ clock_slew:
 	done; done; \
 	echo "clock_slew: $$([ $$status -eq 0 ] && echo "pass at every one of" || echo "FAIL at one or more of") $(words $(CHECK_CORNERS)) corners and $(words $(MODES)) modes"; exit $$status
 
-# Soft-reset assertion paths at the slow and fast corners: none from the ring-domain CONTROL bits
+# Soft-reset assertion paths at the slow and fast corners, for each soft reset: none from the ring-domain CONTROL bits
 # through an asynchronous pin into clk_core, and those from the clk_core synchronizers timed and
 # met. The routed database goes with sign-off's parasitics. An earlier one is timed on placement
 # estimates with SOFT_RESET_SPEF_DIR left empty, for example
@@ -155,9 +155,9 @@ SOFT_RESET_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 SOFT_RESET_SPEF_DIR ?= $(SPEF_DIR)
 soft_reset_timing:
 	@mkdir -p $(CHECKS)
-	@status=0; for corner in $(SOFT_RESET_CORNERS); do \
-	  log=$(CHECKS)/soft_reset_timing_$$corner.log; \
-	  DATABASE=$(CHECK_DATABASE) CORNER=$$corner SPEF=$(if $(SOFT_RESET_SPEF_DIR),$(SOFT_RESET_SPEF_DIR)/$$corner.spef) \
-	    REPORT=$(CHECKS)/soft_reset_timing_$$corner.txt $(PNR_RUN) scripts/check_soft_reset_timing.tcl > $$log 2>&1 || status=1; \
-	  grep "^soft_reset_timing $$corner:" $$log || { tail -3 $$log; echo "soft_reset_timing $$corner: FAIL, cannot run"; status=1; }; \
-	done; exit $$status
+	@status=0; for corner in $(SOFT_RESET_CORNERS); do for reset in core host; do \
+	  log=$(CHECKS)/soft_reset_timing_$${corner}_$$reset.log; \
+	  DATABASE=$(CHECK_DATABASE) CORNER=$$corner RESET=$$reset SPEF=$(if $(SOFT_RESET_SPEF_DIR),$(SOFT_RESET_SPEF_DIR)/$$corner.spef) \
+	    REPORT=$(CHECKS)/soft_reset_timing_$${corner}_$$reset.txt $(PNR_RUN) scripts/check_soft_reset_timing.tcl > $$log 2>&1 || status=1; \
+	  grep "^soft_reset_timing $$corner $$reset:" $$log || { tail -3 $$log; echo "soft_reset_timing $$corner $$reset: FAIL, cannot run"; status=1; }; \
+	done; done; exit $$status

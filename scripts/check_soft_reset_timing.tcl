@@ -1,7 +1,8 @@
 source flow/settings.tcl
 
 set corner $::env(CORNER)
-set name "soft_reset_timing $corner"
+set reset $::env(RESET)
+set name "soft_reset_timing $corner $reset"
 set clock_name clk_core
 
 # a check that cannot run fails
@@ -372,13 +373,16 @@ if {[dict size $counts]} {
   append control_summary " ([join [lmap {group count} [lsort -stride 2 $counts] {string cat $count " " $group}] {, }])"
 }
 
-# soft-reset synchronizers
+# soft-reset synchronizer
 # every path through an asynchronous pin to a macro pin or to a clk_core register that the soft
-# resets do not clear must be timed in clk_core and meet setup
+# reset does not clear must be timed in clk_core and meet setup
 set starts {}
 set clock_pins {}
 set missing {}
-foreach sync {u_core_soft_sync u_host_soft_sync} {
+if {$reset ni {core host}} {
+  cannot_run "RESET is $reset, not core or host"
+}
+foreach sync [list u_${reset}_soft_sync] {
   set cells [get_cells -quiet u_core.u_reset.$sync.stage2*]
   if {[llength $cells] != 1 || ![in_core $cells]} {
     lappend missing u_core.u_reset.$sync
@@ -443,14 +447,19 @@ if {[llength $missing]} {
   set clear_pins [dict keys $clear_pins]
   set timed [timed_paths $clock_pins $clear_pins [dict keys $targets]]
 
-  # Endpoints whose state the soft reset that reaches them throws away are listed but not
-  # judged: the memories that only the core reset reaches, whose rows it makes invalid, the
-  # panel pin registers, which it blanks from the pixel step after the one at which it is
-  # asserted, and the enables of clock gates whose registers are all held in reset.
-  set discarded {
-    u_core.u_ltab.* "length table, every row invalid after a core reset"
-    u_core.u_dbuf.* "display buffer, every row invalid after a core reset"
-    u_core.u_scanout.panel_* "panel pins, blank from the second pixel step of a core reset"
+  # Endpoints whose state the soft reset throws away are listed but not judged: for the core
+  # reset the three memories, since it makes every row invalid and discards the full halves of
+  # the host band buffer, and the panel pin registers, which it blanks from the pixel step after
+  # the one at which it is asserted; for either reset the enables of clock gates whose registers
+  # are all held in reset. The host-port reset keeps every memory.
+  set discarded {}
+  if {$reset eq "core"} {
+    set discarded {
+      u_core.u_ltab.* "length table, every row invalid after a core reset"
+      u_core.u_dbuf.* "display buffer, every row invalid after a core reset"
+      u_core.u_hbuf.* "host band buffer, full halves discarded by a core reset"
+      u_core.u_scanout.panel_* "panel pins, blank from the second pixel step of a core reset"
+    }
   }
   set unjudged {}
   dict for {pin end} $targets {
@@ -550,7 +559,7 @@ if {[llength $missing]} {
 
   if {$in_clock == 0} {
     set sync_summary "no path through an asynchronous pin is timed in $clock_name"
-  } elseif {$macros == 0} {
+  } elseif {$macros == 0 && $reset eq "host"} {
     set sync_summary "$in_clock paths timed in $clock_name but none to a macro pin"
   } else {
     set sync_summary "$in_clock paths timed in $clock_name ($macros macro pins, $registers register pins), worst setup slack [short $worst] ns at $worst_pin, $negative negative, [llength $listed] not judged"
