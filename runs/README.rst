@@ -44,6 +44,8 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 `release_1_1`_ (08818b1)        routed           +0.61     0         +0.09      --        0      7.30
 `release_1_1`_ (full run)       sign-off, decks  +0.22     0         +0.08      2         0      7.30
 `release_1_1`_ (clean clone)    release run      +0.22     0         +0.08      2         0      7.30
+`release_1_2`_ (bf75faa)        sign-off slack   -1.65     -126.5    +0.05      --        0      7.30
+`release_1_2`_ (full run)       sign-off, decks  +0.31     0         +0.07      2         0      7.30
 ==============================  ===============  ========  ========  =========  ========  =====  ===========
 
 .. _io_registers: io_registers.rst
@@ -65,6 +67,7 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 .. _release_1_0: release_1_0.rst
 .. _release_1_1: release_1_1.rst
 .. _clock_gating_proofs: clock_gating_proofs.rst
+.. _release_1_2: release_1_2.rst
 
 The cell count at each predictor setting, and the choice of two predictor lanes, are recorded in
 `first_synthesis`_.
@@ -78,6 +81,8 @@ The mutant survivors and the bench's time are in `mutants`_, the directed chip r
 bench in `long_tests`_, and the timing-annotated netlist simulations in `sdf_sims`_.
 Release 1.1, its clock gating, the 417-row outline and the runs that closed it are in
 `release_1_1`_, and the equivalence proofs of the gated units in `clock_gating_proofs`_.
-The picture ``fbc_chip.png`` is drawn from the filled GDS of the Release 1.1 layout (flow at commit e429289) by ``make gds-picture`` (fill not shown).
+Release 1.2, its three RTL repairs, the lane rate at the 96-byte bound and the layout that
+carries them are in `release_1_2`_.
+The picture ``fbc_chip.png`` is drawn from the filled GDS of the Release 1.2 layout (flow at commit 9d1ee0f) by ``make gds-picture`` (fill not shown).
 The picture ``em_ratio.png`` is drawn by ``make em_supply_fast`` and shows the supply EM ratio of that layout at the fast corner.
-The file ``signoff.csv`` holds the main figures of the run that renewed them, the full run with ``--record`` of the Release 1.1 layout (flow at commit e429289, record committed as ab2a140); the sign-off command writes it with ``--record``, and its record check holds later runs to it.
+The file ``signoff.csv`` holds the main figures of the run that renewed them, the full run with ``--record`` of the Release 1.2 layout (flow at commit 9d1ee0f, record committed as 5d44cc3); the sign-off command writes it with ``--record``, and its record check holds later runs to it.
