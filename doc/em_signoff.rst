@@ -71,9 +71,9 @@ the power check's supply current within 2%.
 Results
 =======
 
-The fast corner draws the higher supply current, 120.2 mW of power and 39.7 mA a rail before
-the factor (typical: 98.6 mW, 36.0 mA), so the verdict is taken there; both corners pass. At 1.25
-times peak, 1,099,517 items are judged, every one of the solver's 1,232,897 resistors is held by a
+The fast corner draws the higher supply current, 119.9 mW of power and 39.5 mA a rail before
+the factor (typical: 98.4 mW, 35.8 mA), so the verdict is taken there; both corners pass. At 1.25
+times peak, 1,097,841 items are judged, every one of the solver's 1,230,875 segments is held by a
 layout shape, and the ten pads take in the power check's current within 2%.
 
 .. table:: Worst item of each class at 1.25 times peak (ratio to the derated limit)
@@ -81,13 +81,13 @@ layout shape, and the ten pads take in the power check's current within 2%.
    ===============  =========  =====================================================  ======  ======
    Class            Items      Worst item at the fast corner                          Fast    Typ
    ===============  =========  =====================================================  ======  ======
-   wire             647,215    Metal1 rail, 0.44 um, VDD at (1178, 1569)              0.344   0.312
-   via              60,841     TopVia1 stack of 24 cuts, VSS at (2660, 437)           0.034   0.031
-   pad connection   3,419      TopMetal1 strap, 6 um, from pad_vss_s to the VSS ring  0.046   0.042
-   cell pin         388,042    Metal1 pin, 0.26 um, VSS at (2235, 1073)               0.445   0.404
+   wire             646,532    Metal1 rail, 0.44 um, VSS at (2666, 1338)              0.266   0.245
+   via              60,841     TopVia1 stack of 24 cuts, VSS at (2660, 437)           0.036   0.032
+   pad connection   3,419      TopMetal1 strap, 6 um, from pad_vss_s to the VSS ring  0.048   0.044
+   cell pin         387,049    Metal1 pin, 0.26 um, VDD at (4217, 1040)               0.377   0.338
    ===============  =========  =====================================================  ======  ======
 
-Every item keeps at least 55% of its derated limit in hand. The current of each supply pad at
+Every item keeps at least 62% of its derated limit in hand. The current of each supply pad at
 1.25 times peak, at the fast corner:
 
 .. table:: Supply pad currents (fast corner, 1.25 times peak)
@@ -95,46 +95,48 @@ Every item keeps at least 55% of its derated limit in hand. The current of each 
    ==========  ======  =====  ======  ====================================================
    Pad         Side    mA     Share   Worst ring segment, via and pad connection beside it
    ==========  ======  =====  ======  ====================================================
-   pad_vdd_n0  north   10.65  21.5%   0.059, 0.019, 0.020
-   pad_vdd_n1  north   10.97  22.1%   0.055, 0.017, 0.022
-   pad_vdd_w   west     7.11  14.3%   0.008, 0.011, 0.037
-   pad_vdd_e   east     8.36  16.8%   0.008, 0.012, 0.044
-   pad_vdd_s   south   12.54  25.3%   0.055, 0.023, 0.024
-   pad_vss_n0  north    9.67  19.5%   0.058, 0.019, 0.031
-   pad_vss_n1  north    8.53  17.2%   0.042, 0.019, 0.031
-   pad_vss_w   west     9.72  19.6%   0.012, 0.011, 0.033
-   pad_vss_e   east    10.30  20.8%   0.013, 0.012, 0.035
-   pad_vss_s   south   11.41  23.0%   0.048, 0.034, 0.046
+   pad_vdd_n0  north    9.10  18.4%   0.050, 0.016, 0.017
+   pad_vdd_n1  north   11.58  23.5%   0.059, 0.018, 0.023
+   pad_vdd_w   west     6.72  13.6%   0.007, 0.011, 0.036
+   pad_vdd_e   east     8.91  18.0%   0.009, 0.013, 0.047
+   pad_vdd_s   south   13.07  26.5%   0.057, 0.024, 0.025
+   pad_vss_n0  north    8.31  16.8%   0.049, 0.016, 0.027
+   pad_vss_n1  north    8.94  18.1%   0.045, 0.020, 0.033
+   pad_vss_w   west     9.25  18.7%   0.012, 0.011, 0.032
+   pad_vss_e   east    10.95  22.2%   0.013, 0.013, 0.037
+   pad_vss_s   south   11.94  24.2%   0.050, 0.036, 0.048
    ==========  ======  =====  ======  ====================================================
 
 The ring segments and via stacks beside the pads, which the specification expects to meet the
 limit first, carry at most 6% of theirs. The grid was sized for a third of 137.9 mA at one pad;
-the worst pad carries 12.5 mA, and the 10 um ring would carry it at 1.19 um. Each north and south
+the worst pad carries 13.1 mA, and the 10 um ring would carry it at 1.24 um. Each north and south
 VDD pad joins the ring through three TopMetal2 straps of 18.33 um, since TopMetal2 wider than
 30 um needs a slit.
 
-The static IR drop at 1.25 times peak is 4.5 mV on VSS and 4.4 mV on VDD at the fast corner,
-0.34% of 1.32 V, and 4.1 mV (0.34% of 1.2 V) at the typical corner, against 2%.
+The static IR drop at 1.25 times peak is 5.2 mV on VSS and 5.1 mV on VDD at the fast corner,
+0.39% of 1.32 V, and 4.7 mV (0.39% of 1.2 V) at the typical corner, against 2%.
 
 Clock trunk
 ===========
 
 The core clock trunk, from the clk pad to the first branch of the tree, is routed at twice the
-minimum width on every segment and every pin-access stub (10 segments on three nets in Release 1.1),
+minimum width on every segment and every pin-access stub (27 segments on three nets in Release 1.2),
 for the same mission profile. The clock trunk width script measures it on the final layout.
 
 Runs
 ====
 
-The layout is that of Release 1.1, the flow at commit e429289. The typical currents come from its
+The layout is that of Release 1.2, the flow at commit 9d1ee0f. The typical currents come from its
 full sign-off run with ``--record`` and the fast ones from ``make signoff-ir-fast``, and ``make
 em_supply``, ``make em_supply_fast``, ``make ir_peak`` and ``make ir_peak_fast`` judge them; the
 run record of supply EM and IR holds their excerpts, the SRAM derivation and the figures of
-Release 1.0 beside them. ``make em_supply_bad`` shows the EM script failing on this layout's fast
-currents once TopMetal1's DC limit is cut 25 times in a copy of the technology LEF (4 items
-over), failing on a copy of the DEF whose rings were narrowed to 0.4 um after the solver ran (59
-items over), and stopping without the VSS currents.
+Release 1.0 beside them. ``make em_supply_bad`` shows the EM script failing on this layout's typical
+currents once TopMetal1's DC limit is cut 25 times in a copy of the technology LEF (2 items over),
+failing on a copy of the DEF whose rings were narrowed to 0.4 um after the solver ran (27 items
+over), and stopping without the VSS currents.
 
+Release 1.1 (the flow at commit e429289) gave 40% typical and 44% fast as its worst EM ratios,
+with 0 of 1,099,517 items over, and IR drops of 0.34% at both corners, at 98.6 and 120.2 mW.
 Release 1.0 (the flow at commit 7a3b951, released as f5cd038) gave 51% typical and 56% fast as
 its worst EM ratios, with 0 of 1,158,405 items over, and IR drops of 0.49% at both corners, at
 119.0 and 145.0 mW.

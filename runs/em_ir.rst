@@ -281,3 +281,37 @@ The pads' own supplies (IOVDD, IOVSS) are not analysed, and the pads' own curren
 the core rails. The activity comes from the zero-delay netlist run, so glitch power is not
 counted. The slow corner was not run for power, since its supply current is the lowest of the
 three.
+
+Release 1.2
+-----------
+
+The layout of Release 1.2 (flow at commit 9d1ee0f) was judged in the same way, on the full
+sign-off run with ``--record`` and ``make signoff-ir-fast``. Its workload moves the gradient
+band from row 0 to row 42 and decodes two bands of 96-byte tiles in rows 0 and 1, in the same
+peak window. The SRAM access counts were not taken again, so the datasheet power added to each
+macro is that of Release 1.1.
+
+.. table:: Power at the peak window (mW), Release 1.1 against Release 1.2
+
+   ==========================  =========  =========  =========  =========
+   Part                        1.1 typ    1.2 typ    1.1 fast   1.2 fast
+   ==========================  =========  =========  =========  =========
+   total                       98.6       98.4       120.2      119.9
+   pads                        55.5       55.4       67.8       67.8
+   core (cells and macros)     43.2       43.0       52.4       52.2
+   clock network               10.1       9.9        12.5       12.1
+   sequential                  24.7       24.7       29.9       29.9
+   combinational               2.6        2.6        3.1        3.2
+   macros                      5.76       5.76       6.98       6.98
+   ==========================  =========  =========  =========  =========
+
+.. code-block:: text
+
+   em_supply: pass, worst Metal1 cell pin of VDD at 4217.03,1039.5 um carries 0.06 mA at 1.25x peak against 0.18 mA (34% of the derated limit), 0 of 1097841 items over
+   ir_peak: pass, worst rail VSS drops 4.7 mV at 1.25x peak (0.39% of 1.2 V at typ_1p20V_25C) against 24.0 mV (2%); VDD 4.6 mV, VSS 4.7 mV
+   em_supply: pass, worst Metal1 cell pin of VDD at 4217.03,1039.5 um carries 0.07 mA at 1.25x peak against 0.18 mA (38% of the derated limit), 0 of 1097841 items over
+   ir_peak: pass, worst rail VSS drops 5.2 mV at 1.25x peak (0.39% of 1.32 V at fast_1p32V_m40C) against 26.4 mV (2%); VDD 5.1 mV, VSS 5.2 mV
+
+The worst items of each class and the pad currents at the fast corner are in the supply EM
+sign-off note. ``make em_supply_bad`` on this layout fails at the cut limit (2 items over) and on
+the narrowed rings (27 items over), and cannot run without the VSS currents.
