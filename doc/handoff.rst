@@ -12,11 +12,11 @@ It runs fourteen sessions of the router one after another, each on ``THREADS`` t
 under four minutes on four threads. Session logs and the copied database stay in
 ``build/handoff/logs``, which is not part of the views.
 
-The views of Release 1.1 were made in a clean clone of the project at commit ab2a140 after ``make
+The views of Release 1.2 were made in a clean clone of the project at commit f380820 after ``make
 signoff`` with the release run, by ``make handoff SIGNOFF_OUT=build/signoff/fbc_chip.release``
-(40 s on eight threads, 32 files, 689.4 MB). The release run (SIGNOFF PASS) and the own reports
-made after it in the same clone judged them. The layout is the flow at commit e429289. The views
-of Release 1.0 came the same way from a clone of commit f5cd038.
+(76 s on eight threads, 32 files, 689.0 MB). The release run (SIGNOFF PASS) and the own reports
+made after it in the same clone judged them. The layout is the flow at commit 9d1ee0f. The views
+of Release 1.1 and Release 1.0 came the same way from clones of commits ab2a140 and f5cd038.
 
 The target fails when an input is missing or empty, when the DEF or the GDS is not the one whose
 SHA-256 the sign-off run recorded, when the database does not hold the DEF's instances and ports,

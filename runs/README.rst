@@ -46,6 +46,7 @@ Run                             Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  
 `release_1_1`_ (clean clone)    release run      +0.22     0         +0.08      2         0      7.30
 `release_1_2`_ (bf75faa)        sign-off slack   -1.65     -126.5    +0.05      --        0      7.30
 `release_1_2`_ (full run)       sign-off, decks  +0.31     0         +0.07      2         0      7.30
+`release_1_2`_ (clean clone)    release run      +0.31     0         +0.07      2         0      7.30
 ==============================  ===============  ========  ========  =========  ========  =====  ===========
 
 .. _io_registers: io_registers.rst

@@ -139,6 +139,33 @@ delay rose by 0.86 ns to a register of lane 0's output word behind its clock gat
 3.5 ns limit. Why the tree grew that much was not traced.
 
 
+Release run
+-----------
+
+The release run was made in a clean clone of the project with its own build folder, built at
+commit 9d1ee0f and pulled to 5d44cc3, which changed no input of the layout, then ``make signoff
+SIGNOFF_ARGS=--release SIGNOFF_OUT=build/signoff/fbc_chip.release`` on eight threads beside the
+working checkout's scripts and a CI run. Its DEF and netlist equal those of the working checkout
+(SHA-256 ``7f33bd31...`` and ``d8e5d0f0...``).
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed, 908 s
+   PASS  mutants      2 of 2 items passed, 2893 s
+   PASS  lvs          27 of 27 items passed, 3054 s
+   PASS  drc          3 of 3 items passed, 5146 s
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS fbc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every script after it gave the figures of the full run, and the first form of the soft-reset
+check failed there as in the working checkout, so make exited 1. After a pull to f380820, ``make
+soft_reset_timing`` in the clone passed on the same run, and ``make handoff
+SIGNOFF_OUT=build/signoff/fbc_chip.release`` renewed ``runs/handoff_manifest.txt`` (32 files,
+689.0 MB, 76 s). The router's timer on the release run's parasitics read setup +0.291 ns and
+hold +0.260 ns in func at the slow corner, and setup +0.632 ns and hold +0.039 ns at the fast
+corner. Sign-off's slacks are the judgement. From a clean clone with an empty HOME, ``.ci/run``
+passed at 899de28 in 1,057 s beside the release run.
+
 What was not run
 ----------------
 

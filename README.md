@@ -17,86 +17,81 @@ registers in the [interface](doc/interface.rst), the board-level notes and the p
 ## Status
 
 The chip is laid out on the outline of Release 1.1: a core of 4629.6 x 1576.26 um (417 rows, a
-fixed setting) in a die of 5370.0 x 2317.14 um (12.44 mm2), at 52.49% routed utilization. The
-layout is that of the flow at commit e429289, with the same GDS fill as Release 1.0 (see
-[Release 1.1](runs/release_1_1.rst)).
+fixed setting) in a die of 5370.0 x 2317.14 um (12.44 mm2), at 52.48% routed utilization. The
+layout is that of the flow at commit 9d1ee0f, the RTL and testbench of Release 1.2 with the flow
+and settings of Release 1.1 (see [Release 1.2](runs/release_1_2.rst)).
 
-**Release 1.1: `make signoff` with the release run, from a clean clone, gave SIGNOFF PASS** (30
-checks passed; frozen, rebuilt, levels and faults not applicable; record 27 of 27 within bands),
-and the project's scripts after it all passed: the fast-corner power and IR run, EM, IR, TopMetal2
-spacing, clock trunk, insertion delay, port skew, utilization and floorplan checks, both
-duty-cycle extremes, scan shift, the four-state reset and memory BIST on the final netlist, and
-the four timing-annotated simulations; make ended with exit 0 (see [Release
-1.1](runs/release_1_1.rst)). The clone rebuilt the DEF and netlist of the working checkout byte
-for byte, and its figures equal the record's. Every Release 1.1 target is met except two that the
-locked testbench holds open: the mutant kill rate and the branch coverage, each slightly below
-Release 1.0's (see Open below). The kit's extra-rule DRC tables, which the release run leaves out,
-ran in a sign-off run of their own on the final GDS and passed with no marker, table 0 included,
-which had never run to its end on this die before.
+**Release 1.2: the full sign-off run with `--record` gave SIGNOFF PASS** (29 passed; frozen,
+rebuilt, levels, faults and record not applicable). The release run, in a clean clone with its
+own build folder, gave **SIGNOFF PASS** (30 passed; frozen, rebuilt, levels and faults not
+applicable; record 29 of 29 within bands), and its DEF and netlist equal the working checkout's
+byte for byte. Every script after it passed with the figures of the full run except the
+soft-reset check in its first form, which judged the core reset's paths into the host band
+buffer, whose full halves a core reset discards; make therefore exited 1. The check in its
+present form (commit 899de28), which judges each soft reset on its own, passes on the same layout
+and runs in the clone and in the working checkout (see [Release 1.2](runs/release_1_2.rst)).
 
-`runs/signoff.csv` holds the figures of the full run with `--record` on the same layout, made in
-the working checkout at commit e429289 and committed as ab2a140 (SIGNOFF PASS, 29 passed). The
-release run compares its figures with that record. Release 1.0's record was made with the lock of
-its day, whose die area goal had a minimum of 12,640,000 um2; the present lock keeps its maximum
-of 12,780,000 um2 and has no minimum.
+Release 1.2 mends three faults of the RTL against the interface and restores the lane decode
+rate at the 96-byte bound:
 
-RTL was frozen at commit d58db30. Release 1.1 changed it once, at commit 117d6e3, for the reasons
-that Release 1.0's records gave: 64.3 mW of core power at the typical corner, most of it in
-registers that hold and in their clock network, and 55,079 cells at the first synthesis, against
-the specification's estimate of about 32,000. No RTL changed since.
+- A WRITE_BAND transfer cut after a pixel byte no longer holds host_rdy low while the other half
+  of the host band buffer holds a band.
+- The soft-reset bits of CONTROL reach the core through two-stage synchronizers on clk_core, so
+  every soft-reset assertion follows a clk_core edge. `make soft_reset_timing` fails on the
+  layout of Release 1.1 and passes on this one.
+- panel_pclk runs from the release of rst_n on, through core soft resets and BIST, with no runt
+  pulse.
+- The workload judges both lanes on bands whose every tile codes in exactly 96 bytes. The lanes
+  gave 0.773 and 0.918 pixels a cycle on the RTL of Release 1.1, and give 0.966 and 0.963 after a
+  change of the lane's fetch rule (goal 0.95).
+
+Each has a test that fails on the RTL of Release 1.1 and passes on that of Release 1.2. The
+interface and specification were corrected in eight further places where they were wrong or
+left the outcome open. RTL was frozen at commit d58db30 and changed for Release 1.1 at 117d6e3
+and for Release 1.2 at bf75faa and 9d1ee0f, each for the reasons that its run record gives.
+
+`runs/signoff.csv` holds the figures of the full run with `--record` on this layout, made in the
+working checkout and committed as 5d44cc3. The release run compares its figures with that
+record.
 
 `fbc_chip` is flat: it has no hardened partition, so there is no hierarchy to time flat, and the
 sign-off run's timing is the chip's.
 
-Closed on the Release 1.1 layout, in the full run with `--record`, the release run from a clean
-clone and the project's scripts after each:
-
-- Setup and hold in func, shift and bist at the slow, typical and fast corners with extracted
-  parasitics and 5% OCV, clocks (port skew and port budgets), electrical limits, routing,
-  antennas, the power grid, power and IR, LVS, macros, equivalence, RTL and gate-level
-  simulation, crossings, bench, coverage, mutants, constraints, exceptions, goals, DRC (main
-  tables) and, in the release run, the recorded figures.
-- Core power at the peak window is 43.2 mW at the typical corner and 52.4 mW at the fast one, 32%
-  below Release 1.0's 63.4 and 77.0 mW (run l: 64.3 and 78.3 mW), against the Release 1.1 targets
-  of 54.6 and 66.5 mW.
-- 43,236 cells at the first synthesis with NUM_PREDICTORS = 2, 11,843 fewer than Release 1.0's
-  55,079, with no function cut (see [first synthesis](runs/first_synthesis.rst)).
-- Each clock-gated unit is proved equivalent at its ports to its Release 1.0 form with the test
-  enable low, and a control with a wrong enable fails (`make gating-proofs`, see
-  [clock-gating proofs](runs/clock_gating_proofs.rst)).
-- Core clock insertion delay 2.536 ns at the slow corner, and the HyperBus port registers 0.141 ns
-  from the clock's mean; both clk duty-cycle extremes keep at least 50 ps (worst setup +0.156 ns,
-  45% at the fast corner).
-- Supply EM and static IR at 1.25 times the new peak power with the SRAMs' datasheet access
-  power, taken again from the bench's access counts, at the typical and the fast corner (see
-  [EM and IR](runs/em_ir.rst) and the [supply EM sign-off note](doc/em_signoff.rst)).
-- Routed utilization 52.49% (0.5-point band, at its upper edge), clock trunk at twice the minimum
-  width, TopMetal2 wide-line spacing, scan shift through the four chains, the four-state reset
-  simulation and memory BIST of all 14 macros on the final netlist, and both again with SDF at the
-  slow and fast corners.
-- The lane-1 `band_zero` mutant and the burst packer's `take_byte` mutant are proved equivalent
-  at their units' ports, the tile reader's `pixel_count` proof of Release 1.0 stands on unchanged
-  RTL, and scan shift on the netlist catches the clock gate whose scan enable is tied low
-  (`make mutant-proofs`, `make scan-shift-mutant`, see [mutants](runs/mutants.rst)). The four
-  directed chip runs of `make long-tests` pass.
-- The kit's extra-rule DRC tables 0 to 5, front end, back end, wells and density pass on the final
-  GDS with no marker besides the 1,084 bond-pad markers that sign-off does not count, table 0
-  included, which had never run to its end on this die before (`make drc-extra`, 2 hours 31
-  minutes beside the full and release runs).
-
 Open (each stands in the [pending list](signoff/pending) where a check fails):
 
 - The sign-off mutant check kills 27 of 30 mutants (90.0%) and 19 of 20 control mutants, against
-  28 of 30 and 20 of 20 in Release 1.0, and branch coverage is 98.271% against 98.274%. The
-  survivors are answered by the proofs and the scan shift run above, and the same 13 branches stay
-  uncovered, but the testbench is locked for this release, so no bench test can raise either
-  figure.
-- The routed floorplan check, which the release run's scripts used, did not flag a falling-edge
-  flop behind a delayed rising-edge flop in a scan chain; the scan shift simulation caught such
-  an order during Release 1.1. The check was changed after the release run, fails the layout that
-  had that order and passes the final one (see [Release 1.1](runs/release_1_1.rst)).
-- The bench check's runs can still pass 40 s on a heavily loaded machine, and the long-test
-  testbench repeats about 90 lines of the chip testbench's harness.
+  28 of 30 and 20 of 20 in Release 1.0. Three survivors are proved equivalent at their units'
+  ports (`make mutant-proofs`, `make mutant-tile-proof`) and the fourth, a clock gate's scan
+  enable held low, shows only in scan shift of the netlist (`make scan-shift-mutant`), so no
+  bench test can raise the figure.
+- The kit's extra-rule DRC tables were not run on the Release 1.2 GDS. They passed on the GDS of
+  Release 1.1, whose fill and outline this layout shares.
+- The bench's two runs take about 57 s together on this machine, above the 40 s that sign-off
+  advises; the long-test testbench repeats about 90 lines of the chip testbench's harness.
+- The insertion delay rose from 2.536 ns to 3.400 ns at the slow corner (limit 3.5 ns), at a
+  register of lane 0's output word behind its clock gate. Why the tree grew was not traced.
+
+## Release 1.2
+
+Release 1.2 carries the three RTL repairs and the lane change into one new layout, the flow at
+commit 9d1ee0f on the outline, flow and settings of Release 1.1 (see [Release
+1.2](runs/release_1_2.rst)). The record was made by the full run with `--record` in the working
+checkout (committed as 5d44cc3). The release run was made in a clean clone of the project, built
+at commit 9d1ee0f and pulled to 5d44cc3 before the run, which changed no input of the layout; its
+DEF and netlist equal the working checkout's byte for byte (SHA-256 `7f33bd31...` and
+`d8e5d0f0...`).
+
+| step | result |
+|---|---|
+| `make signoff SIGNOFF_ARGS=--record` (working checkout, 9d1ee0f) | **SIGNOFF PASS**, 29 passed, 5 not applicable; the fast power and IR run, the own checks, duty cycle, netlist and timing-annotated simulations pass, except the first form of the soft-reset check, which failed on the core reset's paths into the host band buffer; its present form (899de28) passes on the same run |
+| `make signoff SIGNOFF_ARGS=--release SIGNOFF_OUT=build/signoff/fbc_chip.release` (clean clone) | layout rebuilt equal to the working checkout's; **SIGNOFF PASS**, 30 passed, 4 not applicable, record 29 of 29 within bands; every script after it passes with the figures of the full run but the first form of the soft-reset check, as in the full run; make exited 1 for it. After a pull to f380820, `make soft_reset_timing` in the clone passes on the same run |
+| `make handoff SIGNOFF_OUT=build/signoff/fbc_chip.release` (clean clone) | 32 views, 689.0 MB, [manifest](runs/handoff_manifest.txt) renewed; see [hand-off](doc/handoff.rst) |
+| `.ci/run` (clean clone, empty HOME, 899de28) | passed in 17.6 minutes beside the release run |
+| `make long-tests` (9d1ee0f) | all four directed runs pass (24 s to 72 s each) |
+| `make mutant-proofs`, `make mutant-proof-control`, `make mutant-proof-take_byte_pulled_low` (9d1ee0f) | both proofs pass on the Release 1.2 RTL and both controls fail |
+| `make scan-shift-mutant NETLIST=build/layout/final.v` (working checkout) | scan shift catches the tied clock gate on the final netlist (8 faults, chain 1 broken) and passes on the untouched copy |
+| `make gating-proofs` | not rerun: it compares each gated unit with its Release 1.0 form and holds at commit fdd8543; the host band writer and scanout have changed function since |
+| `make drc-extra` | not run on the Release 1.2 GDS |
 
 ## Release 1.1
 
@@ -130,33 +125,32 @@ Its record was made with the lock of its day.
 
 ## Targets
 
-Figures of Release 1.1 come from the full run with `--record` at e429289 and the project's
-scripts on it, which the release run matched, unless a row names another run. Release 1.0's come
-from its release run and run p.
+Figures of Release 1.2 come from the full run with `--record` on the flow at 9d1ee0f (record
+committed as 5d44cc3) and the project's scripts on it, unless a row names another run. Release
+1.1's come from its full run at e429289, which its release run matched.
 
-| target (specification, Release 1.1) | Release 1.1 | Release 1.0 | run |
+| target (specification, Release 1.1) | Release 1.2 | Release 1.1 | run |
 |---|---|---|---|
-| core clock 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.225 ns (func, bist), +1.268 ns (shift) | +0.239 ns (func, bist), +1.537 ns (shift) | full sign-off run |
-| hold, 50 ps uncertainty, slow and fast | +0.084 ns (fast), +0.227 ns (slow), every mode | +0.045 ns (fast), +0.170 ns (slow) | full sign-off run |
-| HyperBus output delay 4.5 ns, input 5.5 ns per half-cycle | met in sign-off slack at 50% duty; at 45%/55% clk duty the worst setup of any path +0.202/+0.202 ns slow, +0.156/+1.156 ns fast | +0.187/+0.190 ns slow, +0.067/+1.067 ns fast | `make duty_cycle` |
+| core clock 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.313 ns (func, bist), +0.663 ns (shift) | +0.225 ns (func, bist), +1.268 ns (shift) | full sign-off run |
+| hold, 50 ps uncertainty, slow and fast | +0.070 ns (fast), +0.277 ns (slow), every mode | +0.084 ns (fast), +0.227 ns (slow) | full sign-off run |
+| HyperBus output delay 4.5 ns, input 5.5 ns per half-cycle | met in sign-off slack at 50% duty; at 45%/55% clk duty the worst setup of any path +0.291/+0.291 ns slow, +0.132/+1.132 ns fast | +0.202/+0.202 ns slow, +0.156/+1.156 ns fast | `make duty_cycle` |
 | panel output delay 9 ns against pclk | met in sign-off slack | met | full sign-off run |
 | host input delay 4 ns per half-cycle; ring 40 ns in, 45 ns out | met in sign-off slack | met | full sign-off run |
-| core clock insertion delay at most 3.5 ns | 2.536 ns slow, 1.602 ns typical, 1.081 ns fast, rising edge at the pad | 2.442 ns slow, 1.540 ns typical, 1.036 ns fast | `make insertion_delay` |
-| port-register skew | HyperBus port registers 0.141 ns from the clock's mean (slow) | 0.079 ns | `make port_skew` |
-| core utilization 52% | 52.49% routed; core 4629.6 x 1576.26 um, die 5370.0 x 2317.14 um (12,443,042 um2, limit 12,780,000) | 51.8%; core 4629.6 x 1625.4 um, die 5370.0 x 2366.28 um (12,706,924 um2) | `make utilization`, sign-off goals |
-| core power at the peak window 15% below Release 1.0 (54.6 mW typical, 66.5 mW fast) | 43.2 mW typical, 52.4 mW fast | 63.4 mW typical, 77.0 mW fast (64.3 and 78.3 mW in run l) | sign-off power, `make signoff-ir-fast` |
-| static IR drop at most 2% at 1.25 times peak power | 0.34% at the fast corner (4.5 mV of 1.32 V) and typical (4.1 mV of 1.2 V), at 1.25 x 120.2 / 98.6 mW with the SRAMs' datasheet power | 0.49% at the fast corner (6.5 mV of 1.32 V) and typical (5.9 mV of 1.2 V) | `make ir_peak`, [EM and IR](runs/em_ir.rst) |
-| supply EM at 70% of the LEF's DC limits, 1.25 times peak power | worst 44% of the derated limit at 1.25 times the fast corner's peak power (a Metal1 cell pin), rail wires 34%, vias 3.4%, pad connections 4.6%, 0 of 1,099,517 items over; largest pad share 25.3% | worst 56% of the derated limit (fast, a Metal1 cell pin), 0 of 1,158,405 items over, largest pad share 28.4% | `make em_supply`, [EM and IR](runs/em_ir.rst) |
-| clock trunk at least twice minimum width | 2x on all 10 routed segments | 2x on all 9 routed segments | `make clock_trunk_width` |
+| core clock insertion delay at most 3.5 ns | 3.400 ns slow, 2.144 ns typical, 1.417 ns fast, rising edge at the pad | 2.536 ns slow, 1.602 ns typical, 1.081 ns fast | `make insertion_delay` |
+| port-register skew | HyperBus port registers 0.160 ns from the clock's mean (slow) | 0.141 ns | `make port_skew` |
+| core utilization 52% | 52.48% routed; core 4629.6 x 1576.26 um, die 5370.0 x 2317.14 um (12,443,042 um2, limit 12,780,000) | 52.49%, the same outline | `make utilization`, sign-off goals |
+| core power at the peak window 15% below Release 1.0 (54.6 mW typical, 66.5 mW fast) | 43.0 mW typical, 52.2 mW fast | 43.2 mW typical, 52.4 mW fast | sign-off power, `make signoff-ir-fast` |
+| static IR drop at most 2% at 1.25 times peak power | 0.39% at the fast corner (5.2 mV of 1.32 V) and typical (4.7 mV of 1.2 V), at 1.25 x 119.9 / 98.4 mW with the SRAMs' datasheet power | 0.34% at both corners | `make ir_peak`, [EM and IR](runs/em_ir.rst) |
+| supply EM at 70% of the LEF's DC limits, 1.25 times peak power | worst 38% of the derated limit at 1.25 times the fast corner's peak power (a Metal1 cell pin), rail wires 27%, vias 3.6%, pad connections 4.8%, 0 of 1,097,841 items over; largest pad share 26.5% | worst 44%, 0 of 1,099,517 items over, largest pad share 25.3% | `make em_supply`, [EM and IR](runs/em_ir.rst) |
+| clock trunk at least twice minimum width | 2x on all 27 routed segments of the 3 trunk nets | 2x on all 10 routed segments | `make clock_trunk_width` |
 | TopMetal2 wide-line spacing | closest 5.000 um | closest 5.000 um | `make tm2_spacing` |
-| about 32,000 cells (NUM_PREDICTORS 2 to 6); Release 1.1: 8,000 fewer than Release 1.0 | 43,236 cells with NUM_PREDICTORS = 2, 11,843 fewer | 55,079 cells | sign-off size, [first synthesis](runs/first_synthesis.rst) |
+| about 32,000 cells (NUM_PREDICTORS 2 to 6); Release 1.1: 8,000 fewer than Release 1.0 | 43,499 cells with NUM_PREDICTORS = 2, 11,580 fewer than Release 1.0's 55,079 | 43,236 cells | sign-off size, [first synthesis](runs/first_synthesis.rst) |
 | refresh never underflows | `FIGURE underflows 0`, raw band margin 6.55 us | the same | bench, test=workload |
-| lane decode rate at least 0.95 pixels per cycle | 0.98 on a band of tiles coded in 74 bytes at most | the same | bench, test=workload |
-| four balanced scan chains | 4,170 / 4,170 / 4,169 / 4,169 flip-flops, shifted on the final netlist, with SDF at the slow and fast corners | the same lengths | `make scan_shift_sim`, `make sdf-sims` |
-| memory BIST of all 14 macros on the final netlist | 14 macros in 827 us, with and without SDF at the slow and fast corners; a fault on macro 9 is reported | passed, with and without SDF | `make netlist-sims`, `make sdf-sims` |
-| mutant kill rate and coverage no lower than Release 1.0 | mutants 27 of 30 (90.0%), control 19 of 20 (95%); lines 99.352%, branches 98.271% (open, see Status) | 28 of 30 (93.3%), 20 of 20; lines 99.351%, branches 98.274% | sign-off mutants and coverage |
-| final GDS signed off, supply EM signed off | SIGNOFF PASS in the release run from a clean clone; the supply EM script passes at the typical and fast corners; the extra-rule tables, table 0 included, pass without marker | SIGNOFF PASS in the release run from a clean clone; supply EM passes at both corners; extra-rule tables 1 to 5 without marker, table 0 not run to its end | release run, `make drc-extra` |
-
+| lane decode rate at least 0.95 pixels per cycle, on bands of tiles coded in at most 96 bytes | 0.966 (lane 0) and 0.963 (lane 1) on bands of tiles coded in exactly 96 bytes; the goal takes 0.963 | 0.98, lane 0 alone, on a band whose longest tile was 74 bytes; 0.773 and 0.918 on the 96-byte bands | bench, test=workload |
+| four balanced scan chains | 4,172 / 4,172 / 4,172 / 4,171 flip-flops, shifted on the final netlist, with SDF at the slow and fast corners | 4,170 / 4,170 / 4,169 / 4,169 | `make scan_shift_sim`, `make sdf-sims` |
+| memory BIST of all 14 macros on the final netlist | 14 macros in 827 us, with and without SDF at the slow and fast corners; a fault on macro 9 is reported | 14 macros in 827 us, with and without SDF | `make netlist-sims`, `make sdf-sims` |
+| mutant kill rate and coverage no lower than Release 1.0 (28 of 30, 20 of 20; lines 99.351%, branches 98.274%) | mutants 27 of 30 (90.0%), control 19 of 20 (95%), open (see Status); lines 99.357%, branches 98.283% (744 of 757) | 27 of 30, 19 of 20; lines 99.352%, branches 98.271% | sign-off mutants and coverage |
+| final GDS signed off, supply EM signed off | SIGNOFF PASS in the release run from a clean clone; the supply EM script passes at the typical and fast corners; the extra-rule tables not run on this GDS | SIGNOFF PASS in the release run from a clean clone; supply EM passes at both corners; extra-rule tables, table 0 included, without marker | release run, `make drc-extra` |
 
 ## Build and test
 
@@ -175,7 +169,7 @@ targets:
 | `make place` | floorplan, pad ring, power grid, scan swap, global placement, scan stitching, detailed placement, timing in every mode |
 | `make route` | clock tree, global and detailed routing, routed repair, the ECO stage and the trunk stub stage, to `build/layout/final.def` |
 | `make gds` | the chip's GDS: merge, seal ring, Activ, poly and metal fill |
-| `make signoff` | everything from a clean checkout to the GDS, the full sign-off run, then power and IR at the fast corner, the project's own scripts and the netlist simulations (about 75 minutes on seven threads once the GDS is built, for Release 1.1); `SIGNOFF_ARGS=--record` renews the recorded figures and `SIGNOFF_ARGS=--release` makes it the release run |
+| `make signoff` | everything from a clean checkout to the GDS, the full sign-off run, then power and IR at the fast corner, the project's own scripts and the netlist simulations (about 2 hours 20 minutes on eight threads beside other runs once the GDS is built, for the release run of Release 1.2); `SIGNOFF_ARGS=--record` renews the recorded figures and `SIGNOFF_ARGS=--release` makes it the release run |
 | `make own-checks`, `make duty_cycle`, `make netlist-sims` | the project's own scripts alone |
 | `make signoff-ir`, `make signoff-ir-fast` | sign-off's power and IR at the typical and the fast corner, for the EM and IR scripts |
 | `make sdf-sims` | memory BIST and scan shift on the final netlist with SDF at the slow and fast corners |
@@ -193,13 +187,11 @@ targets:
 | `make model` | the Murphi models of the frame-store ownership protocol (outside CI, about 7 minutes) |
 
 Everything is built under `build/`, which may be a link to a scratch disk. From a clean clone
-with an empty HOME, `.ci/run` passed in 9.8 minutes on 15 cores at commit 6d015ff beside the
-full sign-off run, in 9.6 minutes at 8db48ff beside the release run and the extra-rule DRC,
-in 9.9 minutes at c14fe72, with the changed floorplan check, beside a flow run, in 9.7 minutes at
-4789ba4, and in 9.3 minutes at 3446692, after which only this paragraph changed (see [sign-off
-checks in CI](runs/signoff_ci.rst) for the earlier runs). `make handoff` needs a
-finished sign-off run of the layout and the own reports made after it; the views of Release 1.1
-were made from the release run in a clean clone, and their manifest is
+with an empty HOME, `.ci/run` passed in 17.6 minutes on 15 cores at commit 899de28 beside the
+release run of Release 1.2 (earlier runs took 9.3 to 9.9 minutes beside lighter loads; see
+[sign-off checks in CI](runs/signoff_ci.rst) for the first ones). `make handoff` needs a finished
+sign-off run of the layout and the own reports made after it; the views of Release 1.2 were made
+from the release run in a clean clone, and their manifest is
 [runs/handoff_manifest.txt](runs/handoff_manifest.txt).
 
 ## Tools
