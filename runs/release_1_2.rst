@@ -158,8 +158,9 @@ working checkout's scripts and a CI run. Its DEF and netlist equal those of the 
    SIGNOFF PASS fbc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Every script after it gave the figures of the full run, and the first form of the soft-reset
-check failed there as in the working checkout, so make exited 1. After a pull to f380820, ``make
-soft_reset_timing`` in the clone passed on the same run, and ``make handoff
+check failed there as in the working checkout, so make exited 1. At f380820, ``make own-checks`` in
+the clone passed on the same run, the soft-reset check in its present form included (``own
+checks: none failed``, 267 s), and ``make handoff
 SIGNOFF_OUT=build/signoff/fbc_chip.release`` renewed ``runs/handoff_manifest.txt`` (32 files,
 689.0 MB, 76 s). The router's timer on the release run's parasitics read setup +0.291 ns and
 hold +0.260 ns in func at the slow corner, and setup +0.632 ns and hold +0.039 ns at the fast

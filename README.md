@@ -84,7 +84,7 @@ DEF and netlist equal the working checkout's byte for byte (SHA-256 `7f33bd31...
 | step | result |
 |---|---|
 | `make signoff SIGNOFF_ARGS=--record` (working checkout, 9d1ee0f) | **SIGNOFF PASS**, 29 passed, 5 not applicable; the fast power and IR run, the own checks, duty cycle, netlist and timing-annotated simulations pass, except the first form of the soft-reset check, which failed on the core reset's paths into the host band buffer; its present form (899de28) passes on the same run |
-| `make signoff SIGNOFF_ARGS=--release SIGNOFF_OUT=build/signoff/fbc_chip.release` (clean clone) | layout rebuilt equal to the working checkout's; **SIGNOFF PASS**, 30 passed, 4 not applicable, record 29 of 29 within bands; every script after it passes with the figures of the full run but the first form of the soft-reset check, as in the full run; make exited 1 for it. After a pull to f380820, `make soft_reset_timing` in the clone passes on the same run |
+| `make signoff SIGNOFF_ARGS=--release SIGNOFF_OUT=build/signoff/fbc_chip.release` (clean clone) | layout rebuilt equal to the working checkout's; **SIGNOFF PASS**, 30 passed, 4 not applicable, record 29 of 29 within bands; every script after it passes with the figures of the full run but the first form of the soft-reset check, as in the full run; make exited 1 for it. At f380820, `make own-checks` in the clone passes on the same run, the soft-reset check included (none failed, exit 0, 267 s) |
 | `make handoff SIGNOFF_OUT=build/signoff/fbc_chip.release` (clean clone) | 32 views, 689.0 MB, [manifest](runs/handoff_manifest.txt) renewed; see [hand-off](doc/handoff.rst) |
 | `.ci/run` (clean clone, empty HOME, 899de28) | passed in 17.6 minutes beside the release run |
 | `make long-tests` (9d1ee0f) | all four directed runs pass (24 s to 72 s each) |
