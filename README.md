@@ -86,7 +86,7 @@ DEF and netlist equal the working checkout's byte for byte (SHA-256 `7f33bd31...
 | `make signoff SIGNOFF_ARGS=--record` (working checkout, 9d1ee0f) | **SIGNOFF PASS**, 29 passed, 5 not applicable; the fast power and IR run, the own checks, duty cycle, netlist and timing-annotated simulations pass, except the first form of the soft-reset check, which failed on the core reset's paths into the host band buffer; its present form (899de28) passes on the same run |
 | `make signoff SIGNOFF_ARGS=--release SIGNOFF_OUT=build/signoff/fbc_chip.release` (clean clone) | layout rebuilt equal to the working checkout's; **SIGNOFF PASS**, 30 passed, 4 not applicable, record 29 of 29 within bands; every script after it passes with the figures of the full run but the first form of the soft-reset check, as in the full run; make exited 1 for it. At f380820, `make own-checks` in the clone passes on the same run, the soft-reset check included (none failed, exit 0, 267 s) |
 | `make handoff SIGNOFF_OUT=build/signoff/fbc_chip.release` (clean clone) | 32 views, 689.0 MB, [manifest](runs/handoff_manifest.txt) renewed; see [hand-off](doc/handoff.rst) |
-| `.ci/run` (clean clone, empty HOME, 899de28) | passed in 17.6 minutes beside the release run |
+| `.ci/run` (clean clone, empty HOME) | passed in 17.6 minutes at 899de28 beside the release run, and in 15.8 minutes at dfebaa6, after which only the README changed |
 | `make long-tests` (9d1ee0f) | all four directed runs pass (24 s to 72 s each) |
 | `make mutant-proofs`, `make mutant-proof-control`, `make mutant-proof-take_byte_pulled_low` (9d1ee0f) | both proofs pass on the Release 1.2 RTL and both controls fail |
 | `make scan-shift-mutant NETLIST=build/layout/final.v` (working checkout) | scan shift catches the tied clock gate on the final netlist (8 faults, chain 1 broken) and passes on the untouched copy |
@@ -187,8 +187,8 @@ targets:
 | `make model` | the Murphi models of the frame-store ownership protocol (outside CI, about 7 minutes) |
 
 Everything is built under `build/`, which may be a link to a scratch disk. From a clean clone
-with an empty HOME, `.ci/run` passed in 17.6 minutes on 15 cores at commit 899de28 beside the
-release run of Release 1.2 (earlier runs took 9.3 to 9.9 minutes beside lighter loads; see
+with an empty HOME, `.ci/run` passed in 15.8 minutes on 15 cores at commit dfebaa6, and in 17.6
+minutes at 899de28 beside the release run of Release 1.2 (earlier runs took 9.3 to 9.9 minutes beside lighter loads; see
 [sign-off checks in CI](runs/signoff_ci.rst) for the first ones). `make handoff` needs a finished
 sign-off run of the layout and the own reports made after it; the views of Release 1.2 were made
 from the release run in a clean clone, and their manifest is
